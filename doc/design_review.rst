@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by working concrete
+cases through it. Each finding below is kept with the fix now in the
+specification and the test or run that covers it. A row stays open until
+that test or run has passed on the design; the last column says which.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pixel (5,5) with left and down neighbours in component A and the up
+       neighbour in B finds roots A, B, A, and A is merged twice.
+     - serious
+     - The merge stage drops duplicate roots after substitution, so each
+       distinct root merges once.
+     - Model test ``test_pixel_with_repeated_root`` (passes). Bench run
+       ``review``: open until the RTL passes it.
+   * - R2
+     - On a ramp, a pixel writes its half of a parent word while the next
+       pixel reads its up neighbour from the same word, which the macro
+       leaves undefined.
+     - serious
+     - A find lane whose word is written on port 0 in that cycle does not
+       take port 1, and reads use port 0 only when nothing is written. The
+       same rule holds for the histogram and record macros.
+     - Assertions in the dual-port wrappers, exercised by the ramp tiles
+       of the workload run. Open until the bench passes.
+   * - R3
+     - The last pixel of a level joins A after stability has read A, so A
+       is judged one pixel short.
+     - serious
+     - Stability no longer reads records. The plateau test runs in flood at
+       a record's first touch, on the record as it was during the plateau.
+     - Model region check ``test_regions_are_components`` (passes). Bench
+       run ``review``: open.
+   * - R4
+     - Flood writes a whole record back and loses a history update that
+       stability made in between.
+     - serious
+     - Byte masks: flood never writes byte 14 after allocation, stability
+       writes only byte 14. A flood read that would race a stability write
+       holds the drain for a cycle.
+     - Bench run ``review`` (growth on consecutive levels with a union
+       after a close). Open.
+   * - R5
+     - A component touched in consecutive levels is missed because its
+       flag from the earlier level is still set.
+     - serious
+     - Two touched sets alternate by level. Flood waits at a close only
+       until the older set is drained.
+     - Bench workload, model stall counts equal to the RTL's through the
+       trailer's cycle count. Open.
+   * - R6
+     - A configuration write lands while the core samples the bus, which
+       can then hold a value never written.
+     - serious
+     - Held bus, toggle, staging copy and acknowledge. A further
+       configuration write waits for the acknowledge. Staged values apply
+       at flood's next tile start.
+     - Bench run ``config``. Open.
+   * - R7
+     - After an even number of writes a core reset alone leaves the core on
+       defaults while APB reads back the written values.
+     - serious
+     - Each reset of either domain raises a reload request.
+     - Bench runs ``reset_core`` and ``reset_apb``. Open.
+   * - R8
+     - The 257th component of a checkerboard is marked processed without a
+       parent entry, and later finds read a stale entry.
+     - serious
+     - An overflowing pixel sets the overflow bit, joins nothing and stays
+       unprocessed.
+     - Model test ``test_checkerboard_overflows`` (passes). Bench run
+       ``overflow`` from random memory contents: open.
+   * - R9
+     - The last level of a pass never closes, and a flat tile sends
+       nothing at all.
+     - serious
+     - The end of a pass tests the last component, the touched sets are
+       cleared before the next pass, and every tile ends with a trailer.
+     - Model test ``test_flat_tile_sends_trailer_only`` (passes). Flat
+       tiles in the bench workload: open.
+   * - R10
+     - Every non-root neighbour needs two reads, so two passes cannot fit
+       in 8,192 cycles.
+     - serious
+     - Two find slots beside the merge stage, forwarding of pixels in
+       flight, substitution over the last two merges, hops in the data
+       cycle. The model gives at most 3.53 cycles a pixel on the standard
+       flat, ramp, natural and text tiles.
+     - Model test ``test_cycles_within_tile_interval`` and
+       ``model/cycle_report.py`` (pass). Bench ``FIGURE tile_cycles``:
+       open.
+   * - R11
+     - Mirrored images and lists put the unused port's pins on the core's
+       south edge, where they cannot be tied.
+     - serious
+     - The south macro row is raised by two row heights, and the floorplan
+       script checks that every macro signal pin has an open side.
+     - Floorplan check script in CI. Open until the flow lands.
+   * - R12
+     - The fitter needs about 155 cycles a region, and a burst of marks at
+       one close stalls flood.
+     - minor
+     - The fitter is fixed at 160 cycles a region and the model counts
+       every stall on the snapshot buffer.
+     - Bench run ``burst``. Open.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A 10x10 square at gray 50 on 200 is never evaluated again after
+       level 50 and is lost, or reported with the whole tile's sums.
+     - serious
+     - The plateau rule tests a record at its first touch in a new level,
+       using the levels elapsed since its plateau started, and reports the
+       record as it was then.
+     - Model test ``test_square_is_stable`` (passes). Bench run ``review``:
+       open.
+   * - S2
+     - Six fraction bits in the centroid make the variance of a thin
+       stroke at column 31 read 0.96 instead of 0.045.
+     - serious
+     - Twelve fraction bits for the centroids and moments, negative
+       variances clamped at zero. The fitter stays at 160 cycles.
+     - Model test ``test_edge_stroke_variance`` (passes). Bench run
+       ``review``: open.
+   * - S3
+     - The stack entry of a component that lost a union is still evaluated
+       at the close, or evaluated twice when its record is reused.
+     - serious
+     - Freeing a record clears its flags in both touched sets, and
+       stability drains flags, not entries, so a freed record is never
+       drained. A newborn is not flagged in its birth level.
+     - Model region check (passes). Bench workload: open.
+   * - S4
+     - 36 separate dots at one level overflow a 32-entry stack, so four of
+       them miss their evaluation.
+     - serious
+     - The touched sets hold a flag for every one of the 256 records and
+       are drained by a find-first-one, so they cannot overflow.
+     - Model test ``test_many_dots_all_reported`` (passes). Bench run
+       ``review``: open.
+   * - S5
+     - Marks from several successive closes pile up in a snapshot buffer
+       sized for one close, and flood stalls for thousands of cycles.
+     - serious
+     - The buffer holds eight snapshots and every stall is counted by the
+       model, so the bench compares the cycle count of such a tile. Its
+       size is set from the model's backlog on the workload.
+     - Bench run ``burst``. Open.

@@ -1,0 +1,459 @@
+Sidney-MSER specification
+=========================
+
+Sidney-MSER finds maximally stable extremal regions in 32x32 luminance
+tiles and sends a descriptor for each region to the classifier's DMA. It is
+one flat block, ``mser``, in sky130hd with ten SRAM macros, clocked at
+78 MHz (``clk``, 12.82 ns) with an APB slave on its own 25 MHz clock
+(``pclk``). This page is the specification that the RTL, the reference
+model (``model/mser_model.py``) and the testbench are written from. The
+ports and registers are in ``doc/interface.rst``.
+
+Data flow
+---------
+
+A tile passes through three overlapped stages.
+
+1. The loader takes 256 beats of four pixels from the pixel stream, writes
+   the tile into a free image bank one pixel a cycle, and counts the
+   gray-level histogram in ``u_hist``.
+2. Bucket sort turns the counts into bucket start pointers, then reads the
+   image in raster order and scatters each pixel index into the sorted-list
+   bank of the same number. It clears the histogram when it is done.
+3. Flood reads the sorted list forward (dark regions) and then backward
+   (bright regions). For each pixel it finds the roots of its processed
+   neighbours in the parent-pointer memory and merges their component
+   records. Stability keeps the per-level touched sets and the record
+   histories, tests each plateau when it ends and passes the records of
+   stable regions to the ellipse fitter, which computes the descriptor.
+
+The image and sorted-list banks work in pairs: a tile loaded into image
+bank k is sorted into list bank k and flooded from both. While flood works
+on tile n in bank k, the loader and bucket sort fill bank 1-k with tile
+n+1. The histogram macro is used by the loader and bucket sort only, so
+the loader starts a tile only when bucket sort is idle.
+
+Bank control
+~~~~~~~~~~~~
+
+Each bank pair k has a state, kept in the top level:
+
+========  ====================================  =====================
+state     meaning                               left when
+========  ====================================  =====================
+FREE      no tile                               loader starts bank k
+LOADING   loader writes the image               ``load_done``
+LOADED    waits for bucket sort                 bucket sort starts
+SORTING   bucket sort writes list k             ``sort_done``
+READY     waits for flood                       flood starts
+FLOODING  flood reads image k and list k        ``flood_done``
+========  ====================================  =====================
+
+The loader fills banks 0, 1, 0, 1 and so on, and takes a bank only when
+it is FREE and bucket sort is idle. Bucket sort and flood take banks in
+the same order. Every stage starts in the cycle after its start condition
+is seen, so the order of these events is fixed.
+
+Memory formats
+--------------
+
+Pixel index
+  ``i = 32*y + x`` for the pixel in row y, column x. The pixel stream
+  carries the tile in raster order with pixel ``4*b + j`` in bits
+  ``8*j+7:8*j`` of beat b.
+
+Image banks (``u_img0``, ``u_img1``)
+  Word i holds the gray value of pixel i.
+
+Histogram (``u_hist``)
+  Word g holds the count of gray value g while the loader works, the
+  running write pointer of bucket g during the scatter, and zero between
+  tiles. After a core reset bucket sort clears it before the first tile
+  (256 cycles).
+
+Sorted lists (``u_sort0``, ``u_sort1``)
+  Entry j (list position) is 16 bits, ``{6'b0, i}``, in word ``j>>1``,
+  bits 15:0 for even j and 31:16 for odd j. The list is ordered by gray
+  value and, within a gray value, by pixel index.
+
+Parent pointers (``u_parent``)
+  Entry i is 16 bits in word ``i>>1`` (bits 15:0 for even i, 31:16 for
+  odd i). Bit 15 is the root flag. A root entry holds its record index in
+  bits 7:0. Any other entry holds its parent's pixel index in bits 9:0.
+  Entries are written with byte masks, so a write changes one entry only.
+
+Component records (``u_rec0`` to ``u_rec3``)
+  Record r is word r of all four macros, 128 bits, bits 31:0 in
+  ``u_rec0`` up to bits 127:96 in ``u_rec3``.
+
+  =========  =====  ===========================================
+  bits       width  field
+  =========  =====  ===========================================
+  10:0       11     area (pixels)
+  25:11      15     sum of x
+  40:26      15     sum of y
+  60:41      20     sum of x*x
+  80:61      20     sum of y*y
+  100:81     20     sum of x*y
+  103:101    3      length of the previous plateau ``plen``, saturated at 7
+  111:104    8      birth level
+  119:112    8      plateau start level ``start``
+  127:120    8      previous plateau area ``prev``, saturated at 255
+  =========  =====  ===========================================
+
+  The sums fit because a tile has at most 1,024 pixels with coordinates
+  up to 31 (31 * 31 * 1,024 = 984,064 < 2^20). Flood writes bytes 0 to
+  12 and byte 15, and writes byte 13 and byte 14 only when it allocates
+  the record. Stability writes byte 14 only. The byte masks keep the two
+  writers apart.
+
+Levels and passes
+-----------------
+
+The forward pass takes the list from position 0 to 1,023 with pass level
+``L = g``. The backward pass takes it from 1,023 down to 0 with
+``L = 255 - g``. Birth and plateau levels in the records are pass levels.
+Before each pass flood clears the processed bitmap, the record allocation
+bitmap and both touched sets. Parent entries and records need no clearing,
+because an entry is only read once its pixel is processed in the current
+pass, and a record only once it is allocated.
+
+A level closes when the next pixel's pass level differs from the current
+one, and at the end of each pass.
+
+Stability rule
+--------------
+
+A component's area is constant between the levels at which it is touched
+(a pixel joins it, or it takes part in a union). Such a run of levels is a
+plateau. The record keeps the level at which the current plateau started
+(``start``), and the area and length of the plateau before it (``prev``,
+saturated at 255, and ``plen``, saturated at 7). When a component is
+touched for the first time in level L, its plateau ``[start, L-1]`` with
+area ``a`` has ended, and stability tests it. Let ``n = L - start``. The
+growth over ``delta`` levels at the plateau's last level is
+
+- ``G = 0`` when ``n >= delta``, because the area did not change over the
+  last ``delta`` levels;
+- ``G = a - prev`` when ``n + plen > delta``, because the level ``delta``
+  below the plateau's end then falls in the previous plateau;
+- unknown otherwise, and the plateau is not stable.
+
+The region is stable when G is known, ``min_area <= a <= max_area`` and
+``256*G <= max_variation*a``.
+
+While the area is constant, the growth over a window of ``delta`` levels
+can only fall as the window moves up, so within a plateau it is smallest
+at the plateau's last level. That is where the rule looks. The rule never
+counts growth that it cannot see: where the window reaches back past the
+previous plateau, or past a length that saturated at 7, the plateau is not
+reported. On a ramp, where the area grows at every level, nothing is
+reported.
+
+Take a dark character of 40 pixels at gray 50 on a background of 200 with
+``delta = 5``. The character is born and completed at level 50. The next
+touch comes at level 200, when the background reaches it, so n = 150 and
+G = 0, and the region is reported with area 40 and gray 199.
+
+A component born in level L (a pixel with no processed neighbour) gets
+``birth = start = L`` and ``prev = plen = 0``. It is not tested or marked
+as touched in its own birth level. At the end of each pass, the component
+that holds the last pixel is tested with ``L = 256``. All pixels of the
+tile are 4-connected by then, so it is the only live component unless a
+component overflow skipped pixels.
+
+A stable plateau is reported once, with the record as it was at the
+plateau's end (area and sums before the touch) and the gray value of the
+plateau's last level (pass level ``L-1``).
+
+The test is made at the first touch, and not at the level close, because
+only then does flood still hold the record as it was during the plateau.
+A component that no pixel touches for many levels is therefore tested
+when it is next touched, whether it then grows or loses a union.
+
+After the test, the new plateau starts at L. Flood writes
+``prev = min(255, a)`` and ``plen = min(7, n)`` into the record it keeps,
+and marks the record in the touched set of level L. When level L closes,
+stability writes ``start = L`` into every record of that set.
+
+Touched sets
+~~~~~~~~~~~~
+
+There are two touched sets of 256 flags, used by alternate levels. Flood
+sets a flag when it touches a record for the first time in the open
+level, and clears the flag in both sets when a record is freed by a
+union. When a level closes, its set becomes the closed set, and stability
+drains it: it finds the lowest flagged record, writes ``start`` for it on
+``u_rec3`` port 0 (byte 14) and clears the flag, one record a cycle in
+cycles where flood does not write ``u_rec3``. Flood stalls at a level
+close until the older set is empty.
+
+A flagged record in the closed set has not had its ``start`` written yet.
+When flood tests such a record it takes ``start`` as the closed level.
+When stability writes ``start`` for the record that flood holds in its
+survivor register, the register's copy is updated in the same cycle.
+
+The sets hold 256 flags, one for every record, so they cannot overflow
+however many components a level touches.
+
+Flood schedule
+--------------
+
+Flood has to finish two passes of 1,024 pixels within the 8,192-cycle
+tile interval, so it works on up to three pixels at once: two in the find
+stage and one in the merge stage. The reference model describes every
+cycle of this schedule, and the trailer of each tile carries flood's cycle
+count, so the testbench holds the RTL to it exactly.
+
+Prefetch
+~~~~~~~~
+
+The prefetch reads the sorted list (two entries a word, forward from word
+0 or backward from word 511) and then the gray value of each pixel from
+the image bank, into a FIFO of four pixels. It reads a list word when it
+holds at most two entries with the words in flight counted twice, and an
+image byte when the FIFO and the image reads in flight hold fewer than
+four. The first pixel of a pass can be taken in the pass's seventh cycle.
+
+Find stage
+~~~~~~~~~~
+
+A pixel enters the find stage when a slot is free. Its neighbours are
+taken in the order up, left, right, down. A neighbour that is still in
+flight (in the merge stage or in the other find slot) is marked as
+forwarded and costs no read. Any other processed neighbour gets a lane
+that reads its parent entry. Each cycle the oldest pending lane that is
+not on a word that port 0 writes in this cycle takes port 1, and, when the
+merge stage does not write, the next pending lane takes port 0. When the
+data comes back two cycles later, a root entry ends the lane with its
+record index, and so does a pointer to the survivor's root. Any other
+pointer is read in the same cycle as the next hop. The non-root nodes on
+a path, except the last, are kept for path compression.
+
+Merge stage
+~~~~~~~~~~~
+
+The merge stage takes the oldest find slot once all its lanes have ended.
+If the pixel's level differs from the open level, it first spends a cycle
+closing the level, after waiting until the closed touched set is empty.
+
+It then resolves the roots. A forwarded neighbour takes the root that its
+pixel ended with, and a root that lost a union in either of the last two
+merges is replaced by the winner of that union, in order, so that reads
+made before those writes still give the right root. Duplicate roots are
+dropped. The merge waits until the snapshot buffer has a free slot for
+each root, since each may end a plateau.
+
+=============================  =============================================
+case                           cycles
+=============================  =============================================
+no roots (new component)       1: the survivor is written back, a record
+                               is allocated and the pixel's entry is
+                               written as a root
+only the survivor's root       1 + path compressions: the pixel joins the
+                               survivor in the first cycle and its entry is
+                               written
+k other roots                  k + 2 + writes: record reads in cycles 0 to
+                               k-1, merges in cycles 2 to k+1, then one
+                               parent write a cycle (the pixel's entry,
+                               each loser's root, path compressions)
+=============================  =============================================
+
+When the survivor is not among the roots, it is written back in cycle 0
+and the first record read replaces it. A pixel that needs a new record
+when all 256 are live sets the overflow bit, joins nothing and stays
+unprocessed, so no later find reads its entry.
+
+The winner of a union is the larger component. A tie goes to the lower
+root pixel index. The loser's record is freed, its flags are cleared in
+both touched sets, and its root entry is pointed at the winner.
+
+Stability beside flood
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stability drains the closed touched set, one record a cycle, lowest index
+first. It skips a cycle when flood writes a record in it, and when the
+record it would write is the one that flood reads in this or the previous
+cycle, because that read must see either the old byte with the flag still
+set or the new byte.
+
+End of a pass and of a tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the last pixel of a pass has left the merge stage, flood tests the
+survivor with level 256 (waiting for a free snapshot slot if needed). The
+backward pass starts in the next cycle with cleared bitmaps and touched
+sets. After the backward pass, flood pushes the end-of-tile token, whose
+cycle count runs from the tile's cycle 0 to the token's cycle inclusive.
+The top level starts the next tile two cycles after the token.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+The model gives these flood cycle counts (both passes) with the default
+configuration. ``model/cycle_report.py`` prints them.
+
+Descriptors
+-----------
+
+Each stable region gives two beats on the descriptor stream, and each tile
+ends with a trailer beat that carries ``desc_tlast``, whether or not the
+tile had regions. Regions of the forward pass come first, in the order in
+which their plateaus ended, then those of the backward pass.
+
+Region beat 0:
+
+========  =====================================================
+bits      field
+========  =====================================================
+63:60     4'h1
+59        polarity (0 dark region, forward pass; 1 bright region)
+58:51     gray value of the plateau's last level
+50:40     area
+39:34     zero
+33:17     centroid x, 5 integer and 12 fraction bits
+16:0      centroid y, 5 integer and 12 fraction bits
+========  =====================================================
+
+Region beat 1:
+
+========  =====================================================
+bits      field
+========  =====================================================
+63:43     variance of x, 9 integer and 12 fraction bits
+42:22     variance of y, 9 integer and 12 fraction bits
+21:0      covariance of x and y, two's complement, 12 fraction bits
+========  =====================================================
+
+Trailer:
+
+========  =====================================================
+bits      field
+========  =====================================================
+63:60     4'hF
+59:44     tile number (tiles since core reset, from 0)
+43:32     regions in this tile
+31        component overflow in this tile
+30:16     zero
+15:0      flood cycles of this tile, saturated at 65,535
+========  =====================================================
+
+The ellipse fitter computes, with integer division that rounds down,
+
+- ``cx = (sum_x * 4096) / a`` and ``cy = (sum_y * 4096) / a``;
+- ``exx = (sum_xx * 4096) / a``, ``eyy`` and ``exy`` alike;
+- ``var_x = max(0, exx - (cx * cx) / 4096)``, ``var_y`` alike;
+- ``cov = exy - (cx * cy) / 4096``, where the division rounds toward
+  minus infinity and is exact for the products here, which are never
+  negative.
+
+Twelve fraction bits keep the centroid's rounding error in the squared
+term under 0.02 pixel squared. With six, a one-pixel-wide stroke at the
+tile's right edge read a variance of 0.96 instead of 0.045.
+
+The fitter is busy for exactly 160 cycles a region, counted from the
+cycle it takes a snapshot. It pushes beat 0 into the descriptor queue in
+its cycle 158 and beat 1 in cycle 159, and takes the next snapshot in
+cycle 160 at the earliest. A full queue holds it in place. An end-of-tile
+token takes two cycles: the trailer is pushed in the cycle after the
+token is taken.
+
+Units
+-----
+
+=====================  ===================================================
+module                 job
+=====================  ===================================================
+``mser``               top level: units, macro wrappers, bank control
+``mser_loader``        pixel stream, image write, histogram count
+``mser_bucket_sort``   prefix pass, scatter into the sorted list, clear
+``mser_flood``         both passes: finds, unions, survivor register
+``mser_stability``     touched sets, plateau test, snapshot buffer
+``mser_ellipse``       serial divider and moments, trailer
+``mser_desc_queue``    ``DESC_DEPTH`` beats, descriptor stream master
+``mser_regs``          APB registers, configuration and status crossings
+``mser_sram_image``    wrapper of sky130_sram_1kbyte_1rw1r_8x1024_8
+``mser_sram_hist``     wrapper of sky130_sram_1kbyte_1rw1r_32x256_8
+``mser_sram_list``     wrapper of sky130_sram_2kbyte_1rw1r_32x512_8
+``mser_sram_parent``   wrapper of sky130_sram_2kbyte_1rw1r_32x512_8
+``mser_sram_record``   wrapper of sky130_sram_1kbyte_1rw1r_32x256_8
+``mser_clock_gate``    wrapper of sky130_fd_sc_hd__sdlclkp
+``mser_sync``          two-flop synchronizer
+``mser_reset_sync``    reset synchronizer with test bypass
+=====================  ===================================================
+
+Memory access
+~~~~~~~~~~~~~
+
+Every wrapper presents its ports as requests: in a cycle t a unit drives
+an enable, an address and, for port 0, write data and a byte mask. The
+macro captures them at the end of cycle t, and the read data is in the
+wrapper's output register during cycle t+2, until the next read of that
+port. Port 0 of each macro is read-write and port 1 is read-only.
+
+Two entries share a parent word, and the macros leave a read of port 1
+undefined when port 0 writes the same word in the same cycle. The units
+never request that. Each dual-port wrapper compares the two word
+addresses in every cycle, and its assertion fails the testbench when a
+write on port 0 and a read on port 1 meet on one word.
+
+=============  ============  =====================  ======================
+instance       wrapper       port 0                 port 1
+=============  ============  =====================  ======================
+``u_img0/1``   image         loader writes; bucket  unused
+                             sort and flood read
+``u_hist``     hist          loader and bucket      loader and bucket
+                             sort write             sort read
+``u_sort0/1``  list          bucket sort writes,    unused
+                             flood reads
+``u_parent``   parent        flood reads and        flood reads
+                             writes
+``u_rec0..3``  record        flood writes, stabil-  flood reads
+                             ity writes byte 14
+=============  ============  =====================  ======================
+
+Unit handshakes
+~~~~~~~~~~~~~~~
+
+The top level keeps the two bank states and connects each macro's port to
+the unit that owns its bank. Handshakes are single-cycle pulses.
+
+- ``load_grant`` (top to loader, level): the loader's next bank is FREE,
+  bucket sort is idle and the histogram is clear. The loader answers with
+  ``load_done`` after the 1,024th pixel write.
+- ``sort_start`` (top to bucket sort): the oldest LOADED bank, given on
+  ``sort_bank``. Bucket sort answers with ``sort_done`` after its last
+  list write and holds ``sort_busy`` from ``sort_start`` until the
+  histogram is clear again. After a core reset ``sort_busy`` is high
+  while it clears the histogram.
+- ``flood_start`` (top to flood): the oldest READY bank, on
+  ``flood_bank``. Flood answers with ``flood_done`` when it has handed
+  the end-of-tile token to stability.
+
+Snapshot path
+~~~~~~~~~~~~~
+
+Stability's snapshot buffer is a FIFO of ``SNAP_DEPTH`` entries. An entry
+pushed in cycle t can be taken from cycle t+1, and a slot freed in cycle
+t can be filled from cycle t+1. Each entry is a region snapshot (kind 0)
+or an end-of-tile token (kind 1).
+
+=============  =====  =================================================
+field          width  region snapshot / end-of-tile token
+=============  =====  =================================================
+kind           1      0 / 1
+polarity       1      pass / unused
+gray           8      gray value of the plateau's last level / unused
+area           11     area / bit 0 is the tile's component overflow
+sum_x          15     sum of x / unused
+sum_y          15     sum of y / unused
+sum_xx         20     sum of x*x / bits 15:0 are the flood cycles
+sum_yy         20     sum of y*y / unused
+sum_xy         20     sum of x*y / unused
+=============  =====  =================================================
+
+The fitter takes an entry in a cycle where it is idle and the buffer is
+not empty. Taking a region at cycle t, it is busy until t+159 and pushes
+its two beats in t+158 and t+159. Taking a token at cycle t, it pushes
+the trailer in t+1. A full descriptor queue holds the push, and every
+later step, until it has room.
