@@ -69,19 +69,19 @@ register while the core has not yet taken the previous configuration
 change (see below). Addresses not in the table give ``apb_pslverr`` and
 read 0. Reserved bits read 0 and ignore writes.
 
-=======  ==============  ====  =========  ==============================================
-address  name            kind  reset      fields
-=======  ==============  ====  =========  ==============================================
-0x000    CTRL            RW    0x1        bit 0 enable; bit 1 reserved
-0x004    DELTA           RW    0x5        bits 7:0 delta, in levels
-0x008    MIN_AREA        RW    0x10       bits 10:0 smallest region area, in pixels
-0x00C    MAX_AREA        RW    0x200      bits 10:0 largest region area, in pixels
-0x010    MAX_VARIATION   RW    0x40       bits 7:0 largest growth over delta, in 1/256 of the area
-0x014    STATUS          W1C   0x0        bit 0 component overflow; bit 1 framing error
-0x018    TILE_COUNT      RO    0x0        bits 15:0 trailers sent since core reset
-0x01C    REGION_COUNT    RO    0x0        bits 15:0 regions sent since core reset
-0x020    VERSION         RO    0x4D530001 identifies the design and its revision
-=======  ==============  ====  =========  ==============================================
+=======  =============  ====  ==========  ========================================================
+address  name           kind  reset       fields
+=======  =============  ====  ==========  ========================================================
+0x000    CTRL           RW    0x1         bit 0 enable; bit 1 reserved
+0x004    DELTA          RW    0x5         bits 7:0 delta, in levels
+0x008    MIN_AREA       RW    0x10        bits 10:0 smallest region area, in pixels
+0x00C    MAX_AREA       RW    0x200       bits 10:0 largest region area, in pixels
+0x010    MAX_VARIATION  RW    0x40        bits 7:0 largest growth over delta, in 1/256 of the area
+0x014    STATUS         W1C   0x0         bit 0 component overflow; bit 1 framing error
+0x018    TILE_COUNT     RO    0x0         bits 15:0 trailers sent since core reset
+0x01C    REGION_COUNT   RO    0x0         bits 15:0 regions sent since core reset
+0x020    VERSION        RO    0x4D530001  identifies the design and its revision
+=======  =============  ====  ==========  ========================================================
 
 Configuration
 ~~~~~~~~~~~~~

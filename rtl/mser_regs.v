@@ -2,8 +2,8 @@
 // change goes to the core as a held word with a request toggle, the core copies
 // it into its staging registers and answers with an acknowledge toggle, and a
 // further configuration write waits for that answer. Status comes back the same
-// way, sent again as soon as the last word is acknowledged, and a reset of
-// either side leads to a fresh copy of the configuration.
+// way, sent again as soon as the last word is acknowledged. After a reset of
+// either side the core gets a fresh copy of the configuration.
 module mser_regs (
     input  wire        pclk,
     input  wire        presetn,
