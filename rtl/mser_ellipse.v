@@ -1,8 +1,8 @@
-// Ellipse fitter. A region snapshot runs on a fixed 160-cycle schedule kept by
-// one step counter: a serial restoring divider gives cx, cy, exy, exx and eyy
-// one quotient bit a cycle, and a serial shift-add multiplier forms cx*cy,
+// Ellipse fitter. Each region snapshot runs through a fixed 160-cycle schedule
+// counted by step. A serial restoring divider gives cx, cy, exy, exx and eyy
+// one quotient bit a cycle, while a serial shift-add multiplier forms cx*cy,
 // cx*cx and cy*cy alongside the last three divisions. The two region beats go
-// out in steps 158 and 159, and an end-of-tile token gives the trailer in step 1.
+// out in steps 158 and 159, and an end-of-tile token gives its trailer in step 1.
 
 module mser_ellipse (
     input  wire        clk,
@@ -27,6 +27,7 @@ module mser_ellipse (
 );
 
     // Schedule
+    // Each load step stores the finished result and starts the next division.
     localparam [7:0] STEP_CY_LOAD = 8'd18;
     localparam [7:0] STEP_XY_LOAD = 8'd36;
     localparam [7:0] STEP_XY_MUL  = 8'd37;
@@ -113,11 +114,11 @@ module mser_ellipse (
     end
 
     // Divider
-    // A quotient below 2^17 (2^22 for the second moments) leaves the top
-    // numerator bits as a starting remainder below the area, so only the low
-    // 17 or 22 numerator bits are shifted through. This holds for any
-    // consistent set of sums, whose coordinates are at most 31.
-    // A trial of 2048 or more always fits, since it is below twice the area.
+    // We shift only the low 17 (or 22) numerator bits through and start from
+    // the bits above them as the remainder. That is exact while the quotient
+    // is below 2^17 (2^22), which holds for any real region because its
+    // coordinates are at most 31. A trial of 2048 or more always fits, since
+    // it is below twice the area.
     wire [11:0] trial = {remainder, quotient[21]};
     wire [11:0] difference = {1'b0, trial[10:0]} - {1'b0, area};
     wire        fits = trial[11] || !difference[11];
@@ -151,9 +152,8 @@ module mser_ellipse (
     // Multiplier
     // The multiplier bits leave product_low at the bottom while the finished
     // low product bits enter at the top, so {product_high, product_low} is the
-    // whole product after 17 steps.
-    // The multiplicand select is a register so that the step decode stays
-    // out of the adder's carry path.
+    // whole product after 17 steps. The multiplicand select is a register to
+    // keep the step decode out of the adder's carry path.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             square_y <= 1'b0;
