@@ -61,7 +61,10 @@ module mser_loader (
     wire last_pixel = beat_end && (beat_addr == 8'd255);
     wire tile_end = stage3_valid && stage3_last;
 
-    wire       loading_next = start || (loading && !tile_end);
+    // A tile that has taken no beat yet is given up when enable falls.
+    wire withdraw = loading && (beats_taken == 9'd0) && !accept && !enable;
+
+    wire       loading_next = start || (loading && !tile_end && !withdraw);
     wire [8:0] beats_next = start ? 9'd0 : beats_taken + {8'd0, accept};
     wire       full_next = accept || (beat_full && !beat_end);
     wire [1:0] lane_next = lane + {1'b0, beat_full};

@@ -1,0 +1,1161 @@
+// Flood takes a tile's sorted list forward (dark regions) and then backward
+// (bright regions). A prefetch feeds pixels with their gray values into two
+// find slots, which follow the parent pointers of each pixel's processed
+// neighbours to their roots, and a merge stage joins the pixel to those roots
+// in the record memory around one survivor register. The schedule follows the
+// reference model cycle by cycle, including every stall.
+module mser_flood #(
+    parameter TIE_BIRTH  = 0,
+    parameter PATH_DEPTH = 9
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire [7:0]   cfg_delta,
+    input  wire [10:0]  cfg_min_area,
+    input  wire [10:0]  cfg_max_area,
+    input  wire [7:0]   cfg_max_variation,
+
+    input  wire         flood_start,
+    output wire         flood_busy,
+    output wire         flood_done,
+
+    output wire         img_en,
+    output wire [9:0]   img_addr,
+    input  wire [7:0]   img_rdata,
+    output wire         list_en,
+    output wire [8:0]   list_addr,
+    input  wire [31:0]  list_rdata,
+
+    output wire         par0_en,
+    output wire         par0_we,
+    output wire [8:0]   par0_addr,
+    output wire [31:0]  par0_wdata,
+    output wire [3:0]   par0_wmask,
+    input  wire [31:0]  par0_rdata,
+    output wire         par1_en,
+    output wire [8:0]   par1_addr,
+    input  wire [31:0]  par1_rdata,
+
+    output wire         rec0_en,
+    output wire         rec0_we,
+    output wire [7:0]   rec0_addr,
+    output wire [127:0] rec0_wdata,
+    output wire [15:0]  rec0_wmask,
+    output wire         rec1_en,
+    output wire [7:0]   rec1_addr,
+    input  wire [127:0] rec1_rdata,
+
+    output wire         snap_valid,
+    input  wire         snap_ready,
+    output wire         snap_kind,
+    output wire         snap_polarity,
+    output wire [7:0]   snap_gray,
+    output wire [10:0]  snap_area,
+    output wire [14:0]  snap_sum_x,
+    output wire [14:0]  snap_sum_y,
+    output wire [19:0]  snap_sum_xx,
+    output wire [19:0]  snap_sum_yy,
+    output wire [19:0]  snap_sum_xy,
+
+    output wire         overflow_event
+);
+
+    localparam [1:0] IDLE     = 2'd0;
+    localparam [1:0] RUN      = 2'd1;
+    localparam [1:0] PASS_END = 2'd2;
+    localparam [1:0] TOKEN    = 2'd3;
+
+    localparam [1:0] RESOLVED = 2'd0;
+    localparam [1:0] PENDING  = 2'd1;
+    localparam [1:0] INFLIGHT = 2'd2;
+
+    localparam CANDIDATES = 4 * PATH_DEPTH;
+    localparam PATH_BITS  = 10 * PATH_DEPTH;
+
+    integer k;
+    integer l;
+    integer p;
+
+    // ------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------
+
+    reg  [1:0]   state;
+    reg          polarity;
+    reg  [7:0]   delta;
+    reg  [10:0]  min_area;
+    reg  [10:0]  max_area;
+    reg  [7:0]   max_variation;
+    reg  [15:0]  tile_cycles;
+    reg          tile_overflow;
+
+    reg  [9:0]   list_word;
+    reg  [1:0]   list_pipe;
+    reg  [39:0]  entry;
+    reg  [2:0]   entry_count;
+    reg  [1:0]   image_pipe;
+    reg  [19:0]  image_pixel;
+    reg  [39:0]  fifo_pixel;
+    reg  [31:0]  fifo_gray;
+    reg  [2:0]   fifo_count;
+    reg  [10:0]  taken;
+    reg  [10:0]  finished;
+
+    reg  [1:0]   slot_valid;
+    reg          slot_older;
+    reg  [19:0]  slot_pixel;
+    reg  [15:0]  slot_gray;
+    reg  [7:0]   lane_exists;
+    reg  [7:0]   lane_forward;
+    reg  [15:0]  lane_state;
+    reg  [79:0]  lane_node;
+    reg  [79:0]  lane_root;
+    reg  [63:0]  lane_rec;
+    reg  [31:0]  lane_length;
+    reg  [8*PATH_BITS-1:0] lane_path;
+
+    reg  [1:0]   read1_valid;
+    reg  [19:0]  read1_node;
+    reg  [1:0]   read0_valid;
+    reg  [19:0]  read0_node;
+
+    reg          merge_valid;
+    reg          merge_started;
+    reg  [2:0]   merge_step;
+    reg  [9:0]   merge_pixel;
+    reg  [7:0]   merge_level;
+    reg  [39:0]  merge_single;
+    reg  [3:0]   merge_exists;
+    reg  [3:0]   merge_forward;
+    reg  [39:0]  merge_node;
+    reg  [39:0]  merge_root;
+    reg  [31:0]  merge_rec;
+    reg  [15:0]  merge_length;
+    reg  [4*PATH_BITS-1:0] merge_path;
+    reg          merge_inside;
+    reg  [2:0]   merge_count;
+    reg  [39:0]  merge_new_root;
+    reg  [31:0]  merge_new_rec;
+    reg  [29:0]  merge_losers;
+    reg  [1:0]   merge_loser_count;
+    reg          merge_touched;
+    reg  [2:0]   merge_write;
+    reg  [CANDIDATES-1:0] merge_gone;
+
+    reg          survivor_valid;
+    reg  [9:0]   survivor_root;
+    reg  [7:0]   survivor_rec;
+    reg          survivor_new;
+    reg  [10:0]  survivor_area;
+    reg  [14:0]  survivor_sum_x;
+    reg  [14:0]  survivor_sum_y;
+    reg  [19:0]  survivor_sum_xx;
+    reg  [19:0]  survivor_sum_yy;
+    reg  [19:0]  survivor_sum_xy;
+    reg  [2:0]   survivor_plen;
+    reg  [7:0]   survivor_birth;
+    reg  [7:0]   survivor_start;
+    reg  [7:0]   survivor_prev;
+
+    reg  [1:0]   history_valid;
+    reg  [19:0]  history_pixel;
+    reg  [1:0]   history_joined;
+    reg  [19:0]  history_root;
+    reg  [15:0]  history_rec;
+    reg  [59:0]  history_losers;
+    reg  [3:0]   history_loser_count;
+
+    reg  [255:0] alloc;
+
+    wire [1023:0] processed;
+
+    // Stability signals
+    wire [7:0]   level_open;
+    wire         level_open_valid;
+    wire [7:0]   level_closed;
+    wire         query_open;
+    wire         query_closed;
+    wire         drain_valid;
+    wire [7:0]   drain_rec;
+    wire [7:0]   drain_level;
+    wire [3:0]   snap_count;
+
+    // ------------------------------------------------------------------
+    // Tile control
+    // ------------------------------------------------------------------
+
+    wire unused_bits = &{1'b0, list_rdata[31:26], list_rdata[15:10], entry_next[59:40],
+                          fifo_pixel_next[59:40], fifo_gray_next[47:32], value[14:10], remaining_found};
+
+    wire run         = (state == RUN);
+    wire snap_room   = (snap_count != 4'd8);
+    wire pass_test   = (state == PASS_END) && snap_room;
+    wire token_push  = (state == TOKEN) && snap_room;
+    wire tile_start  = (state == IDLE) && flood_start;
+    wire pass_init   = tile_start || (pass_test && !polarity);
+    wire merge_finish;
+    wire merge_joined;
+    wire pass_last   = merge_finish && (finished == 11'd1023);
+    wire overflow_now;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            polarity <= 1'b0;
+            tile_cycles <= 16'd0;
+            tile_overflow <= 1'b0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (flood_start) begin
+                        state <= RUN;
+                    end
+                end
+                RUN: begin
+                    if (pass_last) begin
+                        state <= PASS_END;
+                    end
+                end
+                PASS_END: begin
+                    if (pass_test) begin
+                        state <= polarity ? TOKEN : RUN;
+                    end
+                end
+                default: begin
+                    if (token_push) begin
+                        state <= IDLE;
+                    end
+                end
+            endcase
+            if (pass_init) begin
+                polarity <= !tile_start;
+            end
+            if (tile_start) begin
+                tile_cycles <= 16'd1;
+            end else if (tile_cycles != 16'hFFFF) begin
+                tile_cycles <= tile_cycles + 16'd1;
+            end
+            if (tile_start) begin
+                tile_overflow <= 1'b0;
+            end else if (overflow_now) begin
+                tile_overflow <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tile_start) begin
+            delta <= cfg_delta;
+            min_area <= cfg_min_area;
+            max_area <= cfg_max_area;
+            max_variation <= cfg_max_variation;
+        end
+    end
+
+    assign flood_busy = (state != IDLE);
+    assign flood_done = token_push;
+    assign overflow_event = overflow_now;
+
+    // ------------------------------------------------------------------
+    // Prefetch
+    // ------------------------------------------------------------------
+
+    wire       find_start;
+    wire [1:0] list_busy   = {1'b0, list_pipe[0]} + {1'b0, list_pipe[1]};
+    wire [2:0] image_busy  = {2'd0, image_pipe[0]} + {2'd0, image_pipe[1]};
+    wire       image_issue = run && (entry_count != 3'd0) && ((fifo_count + image_busy) < 3'd4);
+    wire       list_issue  = run && !list_word[9] && (({1'b0, entry_count} + {1'b0, list_busy, 1'b0}) <= 4'd2);
+    wire [9:0] list_first  = polarity ? list_rdata[25:16] : list_rdata[9:0];
+    wire [9:0] list_second = polarity ? list_rdata[9:0] : list_rdata[25:16];
+
+    reg  [59:0] entry_next;
+    reg  [2:0]  entry_count_next;
+    reg  [59:0] fifo_pixel_next;
+    reg  [47:0] fifo_gray_next;
+    reg  [2:0]  fifo_count_next;
+
+    always @(*) begin
+        entry_next = {20'd0, entry};
+        entry_count_next = entry_count;
+        if (image_issue) begin
+            entry_next = {30'd0, entry[39:10]};
+            entry_count_next = entry_count - 3'd1;
+        end
+        if (list_pipe[1]) begin
+            entry_next[10*entry_count_next +: 20] = {list_second, list_first};
+            entry_count_next = entry_count_next + 3'd2;
+        end
+    end
+
+    always @(*) begin
+        fifo_pixel_next = {20'd0, fifo_pixel};
+        fifo_gray_next = {16'd0, fifo_gray};
+        fifo_count_next = fifo_count;
+        if (find_start) begin
+            fifo_pixel_next = {30'd0, fifo_pixel[39:10]};
+            fifo_gray_next = {24'd0, fifo_gray[31:8]};
+            fifo_count_next = fifo_count - 3'd1;
+        end
+        if (image_pipe[1]) begin
+            fifo_pixel_next[10*fifo_count_next +: 10] = image_pixel[19:10];
+            fifo_gray_next[8*fifo_count_next +: 8] = img_rdata;
+            fifo_count_next = fifo_count_next + 3'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            list_word <= 10'd0;
+            list_pipe <= 2'd0;
+            entry_count <= 3'd0;
+            image_pipe <= 2'd0;
+            fifo_count <= 3'd0;
+            taken <= 11'd0;
+        end else if (pass_init) begin
+            list_word <= 10'd0;
+            list_pipe <= 2'd0;
+            entry_count <= 3'd0;
+            image_pipe <= 2'd0;
+            fifo_count <= 3'd0;
+            taken <= 11'd0;
+        end else begin
+            list_word <= list_word + {9'd0, list_issue};
+            list_pipe <= {list_pipe[0], list_issue};
+            entry_count <= entry_count_next;
+            image_pipe <= {image_pipe[0], image_issue};
+            fifo_count <= fifo_count_next;
+            taken <= taken + {10'd0, find_start};
+        end
+    end
+
+    always @(posedge clk) begin
+        entry <= entry_next[39:0];
+        image_pixel <= {image_pixel[9:0], entry[9:0]};
+        fifo_pixel <= fifo_pixel_next[39:0];
+        fifo_gray <= fifo_gray_next[31:0];
+    end
+
+    assign list_en   = list_issue;
+    assign list_addr = polarity ? ~list_word[8:0] : list_word[8:0];
+    assign img_en    = image_issue;
+    assign img_addr  = entry[9:0];
+
+    // ------------------------------------------------------------------
+    // Find stage
+    // ------------------------------------------------------------------
+
+    wire        survivor_valid_next;
+    wire [9:0]  survivor_root_next;
+    wire [7:0]  survivor_rec_next;
+    wire        write_valid;
+    wire [9:0]  write_node;
+
+    // Read data of the parent entries issued two cycles ago
+    wire        arrive1       = read1_valid[1];
+    wire [9:0]  arrive1_node  = read1_node[19:10];
+    wire [15:0] arrive1_value = arrive1_node[0] ? par1_rdata[31:16] : par1_rdata[15:0];
+    wire        arrive0       = read0_valid[1];
+    wire [9:0]  arrive0_node  = read0_node[19:10];
+    wire [15:0] arrive0_value = arrive0_node[0] ? par0_rdata[31:16] : par0_rdata[15:0];
+
+    // New find
+    wire       new_slot  = slot_valid[0];
+    wire [9:0] new_pixel = fifo_pixel[9:0];
+    wire [7:0] new_gray  = fifo_gray[7:0];
+    wire [4:0] new_x     = new_pixel[4:0];
+    wire [4:0] new_y     = new_pixel[9:5];
+    wire       older_now = (slot_valid == 2'b11) ? slot_older : (slot_valid == 2'b10);
+
+    assign find_start = run && (slot_valid != 2'b11) && (fifo_count != 3'd0) && !taken[10];
+
+    wire [39:0] neighbour = {new_pixel + 10'd32, new_pixel + 10'd1, new_pixel - 10'd1, new_pixel - 10'd32};
+    wire [3:0]  neighbour_exists = {new_y != 5'd31, new_x != 5'd31, new_x != 5'd0, new_y != 5'd0};
+    reg  [3:0]  neighbour_in_flight;
+    reg  [3:0]  neighbour_processed;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            neighbour_in_flight[k] = (merge_valid && (neighbour[10*k +: 10] == merge_pixel)) ||
+                                     (slot_valid[0] && (neighbour[10*k +: 10] == slot_pixel[9:0])) ||
+                                     (slot_valid[1] && (neighbour[10*k +: 10] == slot_pixel[19:10]));
+            neighbour_processed[k] = processed[neighbour[10*k +: 10]];
+        end
+    end
+
+    // Arrivals, hops and new lanes
+    reg  [7:0]   lane_exists_next;
+    reg  [7:0]   lane_forward_next;
+    reg  [15:0]  lane_state_mid;
+    reg  [79:0]  lane_node_next;
+    reg  [79:0]  lane_root_next;
+    reg  [63:0]  lane_rec_next;
+    reg  [31:0]  lane_length_next;
+    reg  [8*PATH_BITS-1:0] lane_path_next;
+    reg          match1;
+    reg          match0;
+    reg  [15:0]  value;
+
+    always @(*) begin
+        lane_exists_next = lane_exists;
+        lane_forward_next = lane_forward;
+        lane_state_mid = lane_state;
+        lane_node_next = lane_node;
+        lane_root_next = lane_root;
+        lane_rec_next = lane_rec;
+        lane_length_next = lane_length;
+        lane_path_next = lane_path;
+        match1 = 1'b0;
+        match0 = 1'b0;
+        value = 16'd0;
+        for (l = 0; l < 8; l = l + 1) begin
+            match1 = arrive1 && (lane_node[10*l +: 10] == arrive1_node);
+            match0 = arrive0 && (lane_node[10*l +: 10] == arrive0_node);
+            value = match1 ? arrive1_value : arrive0_value;
+            if (slot_valid[l/4] && (lane_state[2*l +: 2] == INFLIGHT) && (match1 || match0)) begin
+                if (value[15]) begin
+                    lane_state_mid[2*l +: 2] = RESOLVED;
+                    lane_root_next[10*l +: 10] = lane_node[10*l +: 10];
+                    lane_rec_next[8*l +: 8] = value[7:0];
+                end else begin
+                    if (lane_length[4*l +: 4] < PATH_DEPTH) begin
+                        lane_path_next[PATH_BITS*l + 10*lane_length[4*l +: 4] +: 10] = lane_node[10*l +: 10];
+                    end
+                    lane_length_next[4*l +: 4] = lane_length[4*l +: 4] + 4'd1;
+                    if (survivor_valid_next && (value[9:0] == survivor_root_next)) begin
+                        lane_state_mid[2*l +: 2] = RESOLVED;
+                        lane_root_next[10*l +: 10] = value[9:0];
+                        lane_rec_next[8*l +: 8] = survivor_rec_next;
+                    end else begin
+                        lane_state_mid[2*l +: 2] = PENDING;
+                        lane_node_next[10*l +: 10] = value[9:0];
+                    end
+                end
+            end
+            if (find_start && (new_slot == l[2])) begin
+                lane_exists_next[l] = neighbour_exists[l%4] && (neighbour_in_flight[l%4] || neighbour_processed[l%4]);
+                lane_forward_next[l] = neighbour_in_flight[l%4];
+                lane_state_mid[2*l +: 2] = (neighbour_exists[l%4] && !neighbour_in_flight[l%4] && neighbour_processed[l%4]) ? PENDING : RESOLVED;
+                lane_node_next[10*l +: 10] = neighbour[10*(l%4) +: 10];
+                lane_root_next[10*l +: 10] = 10'd0;
+                lane_rec_next[8*l +: 8] = 8'd0;
+                lane_length_next[4*l +: 4] = 4'd0;
+            end
+        end
+    end
+
+    // Read issue: oldest pending lane on port 1, the next one on port 0
+    reg  [7:0]  pending;
+    reg  [7:0]  port1_lane;
+    reg  [7:0]  port0_lane;
+    reg         issue1_valid;
+    reg  [9:0]  issue1_node;
+    reg         issue0_valid;
+    reg  [9:0]  issue0_node;
+    reg  [15:0] lane_state_next;
+    reg  [2:0]  order;
+
+    always @(*) begin
+        pending = 8'd0;
+        port1_lane = 8'd0;
+        port0_lane = 8'd0;
+        issue1_valid = 1'b0;
+        issue1_node = 10'd0;
+        issue0_valid = 1'b0;
+        issue0_node = 10'd0;
+        lane_state_next = lane_state_mid;
+        order = 3'd0;
+        for (p = 0; p < 8; p = p + 1) begin
+            order = {older_now ^ (p >= 4), p[1:0]};
+            pending[order] = (lane_state_mid[2*order +: 2] == PENDING);
+        end
+        for (p = 0; p < 8; p = p + 1) begin
+            order = {older_now ^ (p >= 4), p[1:0]};
+            if (pending[order] && !issue1_valid &&
+                !(write_valid && (lane_node_next[10*order+1 +: 9] == write_node[9:1]))) begin
+                issue1_valid = 1'b1;
+                issue1_node = lane_node_next[10*order +: 10];
+                port1_lane[order] = 1'b1;
+            end
+        end
+        for (p = 0; p < 8; p = p + 1) begin
+            order = {older_now ^ (p >= 4), p[1:0]};
+            if (pending[order] && !port1_lane[order] && !issue0_valid && issue1_valid && !write_valid) begin
+                issue0_valid = 1'b1;
+                issue0_node = lane_node_next[10*order +: 10];
+                port0_lane[order] = 1'b1;
+            end
+        end
+        for (l = 0; l < 8; l = l + 1) begin
+            if (port1_lane[l] || port0_lane[l]) begin
+                lane_state_next[2*l +: 2] = INFLIGHT;
+            end
+        end
+    end
+
+    // Slot occupancy and hand-over to the merge stage
+    reg  [1:0] slot_busy;
+    reg  [1:0] slot_resolved;
+
+    always @(*) begin
+        slot_busy = slot_valid;
+        if (find_start) begin
+            slot_busy[new_slot] = 1'b1;
+        end
+        for (k = 0; k < 2; k = k + 1) begin
+            slot_resolved[k] = (lane_state_mid[8*k +: 8] == 8'd0);
+        end
+    end
+
+    wire merge_free = !merge_valid || merge_finish;
+    wire load_slot  = (slot_valid != 2'b00) ? older_now : new_slot;
+    wire merge_load = run && merge_free && slot_busy[load_slot] && slot_resolved[load_slot];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_valid <= 2'd0;
+            slot_older <= 1'b0;
+            lane_state <= 16'd0;
+            read1_valid <= 2'd0;
+            read0_valid <= 2'd0;
+        end else if (pass_init) begin
+            slot_valid <= 2'd0;
+            slot_older <= 1'b0;
+            lane_state <= 16'd0;
+            read1_valid <= 2'd0;
+            read0_valid <= 2'd0;
+        end else begin
+            slot_valid <= slot_busy & ~({1'b0, merge_load} << load_slot);
+            if (find_start) begin
+                slot_older <= !new_slot;
+            end
+            lane_state <= lane_state_next;
+            read1_valid <= {read1_valid[0], issue1_valid};
+            read0_valid <= {read0_valid[0], issue0_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (find_start) begin
+            slot_pixel[10*new_slot +: 10] <= new_pixel;
+            slot_gray[8*new_slot +: 8] <= new_gray;
+        end
+        lane_exists <= lane_exists_next;
+        lane_forward <= lane_forward_next;
+        lane_node <= lane_node_next;
+        lane_root <= lane_root_next;
+        lane_rec <= lane_rec_next;
+        lane_length <= lane_length_next;
+        lane_path <= lane_path_next;
+        read1_node <= {read1_node[9:0], issue1_node};
+        read0_node <= {read0_node[9:0], issue0_node};
+    end
+
+    // ------------------------------------------------------------------
+    // Merge stage: roots of the pixel's neighbours
+    // ------------------------------------------------------------------
+
+    function loser_of;
+        input [29:0] losers;
+        input [1:0]  count;
+        input [9:0]  root;
+        begin
+            loser_of = ((count > 2'd0) && (losers[9:0] == root)) ||
+                       ((count > 2'd1) && (losers[19:10] == root)) ||
+                       ((count > 2'd2) && (losers[29:20] == root));
+        end
+    endfunction
+
+    reg  [3:0]  root_valid;
+    reg  [39:0] root_pixel;
+    reg  [31:0] root_rec;
+    reg  [9:0]  node;
+    reg  [9:0]  root;
+    reg  [7:0]  rec;
+    reg         valid;
+
+    always @(*) begin
+        root_valid = 4'd0;
+        root_pixel = 40'd0;
+        root_rec = 32'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            node = merge_node[10*k +: 10];
+            root = merge_root[10*k +: 10];
+            rec = merge_rec[8*k +: 8];
+            valid = merge_exists[k];
+            if (merge_forward[k]) begin
+                if (history_valid[0] && (node == history_pixel[9:0])) begin
+                    valid = valid && history_joined[0];
+                    root = history_root[9:0];
+                    rec = history_rec[7:0];
+                    if (history_valid[1] && loser_of(history_losers[59:30], history_loser_count[3:2], root)) begin
+                        root = history_root[19:10];
+                        rec = history_rec[15:8];
+                    end
+                end else if (history_valid[1] && (node == history_pixel[19:10])) begin
+                    valid = valid && history_joined[1];
+                    root = history_root[19:10];
+                    rec = history_rec[15:8];
+                end else begin
+                    valid = 1'b0;
+                end
+            end else begin
+                if (history_valid[0] && loser_of(history_losers[29:0], history_loser_count[1:0], root)) begin
+                    root = history_root[9:0];
+                    rec = history_rec[7:0];
+                end
+                if (history_valid[1] && loser_of(history_losers[59:30], history_loser_count[3:2], root)) begin
+                    root = history_root[19:10];
+                    rec = history_rec[15:8];
+                end
+            end
+            root_valid[k] = valid;
+            root_pixel[10*k +: 10] = root;
+            root_rec[8*k +: 8] = rec;
+        end
+    end
+
+    // Distinct roots, the survivor among them, and the others in order
+    reg  [3:0]  root_unique;
+    reg  [3:0]  root_other;
+    reg         inside_now;
+    reg  [2:0]  roots_now;
+    reg  [2:0]  count_now;
+    reg  [39:0] new_root_now;
+    reg  [31:0] new_rec_now;
+    integer     j;
+
+    always @(*) begin
+        root_unique = root_valid;
+        root_other = 4'd0;
+        inside_now = 1'b0;
+        roots_now = 3'd0;
+        count_now = 3'd0;
+        new_root_now = 40'd0;
+        new_rec_now = 32'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            for (j = 0; j < k; j = j + 1) begin
+                if (root_valid[j] && (root_pixel[10*j +: 10] == root_pixel[10*k +: 10])) begin
+                    root_unique[k] = 1'b0;
+                end
+            end
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            if (root_unique[k]) begin
+                roots_now = roots_now + 3'd1;
+                if (survivor_valid && (root_pixel[10*k +: 10] == survivor_root)) begin
+                    inside_now = 1'b1;
+                end else begin
+                    root_other[k] = 1'b1;
+                end
+            end
+        end
+        for (k = 0; k < 4; k = k + 1) begin
+            if (root_other[k]) begin
+                new_root_now[10*count_now +: 10] = root_pixel[10*k +: 10];
+                new_rec_now[8*count_now +: 8] = root_rec[8*k +: 8];
+                count_now = count_now + 3'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Merge stage: steps
+    // ------------------------------------------------------------------
+
+    wire        need_close  = merge_valid && level_open_valid && (merge_level != level_open);
+    wire        level_start = merge_valid && !level_open_valid;
+    wire        snap_fits   = ({1'b0, roots_now} + snap_count) <= 4'd8;
+    wire        go          = run && merge_valid && !need_close && (merge_started || snap_fits);
+    wire        first_step  = go && !merge_started;
+    wire [2:0]  step        = merge_started ? merge_step : 3'd0;
+
+    wire        alloc_full;
+    wire [7:0]  free_rec;
+    wire        case_new    = first_step && !inside_now && (count_now == 3'd0);
+    wire        case_join   = first_step && inside_now && (count_now == 3'd0);
+    wire        touch_survivor = first_step && inside_now;
+    wire        write_back  = first_step && !inside_now && survivor_valid && !(case_new && alloc_full);
+    wire        merging     = go && merge_started && (merge_count != 3'd0) && (step >= 3'd2) &&
+                              (step <= merge_count + 3'd1);
+    wire        writing     = go && merge_started && ((merge_count == 3'd0) || (step >= merge_count + 3'd2));
+    wire        read_now    = (first_step && (count_now != 3'd0)) || (go && merge_started && (step < merge_count));
+    wire [7:0]  read_rec    = first_step ? new_rec_now[7:0] : merge_new_rec[8*step[1:0] +: 8];
+    wire [1:0]  challenger  = step[1:0] - 2'd2;
+    wire [9:0]  challenger_root = merge_new_root[10*challenger +: 10];
+    wire [7:0]  challenger_rec  = merge_new_rec[8*challenger +: 8];
+    wire        take        = merging && (step == 3'd2) && !merge_inside;
+
+    assign overflow_now = case_new && alloc_full;
+
+    // Record read two cycles ago
+    wire [10:0] record_area   = rec1_rdata[10:0];
+    wire [14:0] record_sum_x  = rec1_rdata[25:11];
+    wire [14:0] record_sum_y  = rec1_rdata[40:26];
+    wire [19:0] record_sum_xx = rec1_rdata[60:41];
+    wire [19:0] record_sum_yy = rec1_rdata[80:61];
+    wire [19:0] record_sum_xy = rec1_rdata[100:81];
+    wire [2:0]  record_plen   = rec1_rdata[103:101];
+    wire [7:0]  record_birth  = rec1_rdata[111:104];
+    wire [7:0]  record_start  = rec1_rdata[119:112];
+    wire [7:0]  record_prev   = rec1_rdata[127:120];
+
+    // First touch in the level
+    wire [7:0]  query_rec   = merging ? challenger_rec : survivor_rec;
+    wire [10:0] touch_area  = merging ? record_area : survivor_area;
+    wire [2:0]  touch_plen  = merging ? record_plen : survivor_plen;
+    wire [7:0]  touch_birth = merging ? record_birth : survivor_birth;
+    wire [7:0]  touch_start = merging ? record_start : survivor_start;
+    wire [7:0]  touch_prev  = merging ? record_prev : survivor_prev;
+    wire        first       = (touch_survivor || merging) && !query_open && (touch_birth != merge_level);
+    wire [7:0]  start_effective = query_closed ? level_closed : touch_start;
+    wire [7:0]  length      = merge_level - start_effective;
+    wire [2:0]  plen_next   = first ? ((length > 8'd7) ? 3'd7 : length[2:0]) : touch_plen;
+    wire [7:0]  start_next  = first ? start_effective : touch_start;
+    wire [7:0]  prev_next   = first ? ((touch_area > 11'd255) ? 8'd255 : touch_area[7:0]) : touch_prev;
+
+    // Union: larger area wins, a tie goes to the lower root pixel
+    wire        area_greater = record_area > survivor_area;
+    wire        area_equal   = record_area == survivor_area;
+    wire        birth_decides = (TIE_BIRTH != 0) && (record_birth != survivor_birth);
+    wire        tie_win      = birth_decides ? (record_birth < survivor_birth) : (challenger_root < survivor_root);
+    wire        wins         = area_greater || (area_equal && tie_win);
+    wire        replace      = take || (merging && wins);
+    wire        release_survivor   = merging && !take && wins;
+    wire        release_challenger = merging && !take && !wins;
+
+    // Sums
+    wire        add_single = touch_survivor || take;
+    wire [10:0] sum_area = (merging ? record_area : survivor_area) + (add_single ? 11'd1 : survivor_area);
+    wire [14:0] sum_x    = (merging ? record_sum_x : survivor_sum_x) +
+                           (add_single ? {10'd0, merge_single[4:0]} : survivor_sum_x);
+    wire [14:0] sum_y    = (merging ? record_sum_y : survivor_sum_y) +
+                           (add_single ? {10'd0, merge_single[9:5]} : survivor_sum_y);
+    wire [19:0] sum_xx   = (merging ? record_sum_xx : survivor_sum_xx) +
+                           (add_single ? {10'd0, merge_single[19:10]} : survivor_sum_xx);
+    wire [19:0] sum_yy   = (merging ? record_sum_yy : survivor_sum_yy) +
+                           (add_single ? {10'd0, merge_single[29:20]} : survivor_sum_yy);
+    wire [19:0] sum_xy   = (merging ? record_sum_xy : survivor_sum_xy) +
+                           (add_single ? {10'd0, merge_single[39:30]} : survivor_sum_xy);
+
+    // Parent writes: the pixel, the losers, then the compressed path nodes
+    reg  [CANDIDATES-1:0] candidate;
+    reg  [CANDIDATES-1:0] path_equal;
+
+    always @(*) begin
+        candidate = {CANDIDATES{1'b0}};
+        for (k = 0; k < 4; k = k + 1) begin
+            for (j = 0; j < PATH_DEPTH; j = j + 1) begin
+                candidate[PATH_DEPTH*k + j] = (j + 1) < merge_length[4*k +: 4];
+            end
+        end
+    end
+
+    wire [CANDIDATES-1:0] remaining = candidate & ~merge_gone;
+    wire        remaining_found;
+    wire [5:0]  remaining_index;
+
+    mser_flood_first_one #(
+        .WIDTH_LOG2 (6)
+    ) u_path_first (
+        .bits  ({{(64-CANDIDATES){1'b0}}, remaining}),
+        .found (remaining_found),
+        .index (remaining_index)
+    );
+
+    wire [1:0]  loser_index = merge_write[1:0] - 2'd1;
+    wire        write_pixel = case_new || case_join || (writing && (merge_write == 3'd0));
+    wire        write_loser = writing && (merge_write != 3'd0) && (merge_write != 3'd4);
+    wire        write_path  = writing && (merge_write == 3'd4);
+
+    assign write_valid = (case_new && !alloc_full) || case_join || writing;
+    assign write_node  = write_pixel ? merge_pixel :
+                         write_loser ? merge_losers[10*loser_index +: 10] :
+                         merge_path[10*remaining_index +: 10];
+    wire [15:0] write_value = case_new ? {8'h80, free_rec} : {6'd0, survivor_root};
+
+    always @(*) begin
+        for (k = 0; k < CANDIDATES; k = k + 1) begin
+            path_equal[k] = merge_path[10*k +: 10] == write_node;
+        end
+    end
+
+    wire [CANDIDATES-1:0] gone_next = merge_gone | ((write_loser || write_path) ? (candidate & path_equal) : {CANDIDATES{1'b0}});
+    wire        more_paths = |(candidate & ~gone_next);
+    wire        more_writes = write_pixel ? ((merge_loser_count != 2'd0) || more_paths) :
+                              write_loser ? ((merge_write[1:0] < merge_loser_count) || more_paths) :
+                              more_paths;
+    wire [2:0]  write_next = (merge_write == 3'd0) ? ((merge_loser_count != 2'd0) ? 3'd1 : 3'd4) :
+                             (merge_write == 3'd4) ? 3'd4 :
+                             (merge_write[1:0] < merge_loser_count) ? merge_write + 3'd1 : 3'd4;
+
+    assign merge_finish = case_new || ((case_join || writing) && !more_writes);
+    assign merge_joined = !(case_new && alloc_full);
+    wire        touched_now = touch_survivor ? first : merge_touched;
+    wire        flag_winner = merge_finish && !case_new && touched_now;
+
+    // Merge registers
+    wire [PATH_BITS*4-1:0] load_path = load_slot ? lane_path_next[8*PATH_BITS-1:4*PATH_BITS] :
+                                                   lane_path_next[4*PATH_BITS-1:0];
+    wire        load_new   = find_start && (load_slot == new_slot);
+    wire [9:0]  load_pixel = load_new ? new_pixel : slot_pixel[10*load_slot +: 10];
+    wire [7:0]  load_gray  = load_new ? new_gray : slot_gray[8*load_slot +: 8];
+    wire [4:0]  load_x     = load_pixel[4:0];
+    wire [4:0]  load_y     = load_pixel[9:5];
+    wire [9:0]  load_xx    = load_x * load_x;
+    wire [9:0]  load_yy    = load_y * load_y;
+    wire [9:0]  load_xy    = load_x * load_y;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_valid <= 1'b0;
+            merge_started <= 1'b0;
+            merge_step <= 3'd0;
+            merge_loser_count <= 2'd0;
+            merge_touched <= 1'b0;
+            merge_write <= 3'd0;
+            finished <= 11'd0;
+        end else if (pass_init) begin
+            merge_valid <= 1'b0;
+            merge_started <= 1'b0;
+            merge_step <= 3'd0;
+            merge_loser_count <= 2'd0;
+            merge_touched <= 1'b0;
+            merge_write <= 3'd0;
+            finished <= 11'd0;
+        end else begin
+            merge_valid <= merge_load || (merge_valid && !merge_finish);
+            finished <= finished + {10'd0, merge_finish};
+            if (merge_load) begin
+                merge_started <= 1'b0;
+                merge_step <= 3'd0;
+                merge_loser_count <= 2'd0;
+                merge_touched <= 1'b0;
+                merge_write <= 3'd0;
+            end else begin
+                if (first_step) begin
+                    merge_started <= 1'b1;
+                    merge_step <= 3'd1;
+                end else if (go && merge_started && (merge_step < merge_count + 3'd2)) begin
+                    merge_step <= merge_step + 3'd1;
+                end
+                if (first_step) begin
+                    merge_write <= (count_now == 3'd0) ? 3'd4 : 3'd0;
+                end else if (writing) begin
+                    merge_write <= write_next;
+                end
+                if (release_survivor || release_challenger) begin
+                    merge_loser_count <= merge_loser_count + 2'd1;
+                end
+                if (touch_survivor || replace) begin
+                    merge_touched <= first;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (merge_load) begin
+            merge_pixel <= load_pixel;
+            merge_level <= polarity ? ~load_gray : load_gray;
+            merge_single <= {load_xy, load_yy, load_xx, load_y, load_x};
+            merge_exists <= lane_exists_next[4*load_slot +: 4];
+            merge_forward <= lane_forward_next[4*load_slot +: 4];
+            merge_node <= lane_node_next[40*load_slot +: 40];
+            merge_root <= lane_root_next[40*load_slot +: 40];
+            merge_rec <= lane_rec_next[32*load_slot +: 32];
+            merge_length <= lane_length_next[16*load_slot +: 16];
+            merge_path <= load_path;
+        end
+        if (first_step) begin
+            merge_inside <= inside_now;
+            merge_count <= count_now;
+            merge_new_root <= new_root_now;
+            merge_new_rec <= new_rec_now;
+        end
+        if (merge_load) begin
+            merge_gone <= {CANDIDATES{1'b0}};
+        end else if (writing) begin
+            merge_gone <= gone_next;
+        end
+        if (release_survivor) begin
+            merge_losers[10*merge_loser_count +: 10] <= survivor_root;
+        end else if (release_challenger) begin
+            merge_losers[10*merge_loser_count +: 10] <= challenger_root;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Survivor register
+    // ------------------------------------------------------------------
+
+    reg         survivor_valid_d;
+    reg  [9:0]  survivor_root_d;
+    reg  [7:0]  survivor_rec_d;
+    reg         survivor_new_d;
+    reg  [10:0] survivor_area_d;
+    reg  [14:0] survivor_sum_x_d;
+    reg  [14:0] survivor_sum_y_d;
+    reg  [19:0] survivor_sum_xx_d;
+    reg  [19:0] survivor_sum_yy_d;
+    reg  [19:0] survivor_sum_xy_d;
+    reg  [2:0]  survivor_plen_d;
+    reg  [7:0]  survivor_birth_d;
+    reg  [7:0]  survivor_start_d;
+    reg  [7:0]  survivor_prev_d;
+
+    always @(*) begin
+        survivor_valid_d = survivor_valid;
+        survivor_root_d = survivor_root;
+        survivor_rec_d = survivor_rec;
+        survivor_new_d = survivor_new && !write_back;
+        survivor_area_d = survivor_area;
+        survivor_sum_x_d = survivor_sum_x;
+        survivor_sum_y_d = survivor_sum_y;
+        survivor_sum_xx_d = survivor_sum_xx;
+        survivor_sum_yy_d = survivor_sum_yy;
+        survivor_sum_xy_d = survivor_sum_xy;
+        survivor_plen_d = survivor_plen;
+        survivor_birth_d = survivor_birth;
+        survivor_start_d = survivor_start;
+        survivor_prev_d = survivor_prev;
+        if (case_new && !alloc_full) begin
+            survivor_valid_d = 1'b1;
+            survivor_root_d = merge_pixel;
+            survivor_rec_d = free_rec;
+            survivor_new_d = 1'b1;
+            survivor_area_d = 11'd1;
+            survivor_sum_x_d = {10'd0, merge_single[4:0]};
+            survivor_sum_y_d = {10'd0, merge_single[9:5]};
+            survivor_sum_xx_d = {10'd0, merge_single[19:10]};
+            survivor_sum_yy_d = {10'd0, merge_single[29:20]};
+            survivor_sum_xy_d = {10'd0, merge_single[39:30]};
+            survivor_plen_d = 3'd0;
+            survivor_birth_d = merge_level;
+            survivor_start_d = merge_level;
+            survivor_prev_d = 8'd0;
+        end
+        if (touch_survivor || merging) begin
+            survivor_area_d = sum_area;
+            survivor_sum_x_d = sum_x;
+            survivor_sum_y_d = sum_y;
+            survivor_sum_xx_d = sum_xx;
+            survivor_sum_yy_d = sum_yy;
+            survivor_sum_xy_d = sum_xy;
+        end
+        if (touch_survivor || replace) begin
+            survivor_plen_d = plen_next;
+            survivor_start_d = start_next;
+            survivor_prev_d = prev_next;
+        end
+        if (replace) begin
+            survivor_valid_d = 1'b1;
+            survivor_root_d = challenger_root;
+            survivor_rec_d = challenger_rec;
+            survivor_new_d = 1'b0;
+            survivor_birth_d = record_birth;
+        end
+        if (drain_valid && (drain_rec == survivor_rec_d)) begin
+            survivor_start_d = drain_level;
+        end
+    end
+
+    assign survivor_valid_next = survivor_valid_d;
+    assign survivor_root_next = survivor_root_d;
+    assign survivor_rec_next = survivor_rec_d;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            survivor_valid <= 1'b0;
+            survivor_new <= 1'b0;
+        end else if (pass_init) begin
+            survivor_valid <= 1'b0;
+            survivor_new <= 1'b0;
+        end else begin
+            survivor_valid <= survivor_valid_d;
+            survivor_new <= survivor_new_d;
+        end
+    end
+
+    always @(posedge clk) begin
+        survivor_root <= survivor_root_d;
+        survivor_rec <= survivor_rec_d;
+        survivor_area <= survivor_area_d;
+        survivor_sum_x <= survivor_sum_x_d;
+        survivor_sum_y <= survivor_sum_y_d;
+        survivor_sum_xx <= survivor_sum_xx_d;
+        survivor_sum_yy <= survivor_sum_yy_d;
+        survivor_sum_xy <= survivor_sum_xy_d;
+        survivor_plen <= survivor_plen_d;
+        survivor_birth <= survivor_birth_d;
+        survivor_start <= survivor_start_d;
+        survivor_prev <= survivor_prev_d;
+    end
+
+    // ------------------------------------------------------------------
+    // History of the last two merges
+    // ------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            history_valid <= 2'd0;
+        end else if (pass_init) begin
+            history_valid <= 2'd0;
+        end else if (merge_finish) begin
+            history_valid <= {1'b1, history_valid[1]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (merge_finish) begin
+            history_pixel <= {merge_pixel, history_pixel[19:10]};
+            history_joined <= {merge_joined, history_joined[1]};
+            history_root <= {survivor_root_d, history_root[19:10]};
+            history_rec <= {survivor_rec_d, history_rec[15:8]};
+            history_losers <= {merge_losers, history_losers[59:30]};
+            history_loser_count <= {merge_loser_count, history_loser_count[3:2]};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Record allocation and processed pixels
+    // ------------------------------------------------------------------
+
+    wire free_found;
+
+    mser_flood_first_one #(
+        .WIDTH_LOG2 (8)
+    ) u_free_first (
+        .bits  (~alloc),
+        .found (free_found),
+        .index (free_rec)
+    );
+
+    assign alloc_full = !free_found;
+
+    wire [7:0] loser_rec = release_survivor ? survivor_rec : challenger_rec;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alloc <= 256'd0;
+        end else if (pass_init) begin
+            alloc <= 256'd0;
+        end else begin
+            if (case_new && !alloc_full) begin
+                alloc[free_rec] <= 1'b1;
+            end
+            if (release_survivor || release_challenger) begin
+                alloc[loser_rec] <= 1'b0;
+            end
+        end
+    end
+
+    wire processed_set = merge_finish && merge_joined;
+
+    genvar row;
+    generate
+        for (row = 0; row < 32; row = row + 1) begin : g_processed
+            mser_flood_row u_row (
+                .clk     (clk),
+                .scan_en (scan_en),
+                .clear   (pass_init),
+                .set     (processed_set && (merge_pixel[9:5] == row)),
+                .column  (merge_pixel[4:0]),
+                .bits    (processed[32*row +: 32])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Stability
+    // ------------------------------------------------------------------
+
+    wire [7:0] pass_start = query_open ? level_open : query_closed ? level_closed : survivor_start;
+    wire       test_valid = first || (pass_test && survivor_valid);
+
+    mser_stability u_stability (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .clear              (pass_init),
+        .run                (run),
+        .polarity           (polarity),
+        .cfg_delta          (delta),
+        .cfg_min_area       (min_area),
+        .cfg_max_area       (max_area),
+        .cfg_max_variation  (max_variation),
+        .level_start        (level_start),
+        .close_try          (need_close),
+        .merge_level        (merge_level),
+        .level_open         (level_open),
+        .level_open_valid   (level_open_valid),
+        .level_closed       (level_closed),
+        .query_rec          (query_rec),
+        .query_open         (query_open),
+        .query_closed       (query_closed),
+        .set_valid          (flag_winner),
+        .set_rec            (survivor_rec),
+        .release_survivor   (release_survivor),
+        .survivor_rec       (survivor_rec),
+        .release_challenger (release_challenger),
+        .challenger_rec     (challenger_rec),
+        .flood_write        (write_back),
+        .read_valid         (read_now),
+        .read_rec           (read_rec),
+        .drain_valid        (drain_valid),
+        .drain_rec          (drain_rec),
+        .drain_level        (drain_level),
+        .test_valid         (test_valid),
+        .test_level         (pass_test ? 9'd256 : {1'b0, merge_level}),
+        .test_start         (pass_test ? pass_start : start_effective),
+        .test_area          (touch_area),
+        .test_plen          (touch_plen),
+        .test_prev          (touch_prev),
+        .test_sum_x         (merging ? record_sum_x : survivor_sum_x),
+        .test_sum_y         (merging ? record_sum_y : survivor_sum_y),
+        .test_sum_xx        (merging ? record_sum_xx : survivor_sum_xx),
+        .test_sum_yy        (merging ? record_sum_yy : survivor_sum_yy),
+        .test_sum_xy        (merging ? record_sum_xy : survivor_sum_xy),
+        .token_valid        (token_push),
+        .token_overflow     (tile_overflow),
+        .token_cycles       (tile_cycles),
+        .snap_count         (snap_count),
+        .snap_valid         (snap_valid),
+        .snap_ready         (snap_ready),
+        .snap_kind          (snap_kind),
+        .snap_polarity      (snap_polarity),
+        .snap_gray          (snap_gray),
+        .snap_area          (snap_area),
+        .snap_sum_x         (snap_sum_x),
+        .snap_sum_y         (snap_sum_y),
+        .snap_sum_xx        (snap_sum_xx),
+        .snap_sum_yy        (snap_sum_yy),
+        .snap_sum_xy        (snap_sum_xy)
+    );
+
+    // ------------------------------------------------------------------
+    // Memory ports
+    // ------------------------------------------------------------------
+
+    assign par0_en    = write_valid || issue0_valid;
+    assign par0_we    = write_valid;
+    assign par0_addr  = write_valid ? write_node[9:1] : issue0_node[9:1];
+    assign par0_wdata = {write_value, write_value};
+    assign par0_wmask = write_node[0] ? 4'b1100 : 4'b0011;
+    assign par1_en    = issue1_valid;
+    assign par1_addr  = issue1_node[9:1];
+
+    wire [127:0] survivor_word = {survivor_prev, survivor_start, survivor_birth, survivor_plen,
+                                  survivor_sum_xy, survivor_sum_yy, survivor_sum_xx,
+                                  survivor_sum_y, survivor_sum_x, survivor_area};
+
+    // Flood writes byte 13 and byte 14 only when it allocates the record
+    assign rec0_en    = write_back || drain_valid;
+    assign rec0_we    = write_back || drain_valid;
+    assign rec0_addr  = write_back ? survivor_rec : drain_rec;
+    assign rec0_wdata = write_back ? survivor_word : {8'd0, drain_level, 112'd0};
+    assign rec0_wmask = write_back ? (survivor_new ? 16'hFFFF : 16'h9FFF) : 16'h4000;
+    assign rec1_en    = read_now;
+    assign rec1_addr  = read_rec;
+
+endmodule

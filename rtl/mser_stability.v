@@ -1,0 +1,325 @@
+// Stability beside flood. Two touched sets of 256 flags take alternate levels:
+// flood flags a record at its first touch in the open level, and when a level
+// closes we drain its set, lowest record first, writing the closed level into
+// byte 14 of each flagged record. The plateau test runs on the record data
+// that flood presents, and stable regions and the end-of-tile token go into
+// the snapshot buffer in front of the ellipse fitter.
+module mser_stability (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         clear,
+    input  wire         run,
+    input  wire         polarity,
+    input  wire [7:0]   cfg_delta,
+    input  wire [10:0]  cfg_min_area,
+    input  wire [10:0]  cfg_max_area,
+    input  wire [7:0]   cfg_max_variation,
+
+    input  wire         level_start,
+    input  wire         close_try,
+    input  wire [7:0]   merge_level,
+    output reg  [7:0]   level_open,
+    output reg          level_open_valid,
+    output reg  [7:0]   level_closed,
+
+    input  wire [7:0]   query_rec,
+    output wire         query_open,
+    output wire         query_closed,
+    input  wire         set_valid,
+    input  wire [7:0]   set_rec,
+    input  wire         release_survivor,
+    input  wire [7:0]   survivor_rec,
+    input  wire         release_challenger,
+    input  wire [7:0]   challenger_rec,
+
+    input  wire         flood_write,
+    input  wire         read_valid,
+    input  wire [7:0]   read_rec,
+    output wire         drain_valid,
+    output wire [7:0]   drain_rec,
+    output wire [7:0]   drain_level,
+
+    input  wire         test_valid,
+    input  wire [8:0]   test_level,
+    input  wire [7:0]   test_start,
+    input  wire [10:0]  test_area,
+    input  wire [2:0]   test_plen,
+    input  wire [7:0]   test_prev,
+    input  wire [14:0]  test_sum_x,
+    input  wire [14:0]  test_sum_y,
+    input  wire [19:0]  test_sum_xx,
+    input  wire [19:0]  test_sum_yy,
+    input  wire [19:0]  test_sum_xy,
+
+    input  wire         token_valid,
+    input  wire         token_overflow,
+    input  wire [15:0]  token_cycles,
+
+    output wire [3:0]   snap_count,
+    output wire         snap_valid,
+    input  wire         snap_ready,
+    output wire         snap_kind,
+    output wire         snap_polarity,
+    output wire [7:0]   snap_gray,
+    output wire [10:0]  snap_area,
+    output wire [14:0]  snap_sum_x,
+    output wire [14:0]  snap_sum_y,
+    output wire [19:0]  snap_sum_xx,
+    output wire [19:0]  snap_sum_yy,
+    output wire [19:0]  snap_sum_xy
+);
+
+    localparam ENTRY      = 111;
+    localparam SNAP_DEPTH = 8;
+
+    reg  [255:0] touched0;
+    reg  [255:0] touched1;
+    reg          open_set;
+    reg          read_prev_valid;
+    reg  [7:0]   read_prev_rec;
+
+    // Flag lookups
+    wire [255:0] open_bits   = open_set ? touched1 : touched0;
+    wire [255:0] closed_bits = open_set ? touched0 : touched1;
+
+    assign query_open   = open_bits[query_rec];
+    assign query_closed = closed_bits[query_rec];
+
+    // Level close
+    wire closed_any = |closed_bits;
+    wire close_now  = close_try && !closed_any;
+    wire drain_set  = close_now ? open_set : !open_set;
+
+    // Drain candidates
+    wire [255:0] plain_bits      = drain_set ? touched1 : touched0;
+    wire [255:0] survivor_bits   = closed_bits & ~(256'd1 << survivor_rec);
+    wire [255:0] challenger_bits = closed_bits & ~(256'd1 << challenger_rec);
+    wire         plain_found;
+    wire         survivor_found;
+    wire         challenger_found;
+    wire [7:0]   plain_index;
+    wire [7:0]   survivor_index;
+    wire [7:0]   challenger_index;
+
+    mser_flood_first_one #(
+        .WIDTH_LOG2 (8)
+    ) u_plain_first (
+        .bits  (plain_bits),
+        .found (plain_found),
+        .index (plain_index)
+    );
+
+    mser_flood_first_one #(
+        .WIDTH_LOG2 (8)
+    ) u_survivor_first (
+        .bits  (survivor_bits),
+        .found (survivor_found),
+        .index (survivor_index)
+    );
+
+    mser_flood_first_one #(
+        .WIDTH_LOG2 (8)
+    ) u_challenger_first (
+        .bits  (challenger_bits),
+        .found (challenger_found),
+        .index (challenger_index)
+    );
+
+    // A record released in this cycle leaves the set before we look for the
+    // lowest flag, so each possible loser has its own search.
+    wire       candidate_found = release_survivor ? survivor_found :
+                                 release_challenger ? challenger_found : plain_found;
+    wire [7:0] candidate       = release_survivor ? survivor_index :
+                                 release_challenger ? challenger_index : plain_index;
+
+    // Reads of this and the last cycle hold the drain
+    wire blocked = (read_valid && (candidate == read_rec)) ||
+                   (read_prev_valid && (candidate == read_prev_rec));
+
+    assign drain_valid = run && candidate_found && !flood_write && !blocked;
+    assign drain_rec   = candidate;
+    assign drain_level = close_now ? level_open : level_closed;
+
+    // Touched sets
+    reg [255:0] touched0_next;
+    reg [255:0] touched1_next;
+
+    always @(*) begin
+        touched0_next = touched0;
+        touched1_next = touched1;
+        if (release_survivor) begin
+            touched0_next[survivor_rec] = 1'b0;
+            touched1_next[survivor_rec] = 1'b0;
+        end
+        if (release_challenger) begin
+            touched0_next[challenger_rec] = 1'b0;
+            touched1_next[challenger_rec] = 1'b0;
+        end
+        if (set_valid && !open_set) begin
+            touched0_next[set_rec] = 1'b1;
+        end
+        if (set_valid && open_set) begin
+            touched1_next[set_rec] = 1'b1;
+        end
+        if (drain_valid && !drain_set) begin
+            touched0_next[drain_rec] = 1'b0;
+        end
+        if (drain_valid && drain_set) begin
+            touched1_next[drain_rec] = 1'b0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            touched0 <= 256'd0;
+        end else if (clear) begin
+            touched0 <= 256'd0;
+        end else begin
+            touched0 <= touched0_next;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            touched1 <= 256'd0;
+        end else if (clear) begin
+            touched1 <= 256'd0;
+        end else begin
+            touched1 <= touched1_next;
+        end
+    end
+
+    // Open and closed levels
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_set <= 1'b0;
+        end else if (clear) begin
+            open_set <= 1'b0;
+        end else if (close_now) begin
+            open_set <= !open_set;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            level_open <= 8'd0;
+        end else if (clear) begin
+            level_open <= 8'd0;
+        end else if (level_start || close_now) begin
+            level_open <= merge_level;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            level_open_valid <= 1'b0;
+        end else if (clear) begin
+            level_open_valid <= 1'b0;
+        end else if (level_start) begin
+            level_open_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            level_closed <= 8'd0;
+        end else if (clear) begin
+            level_closed <= 8'd0;
+        end else if (close_now) begin
+            level_closed <= level_open;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_prev_valid <= 1'b0;
+        end else if (clear) begin
+            read_prev_valid <= 1'b0;
+        end else if (run) begin
+            read_prev_valid <= read_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (run) begin
+            read_prev_rec <= read_rec;
+        end
+    end
+
+    // Plateau test
+    wire [8:0]  length       = test_level - {1'b0, test_start};
+    wire        long_plateau = length >= {1'b0, cfg_delta};
+    wire [9:0]  reach        = {1'b0, length} + {7'd0, test_plen};
+    wire        growth_known = reach > {2'd0, cfg_delta};
+    wire [10:0] growth       = test_area - {3'd0, test_prev};
+    wire [18:0] allowed      = cfg_max_variation * test_area;
+    wire        in_range     = (test_area >= cfg_min_area) && (test_area <= cfg_max_area);
+    wire        low_growth   = {growth, 8'd0} <= allowed;
+    wire        stable       = in_range && (long_plateau || (growth_known && low_growth));
+    wire [8:0]  last_level   = test_level - 9'd1;
+    wire [7:0]  gray         = polarity ? ~last_level[7:0] : last_level[7:0];
+    wire        unused_level = last_level[8];
+
+    // Snapshot buffer
+    reg  [ENTRY-1:0] entries [0:SNAP_DEPTH-1];
+    reg  [2:0]       write_pointer;
+    reg  [2:0]       read_pointer;
+    reg  [3:0]       count;
+
+    wire push_region = test_valid && stable;
+    wire push        = push_region || token_valid;
+    wire pop         = (count != 4'd0) && snap_ready;
+
+    wire [ENTRY-1:0] region_entry = {1'b0, polarity, gray, test_area, test_sum_x, test_sum_y,
+                                     test_sum_xx, test_sum_yy, test_sum_xy};
+    wire [ENTRY-1:0] token_entry  = {1'b1, 1'b0, 8'd0, 10'd0, token_overflow, 15'd0, 15'd0,
+                                     4'd0, token_cycles, 20'd0, 20'd0};
+
+    always @(posedge clk) begin
+        if (push) begin
+            entries[write_pointer] <= token_valid ? token_entry : region_entry;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+        end else if (push) begin
+            write_pointer <= write_pointer + 3'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer <= 3'd0;
+        end else if (pop) begin
+            read_pointer <= read_pointer + 3'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 4'd0;
+        end else if (push && !pop) begin
+            count <= count + 4'd1;
+        end else if (pop && !push) begin
+            count <= count - 4'd1;
+        end
+    end
+
+    wire [ENTRY-1:0] head = entries[read_pointer];
+
+    assign snap_count    = count;
+    assign snap_valid    = count != 4'd0;
+    assign snap_kind     = head[110];
+    assign snap_polarity = head[109];
+    assign snap_gray     = head[108:101];
+    assign snap_area     = head[100:90];
+    assign snap_sum_x    = head[89:75];
+    assign snap_sum_y    = head[74:60];
+    assign snap_sum_xx   = head[59:40];
+    assign snap_sum_yy   = head[39:20];
+    assign snap_sum_xy   = head[19:0];
+
+endmodule

@@ -1,0 +1,618 @@
+#!/usr/bin/env python3
+"""Writes the top-level testbench vectors in tests/cases from the reference model."""
+
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import mser_model  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "tests/make_cases.py"
+TILE = 32
+SEED = 20240611
+
+# Register order of the write mask, bit 0 first
+REGISTERS = ["enable", "delta", "min_area", "max_area", "max_variation"]
+DEFAULTS = [1, 5, 16, 512, 64]
+
+# Events
+NO_EVENT, CORE_RESET, APB_RESET, BOTH_RESETS, ENABLE_HOLD, ENABLE_IDLE = range(6)
+
+# Reset length code for an APB reset pulse shorter than a pclk cycle
+SHORT_PULSE = 255
+
+# Configuration write modes
+NO_WRITE, WRITE_BEFORE, WRITE_DURING_LOAD, WRITE_DURING_PREVIOUS = range(4)
+
+
+class Step:
+    """One tile of a run, with its configuration and what the bench does around it."""
+
+    def __init__(self, pixels, name, options):
+        self.pixels = pixels
+        self.name = name
+        self.config = None
+        self.serial = options.pop("serial", False)
+        self.write = NO_WRITE
+        self.write_mask = 0
+        self.write_beat = options.pop("write_beat", 0)
+        self.framing_beat = options.pop("framing_beat", None)
+        self.status = options.pop("status", None)
+        self.counts = options.pop("counts", False)
+        self.event = options.pop("event", NO_EVENT)
+        self.event_beat = options.pop("event_beat", 0)
+        self.event_after_output = options.pop("event_after_output", False)
+        self.length = options.pop("length", 0)
+        self.write_in_reset = options.pop("write_in_reset", False)
+        self.gaps = options.pop("gaps", 0)
+        self.stalls = options.pop("stalls", 0)
+        assert not options, options
+        self.segment_start = False
+        self.tile_count = 0
+        self.region_count = 0
+        self.regions = 0
+        self.cycles = 0
+        self.trailer = 0
+
+
+class Run:
+    """Builds the steps of one run and keeps the APB registers as the bench will leave them."""
+
+    def __init__(self, name):
+        self.name = name
+        self.steps = []
+        self.registers = list(DEFAULTS)
+        self.new_segment = True
+
+    def tile(self, pixels, name, writes=None, write=WRITE_BEFORE, **options):
+        step = Step(pixels, name, options)
+        if self.steps and (self.steps[-1].status is not None or self.steps[-1].counts):
+            step.serial = True
+        if self.steps and self.steps[-1].event == ENABLE_HOLD:
+            # the bench offers this tile while the loader is held
+            assert not step.serial and not writes and step.event == NO_EVENT
+        if writes:
+            assert step.event not in (APB_RESET, BOTH_RESETS)
+            step.write = write
+            step.serial = True
+            for register, value in writes.items():
+                bit = REGISTERS.index(register)
+                step.write_mask |= 1 << bit
+                self.registers[bit] = value
+        if step.event in (APB_RESET, BOTH_RESETS, ENABLE_HOLD, ENABLE_IDLE):
+            step.serial = True
+        if step.event in (APB_RESET, BOTH_RESETS):
+            self.registers = list(DEFAULTS)
+        step.config = mser_model.Config(*self.registers)
+        step.segment_start = self.new_segment
+        self.new_segment = step.event in (CORE_RESET, BOTH_RESETS)
+        self.steps.append(step)
+        return step
+
+
+# Tile makers
+
+def clip(value):
+    return max(0, min(255, int(round(value))))
+
+
+def flat(gray):
+    return [gray] * (TILE * TILE)
+
+
+def ramp():
+    return [x + y for y in range(TILE) for x in range(TILE)]
+
+
+def natural(rng):
+    angle = rng.uniform(0, 2 * math.pi)
+    slope = rng.uniform(0.5, 3.0)
+    base = rng.uniform(60, 190)
+    blobs = []
+    for _ in range(rng.randint(3, 7)):
+        blobs.append((rng.uniform(0, 31), rng.uniform(0, 31), rng.uniform(1.5, 5.0),
+                      rng.choice([-1, 1]) * rng.uniform(40, 110)))
+    pixels = []
+    for y in range(TILE):
+        for x in range(TILE):
+            value = base + slope * ((x - 15.5) * math.cos(angle) + (y - 15.5) * math.sin(angle))
+            for blob_x, blob_y, radius, height in blobs:
+                distance = (x - blob_x) ** 2 + (y - blob_y) ** 2
+                value += height * math.exp(-distance / (2 * radius * radius))
+            value += rng.gauss(0, 3)
+            pixels.append(clip(value))
+    return pixels
+
+
+GLYPHS = {
+    "E": ["#####", "#....", "#....", "####.", "#....", "#....", "#####"],
+    "H": ["#...#", "#...#", "#...#", "#####", "#...#", "#...#", "#...#"],
+    "L": ["#....", "#....", "#....", "#....", "#....", "#....", "#####"],
+    "T": ["#####", "..#..", "..#..", "..#..", "..#..", "..#..", "..#.."],
+    "U": ["#...#", "#...#", "#...#", "#...#", "#...#", "#...#", "#####"],
+    "C": ["#####", "#....", "#....", "#....", "#....", "#....", "#####"],
+    "O": ["#####", "#...#", "#...#", "#...#", "#...#", "#...#", "#####"],
+    "F": ["#####", "#....", "#....", "####.", "#....", "#....", "#...."],
+    "P": ["#####", "#...#", "#...#", "#####", "#....", "#....", "#...."],
+    "S": ["#####", "#....", "#....", "#####", "....#", "....#", "#####"],
+    "I": ["#####", "..#..", "..#..", "..#..", "..#..", "..#..", "#####"],
+    "D": ["####.", "#...#", "#...#", "#...#", "#...#", "#...#", "####."],
+}
+
+
+def text(rng, words, ink=40, paper=210, noise=0):
+    pixels = [paper] * (TILE * TILE)
+    for row, word in enumerate(words):
+        top = 2 + 10 * row
+        for column, letter in enumerate(word):
+            left = 1 + 6 * column
+            for dy, line in enumerate(GLYPHS[letter]):
+                for dx, mark in enumerate(line):
+                    if mark == "#":
+                        pixels[(top + dy) * TILE + left + dx] = ink
+    if noise:
+        pixels = [clip(value + rng.randint(-noise, noise)) for value in pixels]
+    return pixels
+
+
+def checkerboard(dark=0, light=255):
+    return [dark if (x + y) % 2 == 0 else light for y in range(TILE) for x in range(TILE)]
+
+
+def paint(pixels, left, top, width, height, gray):
+    for y in range(top, top + height):
+        for x in range(left, left + width):
+            pixels[y * TILE + x] = gray
+
+
+def square_on_background():
+    pixels = flat(200)
+    paint(pixels, 11, 11, 10, 10, 50)
+    return pixels
+
+
+def edge_stroke():
+    pixels = flat(200)
+    paint(pixels, 31, 6, 1, 20, 50)
+    pixels[15 * TILE + 30] = 50
+    return pixels
+
+
+def dot_grid(size, pitch, count, gray=50, background=200, origin=1):
+    pixels = flat(background)
+    for row in range(count):
+        for column in range(count):
+            paint(pixels, origin + pitch * column, origin + pitch * row, size, size, gray)
+    return pixels
+
+
+def five_levels():
+    # 20 blobs of 4x4; blob k is touched by two pixels at level 100 + k // 4
+    pixels = flat(200)
+    for k in range(20):
+        left = 1 + 6 * (k % 5)
+        top = 1 + 6 * (k // 5)
+        paint(pixels, left, top, 4, 4, 30)
+        pixels[top * TILE + left + 4] = 100 + k // 4
+        pixels[(top + 2) * TILE + left + 4] = 100 + k // 4
+    return pixels
+
+
+def three_way_join():
+    # Pixel (5,5) joins A through its left and down neighbours and B through its up neighbour
+    pixels = flat(200)
+    paint(pixels, 1, 5, 4, 5, 40)
+    paint(pixels, 5, 6, 4, 4, 40)
+    paint(pixels, 5, 1, 4, 4, 60)
+    pixels[5 * TILE + 5] = 80
+    # the same shape at equal gray, and mirrored, in the lower half
+    paint(pixels, 17, 21, 4, 5, 40)
+    paint(pixels, 21, 22, 4, 4, 40)
+    paint(pixels, 21, 17, 4, 4, 40)
+    pixels[21 * TILE + 21] = 41
+    paint(pixels, 5, 21, 4, 5, 70)
+    paint(pixels, 1, 22, 4, 4, 70)
+    paint(pixels, 1, 17, 4, 4, 65)
+    pixels[21 * TILE + 4] = 90
+    return pixels
+
+
+def last_pixel_joins():
+    # Each square's last raster pixel is the last pixel of its level and joins the square
+    pixels = flat(200)
+    paint(pixels, 2, 2, 5, 5, 50)
+    pixels[2 * TILE + 7] = 51
+    pixels[4 * TILE + 7] = 52
+    pixels[6 * TILE + 7] = 60
+    paint(pixels, 12, 2, 5, 5, 70)
+    pixels[7 * TILE + 14] = 76
+    paint(pixels, 22, 2, 6, 6, 90)
+    pixels[8 * TILE + 27] = 91
+    pixels[9 * TILE + 27] = 97
+    paint(pixels, 2, 14, 4, 4, 110)
+    paint(pixels, 6, 14, 1, 4, 111)
+    pixels[18 * TILE + 6] = 120
+    return pixels
+
+
+def union_after_close():
+    # Strip X grows one pixel a level (40..45), then loses a union to square Y at level 46
+    pixels = flat(200)
+    paint(pixels, 2, 2, 8, 8, 30)
+    for step in range(6):
+        paint(pixels, 12 + step, 4, 1, 3, 40 + step)
+    paint(pixels, 10, 4, 2, 1, 46)
+    # a second pair where the growing side is larger and wins the union
+    paint(pixels, 2, 16, 3, 3, 30)
+    for step in range(8):
+        paint(pixels, 7 + step, 15, 1, 5, 40 + step)
+    pixels[16 * TILE + 5] = 48
+    pixels[16 * TILE + 6] = 48
+    return pixels
+
+
+def consecutive_growth():
+    # A snake whose gray rises by one per pixel, and a cone of rings
+    pixels = flat(220)
+    gray = 20
+    for y in range(1, 9, 2):
+        columns = range(1, 31) if (y // 2) % 2 == 0 else range(30, 0, -1)
+        for x in columns:
+            pixels[y * TILE + x] = min(gray, 200)
+            gray += 1
+        if y + 1 < 9:
+            edge = 30 if (y // 2) % 2 == 0 else 1
+            pixels[(y + 1) * TILE + edge] = min(gray, 200)
+            gray += 1
+    for y in range(12, 32):
+        for x in range(0, 20):
+            distance = math.sqrt((x - 9.5) ** 2 + (y - 21.5) ** 2)
+            pixels[y * TILE + x] = clip(30 + 9 * distance)
+    return pixels
+
+
+
+
+# Model runs
+
+def chains_of(steps):
+    chains = []
+    for index, step in enumerate(steps):
+        if step.segment_start or step.serial or not chains:
+            chains.append([])
+        chains[-1].append(index)
+    return chains
+
+
+def split_tiles(beats):
+    tiles = [[]]
+    for last, data in beats:
+        tiles[-1].append((last, data))
+        if last:
+            tiles.append([])
+    return tiles[:-1]
+
+
+def model_run(run):
+    """Expected beats of every step; each chain of back-to-back tiles starts from an idle core."""
+    steps = run.steps
+    beats_of = {}
+    intervals = []
+    for chain in chains_of(steps):
+        result = mser_model.run_tiles([steps[index].pixels for index in chain],
+                                      [steps[index].config for index in chain])
+        per_tile = split_tiles(result.beats)
+        assert len(per_tile) == len(chain)
+        for position, index in enumerate(chain):
+            beats_of[index] = per_tile[position]
+            steps[index].cycles = result.cycles[position]
+        intervals.append(result.interval)
+    lines = []
+    tile_number = 0
+    regions_total = 0
+    for index, step in enumerate(steps):
+        if step.segment_start:
+            tile_number = 0
+            regions_total = 0
+        masked = any(other.stalls for other in steps[max(0, index - 2):index + 3])
+        for position, (last, data) in enumerate(beats_of[index]):
+            flags = 0
+            if last:
+                data = renumber(data, tile_number)
+                step.trailer = data
+                if masked:
+                    flags |= 1
+            if position == 0 and step.segment_start:
+                flags |= 2
+            lines.append((flags << 65) | (last << 64) | data)
+        step.regions = (len(beats_of[index]) - 1) // 2
+        tile_number += 1
+        regions_total += step.regions
+        step.tile_count = tile_number & 0xFFFF
+        step.region_count = regions_total & 0xFFFF
+    return lines, beats_of, intervals
+
+
+def renumber(trailer, tile_number):
+    mask = 0xFFFF << 44
+    return (trailer & ~mask) | ((tile_number & 0xFFFF) << 44)
+
+
+# Files
+
+def pack_step(step):
+    config = step.config
+    line = config.delta & 0xFF
+    line |= (config.min_area & 0x7FF) << 8
+    line |= (config.max_area & 0x7FF) << 19
+    line |= (config.max_variation & 0xFF) << 30
+    line |= (config.enable & 1) << 38
+    line |= int(step.serial) << 39
+    line |= step.write << 40
+    line |= step.write_mask << 42
+    line |= int(step.framing_beat is not None) << 47
+    line |= int(step.status is not None) << 48
+    line |= (step.status or 0) << 49
+    line |= int(step.counts) << 51
+    line |= step.event << 52
+    line |= step.gaps << 56
+    line |= step.stalls << 64
+    line |= int(step.segment_start) << 72
+    line |= int(step.event_after_output) << 73
+    line |= step.write_beat << 80
+    line |= step.event_beat << 88
+    line |= (step.framing_beat or 0) << 96
+    line |= step.tile_count << 104
+    line |= step.region_count << 120
+    line |= int(step.write_in_reset) << 74
+    line |= step.length << 136
+    return line
+
+
+def write_run(run):
+    lines, beats_of, intervals = model_run(run)
+    header = "// generated by %s for the %s run" % (GENERATOR, run.name)
+    with open(os.path.join(CASES, run.name + "_tiles.hex"), "w") as handle:
+        handle.write(header + ", 256 beats a tile\n")
+        for step in run.steps:
+            for beat in range(256):
+                word = 0
+                for lane in range(4):
+                    word |= step.pixels[4 * beat + lane] << (8 * lane)
+                handle.write("%08x\n" % word)
+    with open(os.path.join(CASES, run.name + "_cfg.hex"), "w") as handle:
+        handle.write(header + ", one line a tile\n")
+        for step in run.steps:
+            handle.write("%036x\n" % pack_step(step))
+    with open(os.path.join(CASES, run.name + "_expect.hex"), "w") as handle:
+        handle.write(header + ", {flags, last, data} a beat\n")
+        for line in lines:
+            handle.write("%017x\n" % line)
+    return lines, beats_of, intervals
+
+
+# Checks of the model's answers on the review cases
+
+def regions(beats):
+    found = []
+    for position in range(0, len(beats) - 1, 2):
+        first = beats[position][1]
+        second = beats[position + 1][1]
+        found.append({
+            "polarity": (first >> 59) & 1,
+            "gray": (first >> 51) & 0xFF,
+            "area": (first >> 40) & 0x7FF,
+            "cx": ((first >> 17) & 0x1FFFF) / 4096.0,
+            "cy": (first & 0x1FFFF) / 4096.0,
+            "var_x": ((second >> 43) & 0x1FFFFF) / 4096.0,
+            "var_y": ((second >> 22) & 0x1FFFFF) / 4096.0,
+        })
+    return found
+
+
+FAILED_CHECKS = []
+
+
+def check(condition, text):
+    print("  %s: %s" % ("ok" if condition else "FAILED", text))
+    if not condition:
+        FAILED_CHECKS.append(text)
+
+
+def review_checks(run, beats_of):
+    for index, step in enumerate(run.steps):
+        found = regions(beats_of[index])
+        dark = [region for region in found if region["polarity"] == 0]
+        trailer = beats_of[index][-1][1]
+        if step.name == "square":
+            check(any(region["area"] == 100 for region in dark), "10x10 square is reported with area 100")
+        if step.name == "stroke":
+            strokes = [region for region in dark if region["area"] == 21]
+            check(len(strokes) == 1 and abs(strokes[0]["var_x"] - 20.0 / 441) < 0.02,
+                  "edge stroke variance of x is %s" % [round(region["var_x"], 4) for region in strokes])
+        if step.name == "dots36":
+            check(len([region for region in dark if region["area"] == 9]) == 36, "36 dots give 36 regions")
+        if step.name == "flat":
+            check(len(found) == 0, "flat tile gives a trailer only")
+        if step.name == "checkerboard":
+            check(trailer >> 31 & 1 == 1, "checkerboard sets the overflow bit")
+        if step.name == "five_levels":
+            check(len(dark) >= 20, "five levels give %d dark regions" % len(dark))
+
+
+# Runs
+
+def workload(rng):
+    run = Run("workload")
+    kinds = ["natural", "natural", "ramp", "natural", "text", "natural", "flat", "natural",
+             "natural", "text", "natural", "ramp", "natural", "flat", "natural", "text",
+             "natural", "natural", "ramp", "natural", "text", "natural", "flat", "natural",
+             "natural", "text"]
+    flats = iter([100, 30, 220])
+    words = iter([["LIFE", "TOP"], ["HELP"], ["CODE", "SIP", "FLU"], ["TIDE", "POSH"], ["SOUP", "FED"]])
+    for position, kind in enumerate(kinds):
+        last = position == len(kinds) - 1
+        if kind == "natural":
+            run.tile(natural(rng), kind, counts=last)
+        elif kind == "ramp":
+            run.tile(ramp(), kind, counts=last)
+        elif kind == "flat":
+            run.tile(flat(next(flats)), kind, counts=last)
+        else:
+            run.tile(text(rng, next(words), ink=rng.randint(30, 60), noise=3), kind, counts=last)
+    return run
+
+
+def backpressure(rng):
+    run = Run("backpressure")
+    for position in range(4):
+        run.tile(natural(rng), "natural", gaps=96)
+    run.tile(text(rng, ["FOIL", "DUST"], noise=2), "text", gaps=64, stalls=128)
+    run.tile(dot_grid(3, 5, 6), "dots", gaps=64, stalls=128)
+    for position in range(4):
+        run.tile(natural(rng), "natural", gaps=32, stalls=230)
+    run.tile(five_levels(), "five_levels", gaps=200, stalls=60)
+    run.tile(natural(rng), "natural", gaps=128, stalls=128, counts=True)
+    return run
+
+
+def config(rng):
+    run = Run("config")
+    run.tile(natural(rng), "natural", writes=dict(zip(REGISTERS, DEFAULTS)))
+    run.tile(text(rng, ["TILE", "SHOP"], noise=2), "text", writes={"delta": 2, "min_area": 8})
+    run.tile(natural(rng), "natural")
+    run.tile(natural(rng), "natural", writes={"max_variation": 255, "max_area": 1024},
+             write=WRITE_DURING_LOAD, write_beat=100)
+    run.tile(text(rng, ["HELD", "COP"], noise=2), "text", writes={"delta": 10, "min_area": 30},
+             write=WRITE_DURING_PREVIOUS)
+    run.tile(natural(rng), "natural", event=ENABLE_HOLD, event_beat=100, length=100)
+    run.tile(natural(rng), "natural", framing_beat=100, status=2)
+    run.tile(text(rng, ["HOLD"]), "text", event=ENABLE_IDLE, length=100)
+    run.tile(dot_grid(3, 5, 6), "dots36", writes={"delta": 1, "max_variation": 0, "min_area": 4})
+    run.tile(natural(rng), "natural", writes={"delta": 255})
+    run.tile(natural(rng), "natural",
+             writes={"delta": 3, "min_area": 1, "max_area": 2047, "max_variation": 255})
+    run.tile(square_on_background(), "square", writes=dict(zip(REGISTERS, DEFAULTS)),
+             write=WRITE_DURING_PREVIOUS)
+    run.tile(natural(rng), "natural", framing_beat=255, status=0)
+    run.tile(natural(rng), "natural", counts=True)
+    return run
+
+
+def overflow(rng):
+    run = Run("overflow")
+    run.tile(checkerboard(), "checkerboard", status=1)
+    run.tile(natural(rng), "natural")
+    run.tile(checkerboard(255, 0), "checkerboard")
+    run.tile(natural(rng), "natural", status=1)
+    run.tile(checkerboard(), "checkerboard", writes={"min_area": 1})
+    run.tile(natural(rng), "natural", status=1)
+    run.tile(natural(rng), "natural", writes={"min_area": 16}, status=0, counts=True)
+    return run
+
+
+def burst(rng):
+    run = Run("burst")
+    run.tile(five_levels(), "five_levels")
+    run.tile(text(rng, ["FLIP", "CUTE", "SHOP"]), "text")
+    run.tile(five_levels(), "five_levels")
+    run.tile(dot_grid(3, 5, 6), "dots36", writes={"min_area": 4})
+    run.tile(dot_grid(2, 3, 10), "dots100")
+    run.tile(dot_grid(3, 5, 6), "dots36")
+    run.tile(text(rng, ["ISLE", "POET", "DUCT"]), "text", counts=True)
+    return run
+
+
+def review(rng):
+    run = Run("review")
+    run.tile(three_way_join(), "three_way_join")
+    run.tile(ramp(), "ramp")
+    run.tile(last_pixel_joins(), "last_pixel_joins")
+    run.tile(union_after_close(), "union_after_close")
+    run.tile(consecutive_growth(), "consecutive_growth")
+    run.tile(flat(128), "flat")
+    run.tile(square_on_background(), "square")
+    run.tile(edge_stroke(), "stroke")
+    run.tile(dot_grid(3, 5, 6), "dots36", writes={"min_area": 9})
+    run.tile(five_levels(), "five_levels", writes={"min_area": 16}, counts=True)
+    return run
+
+
+def reset_core(rng):
+    run = Run("reset_core")
+    run.tile(natural(rng), "natural")
+    run.tile(text(rng, ["SOFT", "LID"]), "text")
+    run.tile(natural(rng), "natural", event=CORE_RESET, event_beat=77)
+    run.tile(natural(rng), "natural", writes={"delta": 3, "min_area": 10})
+    run.tile(natural(rng), "natural")
+    run.tile(text(rng, ["COLD", "PIE"]), "text", event=CORE_RESET, event_after_output=True, length=40)
+    run.tile(natural(rng), "natural")
+    run.tile(square_on_background(), "square")
+    run.tile(natural(rng), "natural", writes={"max_variation": 100})
+    run.tile(natural(rng), "natural", event=CORE_RESET, event_beat=0)
+    run.tile(natural(rng), "natural", writes={"delta": 4, "max_area": 400}, write_in_reset=True,
+             event=CORE_RESET, event_beat=0)
+    run.tile(natural(rng), "natural")
+    run.tile(text(rng, ["FISH", "TOP"]), "text")
+    run.tile(natural(rng), "natural", counts=True)
+    return run
+
+
+def reset_apb(rng):
+    run = Run("reset_apb")
+    run.tile(natural(rng), "natural")
+    run.tile(natural(rng), "natural", writes={"delta": 4, "min_area": 12})
+    run.tile(natural(rng), "natural", event=APB_RESET, event_beat=100)
+    run.tile(text(rng, ["LOST", "HIP"]), "text", writes={"max_area": 300})
+    run.tile(natural(rng), "natural", event=APB_RESET, event_beat=200, length=SHORT_PULSE)
+    run.tile(natural(rng), "natural", writes={"delta": 7})
+    run.tile(natural(rng), "natural", event=APB_RESET, event_after_output=True)
+    run.tile(natural(rng), "natural", counts=True)
+    run.tile(text(rng, ["DOTE", "SIP"]), "text", counts=True)
+    return run
+
+
+def reset_both(rng):
+    run = Run("reset_both")
+    run.tile(natural(rng), "natural", writes={"delta": 6})
+    run.tile(text(rng, ["CLIP", "HUE"]), "text")
+    run.tile(natural(rng), "natural", event=BOTH_RESETS, event_beat=50, length=SHORT_PULSE)
+    run.tile(natural(rng), "natural")
+    run.tile(natural(rng), "natural", writes={"delta": 2})
+    run.tile(text(rng, ["POLE", "FIT"]), "text", event=BOTH_RESETS, event_after_output=True)
+    run.tile(natural(rng), "natural")
+    run.tile(ramp(), "ramp")
+    run.tile(flat(7), "flat", counts=True)
+    return run
+
+
+RUNS = [workload, backpressure, config, overflow, burst, review, reset_core, reset_apb, reset_both]
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    for maker in RUNS:
+        rng = random.Random("%d %s" % (SEED, maker.__name__))
+        run = maker(rng)
+        lines, beats_of, intervals = write_run(run)
+        print("%s: %d tiles, %d beats, %d regions, flood cycles %d to %d" % (
+            run.name, len(run.steps), len(lines), sum(step.regions for step in run.steps),
+            min(step.cycles for step in run.steps), max(step.cycles for step in run.steps)))
+        if run.name == "workload":
+            chain = intervals[0]
+            sustained = -(-sum(chain[1:]) // len(chain[1:]))
+            print("  model trailer interval from tile 2: mean %d, largest %d" % (sustained, max(chain[1:])))
+        review_checks(run, beats_of)
+    if FAILED_CHECKS:
+        print("%d model checks failed" % len(FAILED_CHECKS))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
