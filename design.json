@@ -8,6 +8,7 @@
     "rtl/mser_ellipse.v",
     "rtl/mser_flood.v",
     "rtl/mser_flood_first_one.v",
+    "rtl/mser_flood_issue.v",
     "rtl/mser_flood_row.v",
     "rtl/mser_loader.v",
     "rtl/mser_regs.v",

@@ -76,11 +76,7 @@ module mser_flood #(
 
     integer k;
     integer l;
-    integer p;
-
-    // ------------------------------------------------------------------
-    // Registers
-    // ------------------------------------------------------------------
+    integer q;
 
     reg  [1:0]   state;
     reg          polarity;
@@ -123,6 +119,7 @@ module mser_flood #(
 
     reg          merge_valid;
     reg          merge_started;
+    reg          merging;
     reg  [2:0]   merge_step;
     reg  [9:0]   merge_pixel;
     reg  [7:0]   merge_level;
@@ -142,7 +139,8 @@ module mser_flood #(
     reg  [1:0]   merge_loser_count;
     reg          merge_touched;
     reg  [2:0]   merge_write;
-    reg  [CANDIDATES-1:0] merge_gone;
+    reg  [CANDIDATES-1:0] merge_remaining;
+    reg  [9:0]   merge_next_node;
 
     reg          survivor_valid;
     reg  [9:0]   survivor_root;
@@ -166,10 +164,13 @@ module mser_flood #(
     reg  [15:0]  history_rec;
     reg  [59:0]  history_losers;
     reg  [3:0]   history_loser_count;
+    reg          history_chained;
 
     reg  [255:0] alloc;
 
     wire [1023:0] processed;
+    reg           processed_late;
+    reg  [9:0]    processed_pixel;
 
     // Stability signals
     wire [7:0]   level_open;
@@ -182,13 +183,7 @@ module mser_flood #(
     wire [7:0]   drain_level;
     wire [3:0]   snap_count;
 
-    // ------------------------------------------------------------------
     // Tile control
-    // ------------------------------------------------------------------
-
-    wire unused_bits = &{1'b0, list_rdata[31:26], list_rdata[15:10], entry_next[59:40],
-                          fifo_pixel_next[59:40], fifo_gray_next[47:32], value[14:10], remaining_found};
-
     wire run         = (state == RUN);
     wire snap_room   = (snap_count != 4'd8);
     wire pass_test   = (state == PASS_END) && snap_room;
@@ -258,10 +253,7 @@ module mser_flood #(
     assign flood_done = token_push;
     assign overflow_event = overflow_now;
 
-    // ------------------------------------------------------------------
     // Prefetch
-    // ------------------------------------------------------------------
-
     wire       find_start;
     wire [1:0] list_busy   = {1'b0, list_pipe[0]} + {1'b0, list_pipe[1]};
     wire [2:0] image_busy  = {2'd0, image_pipe[0]} + {2'd0, image_pipe[1]};
@@ -276,6 +268,9 @@ module mser_flood #(
     reg  [47:0] fifo_gray_next;
     reg  [2:0]  fifo_count_next;
 
+    // Writes at a variable offset go through a loop of constant slices. Yosys
+    // turns an indexed part-select store into a shift that Verilator runs
+    // wrongly on the netlist.
     always @(*) begin
         entry_next = {20'd0, entry};
         entry_count_next = entry_count;
@@ -284,7 +279,11 @@ module mser_flood #(
             entry_count_next = entry_count - 3'd1;
         end
         if (list_pipe[1]) begin
-            entry_next[10*entry_count_next +: 20] = {list_second, list_first};
+            for (q = 0; q < 5; q = q + 1) begin
+                if (entry_count_next == q[2:0]) begin
+                    entry_next[10*q +: 20] = {list_second, list_first};
+                end
+            end
             entry_count_next = entry_count_next + 3'd2;
         end
     end
@@ -299,8 +298,12 @@ module mser_flood #(
             fifo_count_next = fifo_count - 3'd1;
         end
         if (image_pipe[1]) begin
-            fifo_pixel_next[10*fifo_count_next +: 10] = image_pixel[19:10];
-            fifo_gray_next[8*fifo_count_next +: 8] = img_rdata;
+            for (q = 0; q < 6; q = q + 1) begin
+                if (fifo_count_next == q[2:0]) begin
+                    fifo_pixel_next[10*q +: 10] = image_pixel[19:10];
+                    fifo_gray_next[8*q +: 8] = img_rdata;
+                end
+            end
             fifo_count_next = fifo_count_next + 3'd1;
         end
     end
@@ -342,14 +345,13 @@ module mser_flood #(
     assign img_en    = image_issue;
     assign img_addr  = entry[9:0];
 
-    // ------------------------------------------------------------------
     // Find stage
-    // ------------------------------------------------------------------
-
-    wire        survivor_valid_next;
-    wire [9:0]  survivor_root_next;
-    wire [7:0]  survivor_rec_next;
     wire        write_valid;
+    wire        case_new;
+    wire        alloc_full;
+    wire [7:0]  free_rec;
+    wire [9:0]  challenger_root;
+    wire [7:0]  challenger_rec;
     wire [9:0]  write_node;
 
     // Read data of the parent entries issued two cycles ago
@@ -380,19 +382,35 @@ module mser_flood #(
             neighbour_in_flight[k] = (merge_valid && (neighbour[10*k +: 10] == merge_pixel)) ||
                                      (slot_valid[0] && (neighbour[10*k +: 10] == slot_pixel[9:0])) ||
                                      (slot_valid[1] && (neighbour[10*k +: 10] == slot_pixel[19:10]));
-            neighbour_processed[k] = processed[neighbour[10*k +: 10]];
+            neighbour_processed[k] = processed[neighbour[10*k +: 10]] ||
+                                     (processed_late && (neighbour[10*k +: 10] == processed_pixel));
         end
     end
 
-    // Arrivals, hops and new lanes
+    // Arrivals, hops and new lanes. A hop that meets the survivor's root ends
+    // the lane, and the merge may replace the survivor in this very cycle, so
+    // lanes and read issue are worked out for both outcomes and picked late.
+    wire        survivor_born = case_new && !alloc_full;
+    wire [7:0]  keep_rec      = survivor_born ? free_rec : survivor_rec;
+    wire [8:0]  write_word    = write_node[9:1];
+
     reg  [7:0]   lane_exists_next;
     reg  [7:0]   lane_forward_next;
-    reg  [15:0]  lane_state_mid;
-    reg  [79:0]  lane_node_next;
-    reg  [79:0]  lane_root_next;
-    reg  [63:0]  lane_rec_next;
+    reg  [15:0]  keep_state;
+    reg  [15:0]  replace_state;
+    reg  [79:0]  keep_node;
+    reg  [79:0]  replace_node;
+    reg  [79:0]  keep_root_next;
+    reg  [79:0]  replace_root_next;
+    reg  [63:0]  keep_rec_next;
+    reg  [63:0]  replace_rec_next;
     reg  [31:0]  lane_length_next;
     reg  [8*PATH_BITS-1:0] lane_path_next;
+    reg  [7:0]   lane_hop;
+    reg  [79:0]  lane_target;
+    reg  [7:0]   keep_blocked;
+    reg  [7:0]   replace_blocked;
+    reg          keep_hit;
     reg          match1;
     reg          match0;
     reg  [15:0]  value;
@@ -400,12 +418,16 @@ module mser_flood #(
     always @(*) begin
         lane_exists_next = lane_exists;
         lane_forward_next = lane_forward;
-        lane_state_mid = lane_state;
-        lane_node_next = lane_node;
-        lane_root_next = lane_root;
-        lane_rec_next = lane_rec;
+        keep_state = lane_state;
+        keep_node = lane_node;
+        keep_root_next = lane_root;
+        keep_rec_next = lane_rec;
         lane_length_next = lane_length;
         lane_path_next = lane_path;
+        lane_hop = 8'd0;
+        lane_target = 80'd0;
+        keep_blocked = 8'd0;
+        keep_hit = 1'b0;
         match1 = 1'b0;
         match0 = 1'b0;
         value = 16'd0;
@@ -413,82 +435,127 @@ module mser_flood #(
             match1 = arrive1 && (lane_node[10*l +: 10] == arrive1_node);
             match0 = arrive0 && (lane_node[10*l +: 10] == arrive0_node);
             value = match1 ? arrive1_value : arrive0_value;
+            lane_target[10*l +: 10] = value[9:0];
             if (slot_valid[l/4] && (lane_state[2*l +: 2] == INFLIGHT) && (match1 || match0)) begin
                 if (value[15]) begin
-                    lane_state_mid[2*l +: 2] = RESOLVED;
-                    lane_root_next[10*l +: 10] = lane_node[10*l +: 10];
-                    lane_rec_next[8*l +: 8] = value[7:0];
+                    keep_state[2*l +: 2] = RESOLVED;
+                    keep_root_next[10*l +: 10] = lane_node[10*l +: 10];
+                    keep_rec_next[8*l +: 8] = value[7:0];
                 end else begin
-                    if (lane_length[4*l +: 4] < PATH_DEPTH) begin
-                        lane_path_next[PATH_BITS*l + 10*lane_length[4*l +: 4] +: 10] = lane_node[10*l +: 10];
+                    lane_hop[l] = 1'b1;
+                    for (q = 0; q < PATH_DEPTH; q = q + 1) begin
+                        if (lane_length[4*l +: 4] == q[3:0]) begin
+                            lane_path_next[PATH_BITS*l + 10*q +: 10] = lane_node[10*l +: 10];
+                        end
                     end
                     lane_length_next[4*l +: 4] = lane_length[4*l +: 4] + 4'd1;
-                    if (survivor_valid_next && (value[9:0] == survivor_root_next)) begin
-                        lane_state_mid[2*l +: 2] = RESOLVED;
-                        lane_root_next[10*l +: 10] = value[9:0];
-                        lane_rec_next[8*l +: 8] = survivor_rec_next;
-                    end else begin
-                        lane_state_mid[2*l +: 2] = PENDING;
-                        lane_node_next[10*l +: 10] = value[9:0];
-                    end
+                    keep_state[2*l +: 2] = PENDING;
+                    keep_node[10*l +: 10] = value[9:0];
+                    keep_root_next[10*l +: 10] = value[9:0];
                 end
             end
             if (find_start && (new_slot == l[2])) begin
                 lane_exists_next[l] = neighbour_exists[l%4] && (neighbour_in_flight[l%4] || neighbour_processed[l%4]);
                 lane_forward_next[l] = neighbour_in_flight[l%4];
-                lane_state_mid[2*l +: 2] = (neighbour_exists[l%4] && !neighbour_in_flight[l%4] && neighbour_processed[l%4]) ? PENDING : RESOLVED;
-                lane_node_next[10*l +: 10] = neighbour[10*(l%4) +: 10];
-                lane_root_next[10*l +: 10] = 10'd0;
-                lane_rec_next[8*l +: 8] = 8'd0;
+                keep_state[2*l +: 2] = (neighbour_exists[l%4] && !neighbour_in_flight[l%4] && neighbour_processed[l%4]) ? PENDING : RESOLVED;
+                keep_node[10*l +: 10] = neighbour[10*(l%4) +: 10];
+                keep_root_next[10*l +: 10] = 10'd0;
+                keep_rec_next[8*l +: 8] = 8'd0;
                 lane_length_next[4*l +: 4] = 4'd0;
+            end
+        end
+
+        // A hop to the survivor's root ends the lane there
+        for (l = 0; l < 8; l = l + 1) begin
+            keep_blocked[l] = keep_node[10*l+1 +: 9] == write_word;
+        end
+        replace_state = keep_state;
+        replace_node = keep_node;
+        replace_root_next = keep_root_next;
+        replace_rec_next = keep_rec_next;
+        replace_blocked = keep_blocked;
+        for (l = 0; l < 8; l = l + 1) begin
+            keep_hit = survivor_born ? (lane_target[10*l +: 10] == merge_pixel) :
+                                       (survivor_valid && (lane_target[10*l +: 10] == survivor_root));
+            if (lane_hop[l] && keep_hit) begin
+                keep_state[2*l +: 2] = RESOLVED;
+                keep_node[10*l +: 10] = lane_node[10*l +: 10];
+                keep_rec_next[8*l +: 8] = keep_rec;
+                keep_blocked[l] = lane_node[10*l+1 +: 9] == write_word;
+            end
+            if (lane_hop[l] && (lane_target[10*l +: 10] == challenger_root)) begin
+                replace_state[2*l +: 2] = RESOLVED;
+                replace_node[10*l +: 10] = lane_node[10*l +: 10];
+                replace_rec_next[8*l +: 8] = challenger_rec;
+                replace_blocked[l] = lane_node[10*l+1 +: 9] == write_word;
             end
         end
     end
 
-    // Read issue: oldest pending lane on port 1, the next one on port 0
-    reg  [7:0]  pending;
-    reg  [7:0]  port1_lane;
-    reg  [7:0]  port0_lane;
-    reg         issue1_valid;
-    reg  [9:0]  issue1_node;
-    reg         issue0_valid;
-    reg  [9:0]  issue0_node;
-    reg  [15:0] lane_state_next;
-    reg  [2:0]  order;
+    // Read issue for both outcomes
+    reg  [7:0]  keep_pending;
+    reg  [7:0]  replace_pending;
 
     always @(*) begin
-        pending = 8'd0;
-        port1_lane = 8'd0;
-        port0_lane = 8'd0;
-        issue1_valid = 1'b0;
-        issue1_node = 10'd0;
-        issue0_valid = 1'b0;
-        issue0_node = 10'd0;
-        lane_state_next = lane_state_mid;
-        order = 3'd0;
-        for (p = 0; p < 8; p = p + 1) begin
-            order = {older_now ^ (p >= 4), p[1:0]};
-            pending[order] = (lane_state_mid[2*order +: 2] == PENDING);
-        end
-        for (p = 0; p < 8; p = p + 1) begin
-            order = {older_now ^ (p >= 4), p[1:0]};
-            if (pending[order] && !issue1_valid &&
-                !(write_valid && (lane_node_next[10*order+1 +: 9] == write_node[9:1]))) begin
-                issue1_valid = 1'b1;
-                issue1_node = lane_node_next[10*order +: 10];
-                port1_lane[order] = 1'b1;
-            end
-        end
-        for (p = 0; p < 8; p = p + 1) begin
-            order = {older_now ^ (p >= 4), p[1:0]};
-            if (pending[order] && !port1_lane[order] && !issue0_valid && issue1_valid && !write_valid) begin
-                issue0_valid = 1'b1;
-                issue0_node = lane_node_next[10*order +: 10];
-                port0_lane[order] = 1'b1;
-            end
-        end
         for (l = 0; l < 8; l = l + 1) begin
-            if (port1_lane[l] || port0_lane[l]) begin
+            keep_pending[l] = keep_state[2*l +: 2] == PENDING;
+            replace_pending[l] = replace_state[2*l +: 2] == PENDING;
+        end
+    end
+
+    wire        keep_issue1_valid;
+    wire [9:0]  keep_issue1_node;
+    wire        keep_issue0_valid;
+    wire [9:0]  keep_issue0_node;
+    wire [7:0]  keep_issued;
+    wire        replace_issue1_valid;
+    wire [9:0]  replace_issue1_node;
+    wire        replace_issue0_valid;
+    wire [9:0]  replace_issue0_node;
+    wire [7:0]  replace_issued;
+
+    mser_flood_issue u_keep_issue (
+        .older       (older_now),
+        .pending     (keep_pending),
+        .node        (keep_node),
+        .write_valid (write_valid),
+        .blocked     (keep_blocked),
+        .port1_valid (keep_issue1_valid),
+        .port1_node  (keep_issue1_node),
+        .port0_valid (keep_issue0_valid),
+        .port0_node  (keep_issue0_node),
+        .issued      (keep_issued)
+    );
+
+    mser_flood_issue u_replace_issue (
+        .older       (older_now),
+        .pending     (replace_pending),
+        .node        (replace_node),
+        .write_valid (write_valid),
+        .blocked     (replace_blocked),
+        .port1_valid (replace_issue1_valid),
+        .port1_node  (replace_issue1_node),
+        .port0_valid (replace_issue0_valid),
+        .port0_node  (replace_issue0_node),
+        .issued      (replace_issued)
+    );
+
+    wire        replace;
+    wire        issue1_valid = replace ? replace_issue1_valid : keep_issue1_valid;
+    wire [9:0]  issue1_node  = replace ? replace_issue1_node : keep_issue1_node;
+    wire        issue0_valid = replace ? replace_issue0_valid : keep_issue0_valid;
+    wire [9:0]  issue0_node  = replace ? replace_issue0_node : keep_issue0_node;
+    wire [15:0] lane_state_mid = replace ? replace_state : keep_state;
+    wire [7:0]  lane_issued    = replace ? replace_issued : keep_issued;
+    wire [79:0] lane_node_next = replace ? replace_node : keep_node;
+    wire [79:0] lane_root_next = replace ? replace_root_next : keep_root_next;
+    wire [63:0] lane_rec_next  = replace ? replace_rec_next : keep_rec_next;
+    reg  [15:0] lane_state_next;
+
+    always @(*) begin
+        lane_state_next = lane_state_mid;
+        for (l = 0; l < 8; l = l + 1) begin
+            if (lane_issued[l]) begin
                 lane_state_next[2*l +: 2] = INFLIGHT;
             end
         end
@@ -537,9 +604,13 @@ module mser_flood #(
     end
 
     always @(posedge clk) begin
-        if (find_start) begin
-            slot_pixel[10*new_slot +: 10] <= new_pixel;
-            slot_gray[8*new_slot +: 8] <= new_gray;
+        if (find_start && new_slot) begin
+            slot_pixel[19:10] <= new_pixel;
+            slot_gray[15:8] <= new_gray;
+        end
+        if (find_start && !new_slot) begin
+            slot_pixel[9:0] <= new_pixel;
+            slot_gray[7:0] <= new_gray;
         end
         lane_exists <= lane_exists_next;
         lane_forward <= lane_forward_next;
@@ -552,10 +623,7 @@ module mser_flood #(
         read0_node <= {read0_node[9:0], issue0_node};
     end
 
-    // ------------------------------------------------------------------
     // Merge stage: roots of the pixel's neighbours
-    // ------------------------------------------------------------------
-
     function loser_of;
         input [29:0] losers;
         input [1:0]  count;
@@ -575,40 +643,47 @@ module mser_flood #(
     reg  [7:0]  rec;
     reg         valid;
 
+    // The older merge's winner may itself have lost in the newer merge, which
+    // history_chained records, so both substitutions are one compare deep.
+    reg         lost_older;
+    reg         lost_newer;
+    reg         hit_older;
+    reg         hit_newer;
+
+    reg  [7:0]  root_source;
+
     always @(*) begin
         root_valid = 4'd0;
         root_pixel = 40'd0;
         root_rec = 32'd0;
+        root_source = 8'd0;
         for (k = 0; k < 4; k = k + 1) begin
             node = merge_node[10*k +: 10];
             root = merge_root[10*k +: 10];
             rec = merge_rec[8*k +: 8];
             valid = merge_exists[k];
+            hit_older = history_valid[0] && (node == history_pixel[9:0]);
+            hit_newer = history_valid[1] && (node == history_pixel[19:10]);
+            lost_older = history_valid[0] && loser_of(history_losers[29:0], history_loser_count[1:0], root);
+            lost_newer = history_valid[1] && loser_of(history_losers[59:30], history_loser_count[3:2], root);
             if (merge_forward[k]) begin
-                if (history_valid[0] && (node == history_pixel[9:0])) begin
+                if (hit_older) begin
                     valid = valid && history_joined[0];
-                    root = history_root[9:0];
-                    rec = history_rec[7:0];
-                    if (history_valid[1] && loser_of(history_losers[59:30], history_loser_count[3:2], root)) begin
-                        root = history_root[19:10];
-                        rec = history_rec[15:8];
-                    end
-                end else if (history_valid[1] && (node == history_pixel[19:10])) begin
+                end else if (hit_newer) begin
                     valid = valid && history_joined[1];
-                    root = history_root[19:10];
-                    rec = history_rec[15:8];
                 end else begin
                     valid = 1'b0;
                 end
-            end else begin
-                if (history_valid[0] && loser_of(history_losers[29:0], history_loser_count[1:0], root)) begin
-                    root = history_root[9:0];
-                    rec = history_rec[7:0];
-                end
-                if (history_valid[1] && loser_of(history_losers[59:30], history_loser_count[3:2], root)) begin
-                    root = history_root[19:10];
-                    rec = history_rec[15:8];
-                end
+            end
+            root_source[2*k +: 2] = 2'd0;
+            if (merge_forward[k] ? (hit_older && !history_chained) : (lost_older && !history_chained)) begin
+                root = history_root[9:0];
+                rec = history_rec[7:0];
+                root_source[2*k +: 2] = 2'd1;
+            end else if (merge_forward[k] ? (hit_older || hit_newer) : (lost_older || lost_newer)) begin
+                root = history_root[19:10];
+                rec = history_rec[15:8];
+                root_source[2*k +: 2] = 2'd2;
             end
             root_valid[k] = valid;
             root_pixel[10*k +: 10] = root;
@@ -616,7 +691,27 @@ module mser_flood #(
         end
     end
 
-    // Distinct roots, the survivor among them, and the others in order
+    // Whether each lane's root is the survivor's, with the compares made
+    // beside the substitution rather than after it
+    wire        older_is_survivor = history_root[9:0] == survivor_root;
+    wire        newer_is_survivor = history_root[19:10] == survivor_root;
+    reg  [3:0]  root_survivor;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            if (root_source[2*k +: 2] == 2'd1) begin
+                root_survivor[k] = survivor_valid && older_is_survivor;
+            end else if (root_source[2*k +: 2] == 2'd2) begin
+                root_survivor[k] = survivor_valid && newer_is_survivor;
+            end else begin
+                root_survivor[k] = survivor_valid && (merge_root[10*k +: 10] == survivor_root);
+            end
+        end
+    end
+
+    // Distinct roots, the survivor among them, and the others in order. Two
+    // roots are compared through their sources (a lane's own root or one of
+    // the two winners), so the compares run beside the substitution.
     reg  [3:0]  root_unique;
     reg  [3:0]  root_other;
     reg         inside_now;
@@ -624,7 +719,10 @@ module mser_flood #(
     reg  [2:0]  count_now;
     reg  [39:0] new_root_now;
     reg  [31:0] new_rec_now;
+    reg         same_root;
     integer     j;
+
+    wire        winners_equal = history_root[9:0] == history_root[19:10];
 
     always @(*) begin
         root_unique = root_valid;
@@ -634,9 +732,20 @@ module mser_flood #(
         count_now = 3'd0;
         new_root_now = 40'd0;
         new_rec_now = 32'd0;
+        same_root = 1'b0;
         for (k = 0; k < 4; k = k + 1) begin
             for (j = 0; j < k; j = j + 1) begin
-                if (root_valid[j] && (root_pixel[10*j +: 10] == root_pixel[10*k +: 10])) begin
+                case ({root_source[2*j +: 2], root_source[2*k +: 2]})
+                    4'b0000: same_root = merge_root[10*j +: 10] == merge_root[10*k +: 10];
+                    4'b0001: same_root = merge_root[10*j +: 10] == history_root[9:0];
+                    4'b0010: same_root = merge_root[10*j +: 10] == history_root[19:10];
+                    4'b0100: same_root = merge_root[10*k +: 10] == history_root[9:0];
+                    4'b1000: same_root = merge_root[10*k +: 10] == history_root[19:10];
+                    4'b0110: same_root = winners_equal;
+                    4'b1001: same_root = winners_equal;
+                    default: same_root = 1'b1;
+                endcase
+                if (root_valid[j] && same_root) begin
                     root_unique[k] = 1'b0;
                 end
             end
@@ -644,7 +753,7 @@ module mser_flood #(
         for (k = 0; k < 4; k = k + 1) begin
             if (root_unique[k]) begin
                 roots_now = roots_now + 3'd1;
-                if (survivor_valid && (root_pixel[10*k +: 10] == survivor_root)) begin
+                if (root_survivor[k]) begin
                     inside_now = 1'b1;
                 end else begin
                     root_other[k] = 1'b1;
@@ -653,38 +762,55 @@ module mser_flood #(
         end
         for (k = 0; k < 4; k = k + 1) begin
             if (root_other[k]) begin
-                new_root_now[10*count_now +: 10] = root_pixel[10*k +: 10];
-                new_rec_now[8*count_now +: 8] = root_rec[8*k +: 8];
+                for (j = 0; j < 4; j = j + 1) begin
+                    if (count_now == j[2:0]) begin
+                        new_root_now[10*j +: 10] = root_pixel[10*k +: 10];
+                        new_rec_now[8*j +: 8] = root_rec[8*k +: 8];
+                    end
+                end
                 count_now = count_now + 3'd1;
             end
         end
     end
 
-    // ------------------------------------------------------------------
     // Merge stage: steps
-    // ------------------------------------------------------------------
-
     wire        need_close  = merge_valid && level_open_valid && (merge_level != level_open);
     wire        level_start = merge_valid && !level_open_valid;
-    wire        snap_fits   = ({1'b0, roots_now} + snap_count) <= 4'd8;
-    wire        go          = run && merge_valid && !need_close && (merge_started || snap_fits);
-    wire        first_step  = go && !merge_started;
+    reg  [3:0]  lane_root_valid;
+
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            if (!merge_forward[k]) begin
+                lane_root_valid[k] = merge_exists[k];
+            end else if (history_valid[0] && (merge_node[10*k +: 10] == history_pixel[9:0])) begin
+                lane_root_valid[k] = merge_exists[k] && history_joined[0];
+            end else begin
+                lane_root_valid[k] = merge_exists[k] && history_valid[1] && history_joined[1] &&
+                                     (merge_node[10*k +: 10] == history_pixel[19:10]);
+            end
+        end
+    end
+
+    wire        roots_any   = |lane_root_valid;
+    wire        all_survivor = &(~root_valid | root_survivor);
+    wire [3:0]  snap_free   = 4'd8 - snap_count;
+    wire        snap_fits   = {1'b0, roots_now} <= snap_free;
+    wire        step_ready  = run && merge_valid && !merge_started && !need_close;
+    wire        first_step  = step_ready && snap_fits;
+    wire        go          = run && merge_valid && merge_started;
     wire [2:0]  step        = merge_started ? merge_step : 3'd0;
 
-    wire        alloc_full;
-    wire [7:0]  free_rec;
-    wire        case_new    = first_step && !inside_now && (count_now == 3'd0);
-    wire        case_join   = first_step && inside_now && (count_now == 3'd0);
+    // The same cases as below, without waiting for the distinct-root count
+    assign      case_new    = step_ready && !roots_any;
+    wire        case_join   = step_ready && roots_any && all_survivor && (snap_count != 4'd8);
     wire        touch_survivor = first_step && inside_now;
-    wire        write_back  = first_step && !inside_now && survivor_valid && !(case_new && alloc_full);
-    wire        merging     = go && merge_started && (merge_count != 3'd0) && (step >= 3'd2) &&
-                              (step <= merge_count + 3'd1);
-    wire        writing     = go && merge_started && ((merge_count == 3'd0) || (step >= merge_count + 3'd2));
-    wire        read_now    = (first_step && (count_now != 3'd0)) || (go && merge_started && (step < merge_count));
+    wire        write_back  = first_step && survivor_valid && (roots_any ? !inside_now : !alloc_full);
+    wire        writing     = go && ((merge_count == 3'd0) || (step >= merge_count + 3'd2));
+    wire        read_now    = (first_step && (count_now != 3'd0)) || (go && (step < merge_count));
     wire [7:0]  read_rec    = first_step ? new_rec_now[7:0] : merge_new_rec[8*step[1:0] +: 8];
     wire [1:0]  challenger  = step[1:0] - 2'd2;
-    wire [9:0]  challenger_root = merge_new_root[10*challenger +: 10];
-    wire [7:0]  challenger_rec  = merge_new_rec[8*challenger +: 8];
+    assign challenger_root = merge_new_root[10*challenger +: 10];
+    assign challenger_rec  = merge_new_rec[8*challenger +: 8];
     wire        take        = merging && (step == 3'd2) && !merge_inside;
 
     assign overflow_now = case_new && alloc_full;
@@ -721,12 +847,12 @@ module mser_flood #(
     wire        birth_decides = (TIE_BIRTH != 0) && (record_birth != survivor_birth);
     wire        tie_win      = birth_decides ? (record_birth < survivor_birth) : (challenger_root < survivor_root);
     wire        wins         = area_greater || (area_equal && tie_win);
-    wire        replace      = take || (merging && wins);
+    assign      replace      = take || (merging && wins);
     wire        release_survivor   = merging && !take && wins;
     wire        release_challenger = merging && !take && !wins;
 
     // Sums
-    wire        add_single = touch_survivor || take;
+    wire        add_single = !merging || take;
     wire [10:0] sum_area = (merging ? record_area : survivor_area) + (add_single ? 11'd1 : survivor_area);
     wire [14:0] sum_x    = (merging ? record_sum_x : survivor_sum_x) +
                            (add_single ? {10'd0, merge_single[4:0]} : survivor_sum_x);
@@ -752,27 +878,15 @@ module mser_flood #(
         end
     end
 
-    wire [CANDIDATES-1:0] remaining = candidate & ~merge_gone;
-    wire        remaining_found;
-    wire [5:0]  remaining_index;
-
-    mser_flood_first_one #(
-        .WIDTH_LOG2 (6)
-    ) u_path_first (
-        .bits  ({{(64-CANDIDATES){1'b0}}, remaining}),
-        .found (remaining_found),
-        .index (remaining_index)
-    );
-
     wire [1:0]  loser_index = merge_write[1:0] - 2'd1;
+    wire [9:0]  loser_root  = release_survivor ? survivor_root : challenger_root;
     wire        write_pixel = case_new || case_join || (writing && (merge_write == 3'd0));
     wire        write_loser = writing && (merge_write != 3'd0) && (merge_write != 3'd4);
     wire        write_path  = writing && (merge_write == 3'd4);
 
     assign write_valid = (case_new && !alloc_full) || case_join || writing;
-    assign write_node  = write_pixel ? merge_pixel :
-                         write_loser ? merge_losers[10*loser_index +: 10] :
-                         merge_path[10*remaining_index +: 10];
+    assign write_node  = write_loser ? merge_losers[10*loser_index +: 10] :
+                         write_path ? merge_next_node : merge_pixel;
     wire [15:0] write_value = case_new ? {8'h80, free_rec} : {6'd0, survivor_root};
 
     always @(*) begin
@@ -781,8 +895,8 @@ module mser_flood #(
         end
     end
 
-    wire [CANDIDATES-1:0] gone_next = merge_gone | ((write_loser || write_path) ? (candidate & path_equal) : {CANDIDATES{1'b0}});
-    wire        more_paths = |(candidate & ~gone_next);
+    wire [CANDIDATES-1:0] remaining_next = merge_remaining & ~((write_loser || write_path) ? path_equal : {CANDIDATES{1'b0}});
+    wire        more_paths = case_join ? (|candidate) : (|remaining_next);
     wire        more_writes = write_pixel ? ((merge_loser_count != 2'd0) || more_paths) :
                               write_loser ? ((merge_write[1:0] < merge_loser_count) || more_paths) :
                               more_paths;
@@ -795,9 +909,54 @@ module mser_flood #(
     wire        touched_now = touch_survivor ? first : merge_touched;
     wire        flag_winner = merge_finish && !case_new && touched_now;
 
-    // Merge registers
-    wire [PATH_BITS*4-1:0] load_path = load_slot ? lane_path_next[8*PATH_BITS-1:4*PATH_BITS] :
-                                                   lane_path_next[4*PATH_BITS-1:0];
+    // The path nodes are copied in the cycle after the take, from the slot's
+    // own registers. A new find in that slot appends no node before its
+    // first read returns, two cycles later.
+    reg         path_copy;
+    reg         path_slot;
+
+    wire [4*PATH_BITS-1:0] copy_path = path_slot ? lane_path[8*PATH_BITS-1:4*PATH_BITS] : lane_path[4*PATH_BITS-1:0];
+
+    // The next node to write is looked up one cycle ahead
+    wire [CANDIDATES-1:0] search = path_copy ? candidate : remaining_next;
+    wire        next_found;
+    wire [5:0]  next_index;
+
+    mser_flood_first_one #(
+        .WIDTH_LOG2 (6)
+    ) u_path_first (
+        .bits  ({{(64-CANDIDATES){1'b0}}, search}),
+        .found (next_found),
+        .index (next_index)
+    );
+
+    wire [9:0]  next_node = path_copy ? copy_path[10*next_index +: 10] : merge_path[10*next_index +: 10];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            path_copy <= 1'b0;
+        end else begin
+            path_copy <= merge_load;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (merge_load) begin
+            path_slot <= load_slot;
+        end
+        if (path_copy) begin
+            merge_path <= copy_path;
+        end
+        if (path_copy) begin
+            merge_remaining <= candidate;
+        end else if (writing) begin
+            merge_remaining <= remaining_next;
+        end
+        if (path_copy || writing) begin
+            merge_next_node <= next_node;
+        end
+    end
+
     wire        load_new   = find_start && (load_slot == new_slot);
     wire [9:0]  load_pixel = load_new ? new_pixel : slot_pixel[10*load_slot +: 10];
     wire [7:0]  load_gray  = load_new ? new_gray : slot_gray[8*load_slot +: 8];
@@ -811,12 +970,14 @@ module mser_flood #(
         if (!rst_n) begin
             merge_valid <= 1'b0;
             merge_started <= 1'b0;
+            merging <= 1'b0;
             merge_step <= 3'd0;
             merge_loser_count <= 2'd0;
             merge_touched <= 1'b0;
             merge_write <= 3'd0;
             finished <= 11'd0;
         end else if (pass_init) begin
+            merging <= 1'b0;
             merge_valid <= 1'b0;
             merge_started <= 1'b0;
             merge_step <= 3'd0;
@@ -826,6 +987,8 @@ module mser_flood #(
             finished <= 11'd0;
         end else begin
             merge_valid <= merge_load || (merge_valid && !merge_finish);
+            // The next cycle merges the record read two cycles before it
+            merging <= go && (merge_step != 3'd0) && (merge_step <= merge_count);
             finished <= finished + {10'd0, merge_finish};
             if (merge_load) begin
                 merge_started <= 1'b0;
@@ -837,7 +1000,7 @@ module mser_flood #(
                 if (first_step) begin
                     merge_started <= 1'b1;
                     merge_step <= 3'd1;
-                end else if (go && merge_started && (merge_step < merge_count + 3'd2)) begin
+                end else if (go && (merge_step < merge_count + 3'd2)) begin
                     merge_step <= merge_step + 3'd1;
                 end
                 if (first_step) begin
@@ -866,7 +1029,6 @@ module mser_flood #(
             merge_root <= lane_root_next[40*load_slot +: 40];
             merge_rec <= lane_rec_next[32*load_slot +: 32];
             merge_length <= lane_length_next[16*load_slot +: 16];
-            merge_path <= load_path;
         end
         if (first_step) begin
             merge_inside <= inside_now;
@@ -874,22 +1036,17 @@ module mser_flood #(
             merge_new_root <= new_root_now;
             merge_new_rec <= new_rec_now;
         end
-        if (merge_load) begin
-            merge_gone <= {CANDIDATES{1'b0}};
-        end else if (writing) begin
-            merge_gone <= gone_next;
-        end
-        if (release_survivor) begin
-            merge_losers[10*merge_loser_count +: 10] <= survivor_root;
-        end else if (release_challenger) begin
-            merge_losers[10*merge_loser_count +: 10] <= challenger_root;
+        if (release_survivor || release_challenger) begin
+            case (merge_loser_count)
+                2'd0: merge_losers[9:0] <= loser_root;
+                2'd1: merge_losers[19:10] <= loser_root;
+                2'd2: merge_losers[29:20] <= loser_root;
+                default: ;
+            endcase
         end
     end
 
-    // ------------------------------------------------------------------
     // Survivor register
-    // ------------------------------------------------------------------
-
     reg         survivor_valid_d;
     reg  [9:0]  survivor_root_d;
     reg  [7:0]  survivor_rec_d;
@@ -961,10 +1118,6 @@ module mser_flood #(
         end
     end
 
-    assign survivor_valid_next = survivor_valid_d;
-    assign survivor_root_next = survivor_root_d;
-    assign survivor_rec_next = survivor_rec_d;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             survivor_valid <= 1'b0;
@@ -993,10 +1146,7 @@ module mser_flood #(
         survivor_prev <= survivor_prev_d;
     end
 
-    // ------------------------------------------------------------------
     // History of the last two merges
-    // ------------------------------------------------------------------
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             history_valid <= 2'd0;
@@ -1007,6 +1157,10 @@ module mser_flood #(
         end
     end
 
+    // The function is called from combinational logic only, so that every
+    // tool keeps its local variables apart.
+    wire history_chained_next = loser_of(merge_losers, merge_loser_count, history_root[19:10]);
+
     always @(posedge clk) begin
         if (merge_finish) begin
             history_pixel <= {merge_pixel, history_pixel[19:10]};
@@ -1015,13 +1169,11 @@ module mser_flood #(
             history_rec <= {survivor_rec_d, history_rec[15:8]};
             history_losers <= {merge_losers, history_losers[59:30]};
             history_loser_count <= {merge_loser_count, history_loser_count[3:2]};
+            history_chained <= history_chained_next;
         end
     end
 
-    // ------------------------------------------------------------------
     // Record allocation and processed pixels
-    // ------------------------------------------------------------------
-
     wire free_found;
 
     mser_flood_first_one #(
@@ -1051,7 +1203,21 @@ module mser_flood #(
         end
     end
 
-    wire processed_set = merge_finish && merge_joined;
+    // The bitmap takes a finished pixel one cycle late, and finds look at the
+    // pending pixel directly in that cycle.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            processed_late <= 1'b0;
+        end else if (pass_init) begin
+            processed_late <= 1'b0;
+        end else begin
+            processed_late <= merge_finish && merge_joined;
+        end
+    end
+
+    always @(posedge clk) begin
+        processed_pixel <= merge_pixel;
+    end
 
     genvar row;
     generate
@@ -1060,17 +1226,14 @@ module mser_flood #(
                 .clk     (clk),
                 .scan_en (scan_en),
                 .clear   (pass_init),
-                .set     (processed_set && (merge_pixel[9:5] == row)),
-                .column  (merge_pixel[4:0]),
+                .set     (processed_late && (processed_pixel[9:5] == row)),
+                .column  (processed_pixel[4:0]),
                 .bits    (processed[32*row +: 32])
             );
         end
     endgenerate
 
-    // ------------------------------------------------------------------
     // Stability
-    // ------------------------------------------------------------------
-
     wire [7:0] pass_start = query_open ? level_open : query_closed ? level_closed : survivor_start;
     wire       test_valid = first || (pass_test && survivor_valid);
 
@@ -1133,10 +1296,7 @@ module mser_flood #(
         .snap_sum_xy        (snap_sum_xy)
     );
 
-    // ------------------------------------------------------------------
     // Memory ports
-    // ------------------------------------------------------------------
-
     assign par0_en    = write_valid || issue0_valid;
     assign par0_we    = write_valid;
     assign par0_addr  = write_valid ? write_node[9:1] : issue0_node[9:1];
@@ -1157,5 +1317,8 @@ module mser_flood #(
     assign rec0_wmask = write_back ? (survivor_new ? 16'hFFFF : 16'h9FFF) : 16'h4000;
     assign rec1_en    = read_now;
     assign rec1_addr  = read_rec;
+
+    wire unused_bits = &{1'b0, list_rdata[31:26], list_rdata[15:10], entry_next[59:40],
+                         fifo_pixel_next[59:40], fifo_gray_next[47:32], value[14:10], next_found};
 
 endmodule

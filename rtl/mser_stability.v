@@ -70,18 +70,26 @@ module mser_stability (
     output wire [19:0]  snap_sum_xy
 );
 
-    localparam ENTRY      = 111;
-    localparam SNAP_DEPTH = 8;
+    localparam ENTRY = 111;
 
     reg  [255:0] touched0;
     reg  [255:0] touched1;
     reg          open_set;
     reg          read_prev_valid;
     reg  [7:0]   read_prev_rec;
+    reg          set_late;
+    reg          set_late_set;
+    reg  [7:0]   set_late_rec;
+
+    // Flood's flag for a record it touched goes into its set one cycle late,
+    // and the lookups and the drain search see it in the cycle between.
+    wire [255:0] late_bits = set_late ? (256'd1 << set_late_rec) : 256'd0;
+    wire [255:0] set0_bits = touched0 | (set_late_set ? 256'd0 : late_bits);
+    wire [255:0] set1_bits = touched1 | (set_late_set ? late_bits : 256'd0);
 
     // Flag lookups
-    wire [255:0] open_bits   = open_set ? touched1 : touched0;
-    wire [255:0] closed_bits = open_set ? touched0 : touched1;
+    wire [255:0] open_bits   = open_set ? set1_bits : set0_bits;
+    wire [255:0] closed_bits = open_set ? set0_bits : set1_bits;
 
     assign query_open   = open_bits[query_rec];
     assign query_closed = closed_bits[query_rec];
@@ -91,23 +99,44 @@ module mser_stability (
     wire close_now  = close_try && !closed_any;
     wire drain_set  = close_now ? open_set : !open_set;
 
-    // Drain candidates
-    wire [255:0] plain_bits      = drain_set ? touched1 : touched0;
-    wire [255:0] survivor_bits   = closed_bits & ~(256'd1 << survivor_rec);
-    wire [255:0] challenger_bits = closed_bits & ~(256'd1 << challenger_rec);
-    wire         plain_found;
+    // Drain candidates. Each set has its own search, because a close in this
+    // cycle decides late which set is drained.
+    // The masks are written bit by bit so that synthesis keeps two decoders
+    // and does not share one behind the late choice of the loser.
+    reg  [255:0] survivor_bits;
+    reg  [255:0] challenger_bits;
+    integer      bit_index;
+
+    always @(*) begin
+        for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin
+            survivor_bits[bit_index] = closed_bits[bit_index] && (survivor_rec != bit_index[7:0]);
+            challenger_bits[bit_index] = closed_bits[bit_index] && (challenger_rec != bit_index[7:0]);
+        end
+    end
+
+    wire         set0_found;
+    wire         set1_found;
     wire         survivor_found;
     wire         challenger_found;
-    wire [7:0]   plain_index;
+    wire [7:0]   set0_index;
+    wire [7:0]   set1_index;
     wire [7:0]   survivor_index;
     wire [7:0]   challenger_index;
 
     mser_flood_first_one #(
         .WIDTH_LOG2 (8)
-    ) u_plain_first (
-        .bits  (plain_bits),
-        .found (plain_found),
-        .index (plain_index)
+    ) u_set0_first (
+        .bits  (set0_bits),
+        .found (set0_found),
+        .index (set0_index)
+    );
+
+    mser_flood_first_one #(
+        .WIDTH_LOG2 (8)
+    ) u_set1_first (
+        .bits  (set1_bits),
+        .found (set1_found),
+        .index (set1_index)
     );
 
     mser_flood_first_one #(
@@ -128,16 +157,34 @@ module mser_stability (
 
     // A record released in this cycle leaves the set before we look for the
     // lowest flag, so each possible loser has its own search.
-    wire       candidate_found = release_survivor ? survivor_found :
-                                 release_challenger ? challenger_found : plain_found;
+    // Reads of this and the last cycle hold the drain. The test is made on
+    // every search result, so the late choice between them comes last.
+    function held;
+        input [7:0] index;
+        input       now_valid;
+        input [7:0] now_rec;
+        input       last_valid;
+        input [7:0] last_rec;
+        begin
+            held = (now_valid && (index == now_rec)) || (last_valid && (index == last_rec));
+        end
+    endfunction
+
+    wire set0_ready       = set0_found && !held(set0_index, read_valid, read_rec, read_prev_valid, read_prev_rec);
+    wire set1_ready       = set1_found && !held(set1_index, read_valid, read_rec, read_prev_valid, read_prev_rec);
+    wire survivor_ready   = survivor_found &&
+                            !held(survivor_index, read_valid, read_rec, read_prev_valid, read_prev_rec);
+    wire challenger_ready = challenger_found &&
+                            !held(challenger_index, read_valid, read_rec, read_prev_valid, read_prev_rec);
+
+    wire       candidate_ready = release_survivor ? survivor_ready :
+                                 release_challenger ? challenger_ready :
+                                 drain_set ? set1_ready : set0_ready;
     wire [7:0] candidate       = release_survivor ? survivor_index :
-                                 release_challenger ? challenger_index : plain_index;
+                                 release_challenger ? challenger_index :
+                                 drain_set ? set1_index : set0_index;
 
-    // Reads of this and the last cycle hold the drain
-    wire blocked = (read_valid && (candidate == read_rec)) ||
-                   (read_prev_valid && (candidate == read_prev_rec));
-
-    assign drain_valid = run && candidate_found && !flood_write && !blocked;
+    assign drain_valid = run && candidate_ready && !flood_write;
     assign drain_rec   = candidate;
     assign drain_level = close_now ? level_open : level_closed;
 
@@ -146,8 +193,8 @@ module mser_stability (
     reg [255:0] touched1_next;
 
     always @(*) begin
-        touched0_next = touched0;
-        touched1_next = touched1;
+        touched0_next = set0_bits;
+        touched1_next = set1_bits;
         if (release_survivor) begin
             touched0_next[survivor_rec] = 1'b0;
             touched1_next[survivor_rec] = 1'b0;
@@ -155,12 +202,6 @@ module mser_stability (
         if (release_challenger) begin
             touched0_next[challenger_rec] = 1'b0;
             touched1_next[challenger_rec] = 1'b0;
-        end
-        if (set_valid && !open_set) begin
-            touched0_next[set_rec] = 1'b1;
-        end
-        if (set_valid && open_set) begin
-            touched1_next[set_rec] = 1'b1;
         end
         if (drain_valid && !drain_set) begin
             touched0_next[drain_rec] = 1'b0;
@@ -233,6 +274,21 @@ module mser_stability (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            set_late <= 1'b0;
+        end else if (clear) begin
+            set_late <= 1'b0;
+        end else begin
+            set_late <= set_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        set_late_set <= open_set;
+        set_late_rec <= set_rec;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             read_prev_valid <= 1'b0;
         end else if (clear) begin
             read_prev_valid <= 1'b0;
@@ -253,16 +309,17 @@ module mser_stability (
     wire [9:0]  reach        = {1'b0, length} + {7'd0, test_plen};
     wire        growth_known = reach > {2'd0, cfg_delta};
     wire [10:0] growth       = test_area - {3'd0, test_prev};
-    wire [18:0] allowed      = cfg_max_variation * test_area;
+    wire [18:0] allowed      = {11'd0, cfg_max_variation} * {8'd0, test_area};
+    wire [19:0] margin       = {1'b0, allowed} - {1'b0, growth, 8'd0};
     wire        in_range     = (test_area >= cfg_min_area) && (test_area <= cfg_max_area);
-    wire        low_growth   = {growth, 8'd0} <= allowed;
+    wire        low_growth   = !margin[19];
     wire        stable       = in_range && (long_plateau || (growth_known && low_growth));
     wire [8:0]  last_level   = test_level - 9'd1;
     wire [7:0]  gray         = polarity ? ~last_level[7:0] : last_level[7:0];
-    wire        unused_level = last_level[8];
+    wire        unused_bits  = &{1'b0, last_level[8], margin[18:0]};
 
     // Snapshot buffer
-    reg  [ENTRY-1:0] entries [0:SNAP_DEPTH-1];
+    reg  [ENTRY-1:0] entries [0:7];
     reg  [2:0]       write_pointer;
     reg  [2:0]       read_pointer;
     reg  [3:0]       count;
@@ -276,8 +333,10 @@ module mser_stability (
     wire [ENTRY-1:0] token_entry  = {1'b1, 1'b0, 8'd0, 10'd0, token_overflow, 15'd0, 15'd0,
                                      4'd0, token_cycles, 20'd0, 20'd0};
 
+    // The free slot at the write pointer is written in every cycle, so the
+    // late stable decision only moves the pointer.
     always @(posedge clk) begin
-        if (push) begin
+        if (count != 4'd8) begin
             entries[write_pointer] <= token_valid ? token_entry : region_entry;
         end
     end

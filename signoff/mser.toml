@@ -17,14 +17,17 @@ sdc = ["constraints/mser_shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["tb/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+lef = "build/mser/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/mser/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/mser/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,154 @@
+# Sidney-MSER build
+
+.DEFAULT_GOAL := ci-place
+
+# -----------------------------------------------------------------------------
+# Physical flow (ORFS)
+#
+# Every stage has a digest: the hashes of its inputs, the settings of its
+# section in flow/config.mk and the digest of the stage before it. The file is
+# rewritten only when that text changes, so a stage reruns exactly when the
+# content of something it reads has changed, whatever the file dates say.
+# -----------------------------------------------------------------------------
+
+FLOW_BUILD ?= build/mser
+FLOW_CONFIG = flow/config.mk
+FLOW_THREADS = 4
+MSER_RTL ?= $(sort $(wildcard rtl/*.v))
+MSER_FUNC_SDC ?= constraints/mser_func.sdc
+MSER_SHIFT_SDC ?= constraints/mser_shift.sdc
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+	VERILOG_FILES="$(MSER_RTL)" MSER_FUNC_SDC=$(MSER_FUNC_SDC)
+ORFS_RESULTS = $(FLOW_BUILD)/results/sky130hd/mser/base
+OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
+STAMPS = $(FLOW_BUILD)/stamps
+
+# SRAM views
+# Run-time copies: the address and mask pins lose their 0.04 ns slew limit,
+# and every input pin gets an antenna gate area so that the flow protects it.
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_8x1024_8 \
+              sky130_sram_1kbyte_1rw1r_32x256_8 \
+              sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS = $(foreach macro,$(SRAM_MACROS),$(FLOW_BUILD)/views/$(macro).lib $(FLOW_BUILD)/views/$(macro).lef)
+
+# Each copy is rewritten only when its text changes.
+define replace_if_changed
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(FLOW_BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib FORCE
+	@mkdir -p $(dir $@)
+	@sed '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@.new
+	$(replace_if_changed)
+
+$(FLOW_BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef FORCE
+	@mkdir -p $(dir $@)
+	@sed 's/^\(\s*\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.new
+	$(replace_if_changed)
+
+# Digests
+# Settings of some sections of flow/config.mk, without comments
+config_section = awk '/^\# (Sources|SRAM views|Corners|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ { section = $$0 } \
+	section ~ /^\# ($(1))$$/ && !/^\#/ && NF' $(FLOW_CONFIG)
+
+define write_digest
+	@mkdir -p $(dir $@)
+	@{ $(2); sha256sum $(1) /dev/null; } > $@.new
+	$(replace_if_changed)
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.digest: FORCE $(SRAM_VIEWS)
+	$(call write_digest,$(MSER_RTL) $(MSER_FUNC_SDC) flow/mser_flow.sdc $(SRAM_VIEWS),\
+		echo "$(MSER_RTL)"; awk '/^\# Sources$$/ { exit } !/^\#/ && NF' $(FLOW_CONFIG); \
+		$(call config_section,Sources|SRAM views|Corners|Synthesis); yosys -V; openroad -version)
+
+$(STAMPS)/floorplan.digest: FORCE $(STAMPS)/synth.digest
+	$(call write_digest,flow/scan_replace.tcl flow/macro_place.tcl flow/macro_checks.tcl flow/pdn.tcl flow/fastroute.tcl,\
+		cat $(STAMPS)/synth.digest; $(call config_section,Floorplan))
+
+$(STAMPS)/place_gp.digest: FORCE $(STAMPS)/floorplan.digest
+	$(call write_digest,flow/scan_stitch.tcl flow/scan_common.tcl flow/io_pins.tcl flow/supply_connect.tcl,\
+		cat $(STAMPS)/floorplan.digest; $(call config_section,Placement))
+
+$(STAMPS)/place.digest: FORCE $(STAMPS)/place_gp.digest
+	$(call write_digest,flow/tie_padding.tcl flow/supply_connect.tcl,cat $(STAMPS)/place_gp.digest)
+
+$(STAMPS)/cts.digest: FORCE $(STAMPS)/place.digest
+	$(call write_digest,flow/pre_cts.tcl flow/post_cts.tcl flow/tie_padding.tcl,\
+		cat $(STAMPS)/place.digest; $(call config_section,Clock tree))
+
+$(STAMPS)/grt.digest: FORCE $(STAMPS)/cts.digest
+	$(call write_digest,flow/pre_global_route.tcl flow/post_global_route.tcl,\
+		cat $(STAMPS)/cts.digest; $(call config_section,Routing))
+
+$(STAMPS)/route.digest: FORCE $(STAMPS)/grt.digest
+	$(call write_digest,,cat $(STAMPS)/grt.digest)
+
+$(STAMPS)/final.digest: FORCE $(STAMPS)/route.digest
+	$(call write_digest,,cat $(STAMPS)/route.digest; $(call config_section,Finishing))
+
+# Stages
+$(STAMPS)/synth.done: $(STAMPS)/synth.digest
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.digest $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place_gp.done: $(STAMPS)/place_gp.digest $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD)/placed.odb
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.digest $(STAMPS)/place_gp.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.digest $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.digest $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.digest $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.digest $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	touch $@
+
+.PHONY: synth floorplan place-gp place cts grt route final
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place-gp: $(STAMPS)/place_gp.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# CI: through global placement, then the constraint and floorplan checks
+.PHONY: ci-place check-setup check-floorplan
+ci-place: check-setup check-floorplan
+
+check-setup: $(STAMPS)/place_gp.done
+	for sdc in $(MSER_FUNC_SDC) $(MSER_SHIFT_SDC); do \
+		CHECK_DB=$(FLOW_BUILD)/placed.odb CHECK_SDC=$$sdc SRAM_VIEWS=$(FLOW_BUILD)/views \
+			$(OPENROAD) flow/check_setup.tcl || exit 1; \
+	done
+
+check-floorplan: $(STAMPS)/place_gp.done
+	CHECK_DB=$(FLOW_BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
