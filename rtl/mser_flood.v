@@ -272,6 +272,7 @@ module mser_flood #(
     // turns an indexed part-select store into a shift that Verilator runs
     // wrongly on the netlist.
     always @(*) begin
+        q = 0;
         entry_next = {20'd0, entry};
         entry_count_next = entry_count;
         if (image_issue) begin
@@ -289,6 +290,7 @@ module mser_flood #(
     end
 
     always @(*) begin
+        q = 0;
         fifo_pixel_next = {20'd0, fifo_pixel};
         fifo_gray_next = {16'd0, fifo_gray};
         fifo_count_next = fifo_count;
@@ -416,6 +418,7 @@ module mser_flood #(
     reg  [15:0]  value;
 
     always @(*) begin
+        q = 0;
         lane_exists_next = lane_exists;
         lane_forward_next = lane_forward;
         keep_state = lane_state;
