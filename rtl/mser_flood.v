@@ -74,10 +74,6 @@ module mser_flood #(
     localparam CANDIDATES = 4 * PATH_DEPTH;
     localparam PATH_BITS  = 10 * PATH_DEPTH;
 
-    integer k;
-    integer l;
-    integer q;
-
     reg  [1:0]   state;
     reg          polarity;
     reg  [7:0]   delta;
@@ -271,7 +267,8 @@ module mser_flood #(
     // Writes at a variable offset go through a loop of constant slices. Yosys
     // turns an indexed part-select store into a shift that Verilator runs
     // wrongly on the netlist.
-    always @(*) begin
+    always @(*) begin : entry_update
+        integer q;
         q = 0;
         entry_next = {20'd0, entry};
         entry_count_next = entry_count;
@@ -289,7 +286,8 @@ module mser_flood #(
         end
     end
 
-    always @(*) begin
+    always @(*) begin : fifo_update
+        integer q;
         q = 0;
         fifo_pixel_next = {20'd0, fifo_pixel};
         fifo_gray_next = {16'd0, fifo_gray};
@@ -368,18 +366,26 @@ module mser_flood #(
     wire       new_slot  = slot_valid[0];
     wire [9:0] new_pixel = fifo_pixel[9:0];
     wire [7:0] new_gray  = fifo_gray[7:0];
-    wire [4:0] new_x     = new_pixel[4:0];
-    wire [4:0] new_y     = new_pixel[9:5];
     wire       older_now = (slot_valid == 2'b11) ? slot_older : (slot_valid == 2'b10);
 
     assign find_start = run && (slot_valid != 2'b11) && (fifo_count != 3'd0) && !taken[10];
 
-    wire [39:0] neighbour = {new_pixel + 10'd32, new_pixel + 10'd1, new_pixel - 10'd1, new_pixel - 10'd32};
-    wire [3:0]  neighbour_exists = {new_y != 5'd31, new_x != 5'd31, new_x != 5'd0, new_y != 5'd0};
+    // Neighbours of the next head pixel are formed a cycle ahead
+    wire [9:0]  head_next = fifo_pixel_next[9:0];
+    reg  [39:0] neighbour;
+    reg  [3:0]  neighbour_exists;
+
+    always @(posedge clk) begin
+        neighbour <= {head_next + 10'd32, head_next + 10'd1, head_next - 10'd1, head_next - 10'd32};
+        neighbour_exists <= {head_next[9:5] != 5'd31, head_next[4:0] != 5'd31,
+                             head_next[4:0] != 5'd0, head_next[9:5] != 5'd0};
+    end
+
     reg  [3:0]  neighbour_in_flight;
     reg  [3:0]  neighbour_processed;
 
-    always @(*) begin
+    always @(*) begin : neighbour_lookup
+        integer k;
         for (k = 0; k < 4; k = k + 1) begin
             neighbour_in_flight[k] = (merge_valid && (neighbour[10*k +: 10] == merge_pixel)) ||
                                      (slot_valid[0] && (neighbour[10*k +: 10] == slot_pixel[9:0])) ||
@@ -417,7 +423,9 @@ module mser_flood #(
     reg          match0;
     reg  [15:0]  value;
 
-    always @(*) begin
+    always @(*) begin : lane_update
+        integer l;
+        integer q;
         q = 0;
         lane_exists_next = lane_exists;
         lane_forward_next = lane_forward;
@@ -499,7 +507,8 @@ module mser_flood #(
     reg  [7:0]  keep_pending;
     reg  [7:0]  replace_pending;
 
-    always @(*) begin
+    always @(*) begin : pending_lanes
+        integer l;
         for (l = 0; l < 8; l = l + 1) begin
             keep_pending[l] = keep_state[2*l +: 2] == PENDING;
             replace_pending[l] = replace_state[2*l +: 2] == PENDING;
@@ -555,7 +564,8 @@ module mser_flood #(
     wire [63:0] lane_rec_next  = replace ? replace_rec_next : keep_rec_next;
     reg  [15:0] lane_state_next;
 
-    always @(*) begin
+    always @(*) begin : state_issue
+        integer l;
         lane_state_next = lane_state_mid;
         for (l = 0; l < 8; l = l + 1) begin
             if (lane_issued[l]) begin
@@ -568,7 +578,8 @@ module mser_flood #(
     reg  [1:0] slot_busy;
     reg  [1:0] slot_resolved;
 
-    always @(*) begin
+    always @(*) begin : slot_state
+        integer k;
         slot_busy = slot_valid;
         if (find_start) begin
             slot_busy[new_slot] = 1'b1;
@@ -655,7 +666,8 @@ module mser_flood #(
 
     reg  [7:0]  root_source;
 
-    always @(*) begin
+    always @(*) begin : root_resolve
+        integer k;
         root_valid = 4'd0;
         root_pixel = 40'd0;
         root_rec = 32'd0;
@@ -700,7 +712,8 @@ module mser_flood #(
     wire        newer_is_survivor = history_root[19:10] == survivor_root;
     reg  [3:0]  root_survivor;
 
-    always @(*) begin
+    always @(*) begin : survivor_roots
+        integer k;
         for (k = 0; k < 4; k = k + 1) begin
             if (root_source[2*k +: 2] == 2'd1) begin
                 root_survivor[k] = survivor_valid && older_is_survivor;
@@ -723,11 +736,12 @@ module mser_flood #(
     reg  [39:0] new_root_now;
     reg  [31:0] new_rec_now;
     reg         same_root;
-    integer     j;
 
     wire        winners_equal = history_root[9:0] == history_root[19:10];
 
-    always @(*) begin
+    always @(*) begin : root_distinct
+        integer k;
+        integer j;
         root_unique = root_valid;
         root_other = 4'd0;
         inside_now = 1'b0;
@@ -781,7 +795,8 @@ module mser_flood #(
     wire        level_start = merge_valid && !level_open_valid;
     reg  [3:0]  lane_root_valid;
 
-    always @(*) begin
+    always @(*) begin : lane_roots
+        integer k;
         for (k = 0; k < 4; k = k + 1) begin
             if (!merge_forward[k]) begin
                 lane_root_valid[k] = merge_exists[k];
@@ -798,9 +813,9 @@ module mser_flood #(
     wire        all_survivor = &(~root_valid | root_survivor);
     wire [3:0]  snap_free   = 4'd8 - snap_count;
     wire        snap_fits   = {1'b0, roots_now} <= snap_free;
-    wire        step_ready  = run && merge_valid && !merge_started && !need_close;
+    wire        step_ready  = merge_valid && !merge_started && !need_close;
     wire        first_step  = step_ready && snap_fits;
-    wire        go          = run && merge_valid && merge_started;
+    wire        go          = merge_valid && merge_started;
     wire [2:0]  step        = merge_started ? merge_step : 3'd0;
 
     // The same cases as below, without waiting for the distinct-root count
@@ -872,7 +887,9 @@ module mser_flood #(
     reg  [CANDIDATES-1:0] candidate;
     reg  [CANDIDATES-1:0] path_equal;
 
-    always @(*) begin
+    always @(*) begin : candidates
+        integer k;
+        integer j;
         candidate = {CANDIDATES{1'b0}};
         for (k = 0; k < 4; k = k + 1) begin
             for (j = 0; j < PATH_DEPTH; j = j + 1) begin
@@ -892,7 +909,8 @@ module mser_flood #(
                          write_path ? merge_next_node : merge_pixel;
     wire [15:0] write_value = case_new ? {8'h80, free_rec} : {6'd0, survivor_root};
 
-    always @(*) begin
+    always @(*) begin : path_compare
+        integer k;
         for (k = 0; k < CANDIDATES; k = k + 1) begin
             path_equal[k] = merge_path[10*k +: 10] == write_node;
         end

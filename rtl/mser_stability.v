@@ -88,11 +88,15 @@ module mser_stability (
     wire [255:0] set1_bits = touched1 | (set_late_set ? late_bits : 256'd0);
 
     // Flag lookups
-    wire [255:0] open_bits   = open_set ? set1_bits : set0_bits;
     wire [255:0] closed_bits = open_set ? set0_bits : set1_bits;
 
-    assign query_open   = open_bits[query_rec];
-    assign query_closed = closed_bits[query_rec];
+    // The late flag is compared rather than decoded for the lookups
+    wire late_match = set_late && (set_late_rec == query_rec);
+
+    assign query_open   = (open_set ? touched1[query_rec] : touched0[query_rec]) ||
+                          (late_match && (set_late_set == open_set));
+    assign query_closed = (open_set ? touched0[query_rec] : touched1[query_rec]) ||
+                          (late_match && (set_late_set != open_set));
 
     // Level close
     wire closed_any = |closed_bits;
@@ -100,9 +104,10 @@ module mser_stability (
     wire drain_set  = close_now ? open_set : !open_set;
 
     // Drain candidates. Each set has its own search, because a close in this
-    // cycle decides late which set is drained.
-    // The masks are written bit by bit so that synthesis keeps two decoders
-    // and does not share one behind the late choice of the loser.
+    // cycle decides late which set is drained. A record released by a union
+    // in this cycle leaves the closed set first, so each possible loser has a
+    // search without it. The masks are written bit by bit so that synthesis
+    // keeps two decoders and does not share one behind the late choice.
     reg  [255:0] survivor_bits;
     reg  [255:0] challenger_bits;
     integer      bit_index;
@@ -155,10 +160,8 @@ module mser_stability (
         .index (challenger_index)
     );
 
-    // A record released in this cycle leaves the set before we look for the
-    // lowest flag, so each possible loser has its own search.
-    // Reads of this and the last cycle hold the drain. The test is made on
-    // every search result, so the late choice between them comes last.
+    // Reads of this and the last cycle hold the drain. Every search result
+    // is tested, so the late choice between them comes last.
     function held;
         input [7:0] index;
         input       now_valid;
