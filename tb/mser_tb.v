@@ -13,6 +13,8 @@ module mser_tb;
   localparam WATCHDOG_CYCLES = 200000;
   localparam ERRORS_SHOWN = 12;
   localparam GOAL_TILE_CYCLES = 8192;
+  localparam HOLD_UNIT_CYCLES = 1024;
+  localparam STATUS_DELAY_NS = 600.0;
 
   // Register map
   localparam [11:0] ADDR_CTRL = 12'h000;
@@ -104,6 +106,7 @@ module mser_tb;
   reg [67:0] expect_mem [0:MAX_EXPECT-1];
   integer first_beat [0:MAX_TILES];
   integer trailer_cycle [0:MAX_TILES-1];
+  realtime trailer_time [0:MAX_TILES-1];
   integer step_count;
   integer expect_count;
 
@@ -131,6 +134,7 @@ module mser_tb;
   integer apb_job_value;
   integer config_waits;
   integer multi_writes;
+  integer hold_until;
   reg [31:0] ready_state;
   reg [31:0] gap_state;
   reg [31:0] event_state;
@@ -245,6 +249,11 @@ module mser_tb;
     step_write_in_reset = step_mem[step][74];
   endfunction
 
+  // desc_tready hold in units of HOLD_UNIT_CYCLES, from the start of the step
+  function integer step_hold(input integer step);
+    step_hold = {27'd0, step_mem[step][79:75]};
+  endfunction
+
   // Reset length in cycles of its clock, or the enable hold in units of 16 cycles
   function integer step_length(input integer step);
     step_length = {24'd0, step_mem[step][143:136]};
@@ -301,6 +310,7 @@ module mser_tb;
     reset_edges = 0;
     desc_held = 1'b0;
     desc_tready = 1'b1;
+    hold_until = 0;
   end
 
   always @(posedge clk) begin
@@ -348,6 +358,7 @@ module mser_tb;
                              desc_tlast));
           if (expected[64]) begin
             trailer_cycle[trailer_index] = cycle;
+            trailer_time[trailer_index] = $realtime;
             trailer_index = trailer_index + 1;
           end
           expect_index = expect_index + 1;
@@ -368,7 +379,9 @@ module mser_tb;
     end
 
     ready_state = next_random(ready_state);
-    if (!rst_n || stall_level == 0)
+    if (rst_n && cycle < hold_until)
+      desc_tready <= 1'b0;
+    else if (!rst_n || stall_level == 0)
       desc_tready <= 1'b1;
     else
       desc_tready <= ({24'd0, ready_state[15:8]} >= stall_level);
@@ -508,7 +521,20 @@ module mser_tb;
             multi_writes = multi_writes + 1;
           end
           JOB_STATUS: begin
-            apb_check(ADDR_STATUS, {30'd0, step_status(apb_job_step)});
+            // a set bit is polled from the trailer on, so its delay is checked too
+            if (step_status(apb_job_step) != 2'd0) begin
+              apb_transfer(1'b0, ADDR_STATUS, 32'd0);
+              while (read_data[1:0] != step_status(apb_job_step) &&
+                     $realtime - trailer_time[apb_job_step] < STATUS_DELAY_NS)
+                apb_transfer(1'b0, ADDR_STATUS, 32'd0);
+              if (read_data[1:0] != step_status(apb_job_step))
+                report($sformatf("STATUS reads %h %0.0f ns after the trailer of step %0d, expected %h", read_data,
+                                 $realtime - trailer_time[apb_job_step], apb_job_step,
+                                 step_status(apb_job_step)));
+              apb_check(ADDR_STATUS, {30'd0, step_status(apb_job_step)});
+            end else begin
+              apb_check(ADDR_STATUS, 32'd0);
+            end
             if (step_status(apb_job_step) != 2'd0) begin
               apb_write(ADDR_STATUS, {30'd0, step_status(apb_job_step)}, 1'b0);
               apb_check(ADDR_STATUS, 32'd0);
@@ -667,9 +693,13 @@ module mser_tb;
     begin
       if (step_status_check(index) || step_counts_check(index)) begin
         wait_trailers(index + 1);
-        // counts and status follow the core by a few cycles of each clock
+        if (step_status_check(index) && step_status(index) != 2'd0) begin
+          post_job(JOB_STATUS, index, 0);
+          wait_apb_idle;
+        end
+        // counts and a clear STATUS follow the core by a few cycles of each clock
         wait_cycles(100);
-        if (step_status_check(index)) begin
+        if (step_status_check(index) && step_status(index) == 2'd0) begin
           post_job(JOB_STATUS, index, 0);
           wait_apb_idle;
         end
@@ -794,6 +824,8 @@ module mser_tb;
       gap_level = step_gaps(step);
       stall_level = step_stalls(step);
       kind = step_event(step);
+      if (step_hold(step) != 0)
+        hold_until = cycle + HOLD_UNIT_CYCLES * step_hold(step);
 
       // Configuration before the tile
       if (step_write(step) == WRITE_DURING_PREVIOUS && step > 0 && !write_posted) begin

@@ -51,6 +51,7 @@ class Step:
         self.write_in_reset = options.pop("write_in_reset", False)
         self.gaps = options.pop("gaps", 0)
         self.stalls = options.pop("stalls", 0)
+        self.hold = options.pop("hold", 0)
         assert not options, options
         self.segment_start = False
         self.tile_count = 0
@@ -276,6 +277,109 @@ def consecutive_growth():
     return pixels
 
 
+def released_while_flagged(a_left):
+    # 64 blobs touched at level 100; at 101 blob A loses a union to the wider B
+    # while the drain of level 100 is still running, and level 102 waits for it
+    pixels = flat(200)
+    for row in range(8):
+        for column in range(8):
+            paint(pixels, 4 * column, 4 * row, 2, 2, 30)
+            pixels[(4 * row + 2) * TILE + 4 * column] = 100
+    paint(pixels, a_left + 3, 0, 1, 2, 30)
+    pixels[a_left + 2] = 101
+    pixels[TILE * TILE - 1] = 102
+    return pixels
+
+
+def checker_dots(pixels, count, width, gray=30):
+    # isolated dots, one record each, taken in raster order
+    placed = 0
+    for y in range(TILE):
+        for x in range(width):
+            if placed < count and (x + y) % 2 == 0:
+                pixels[y * TILE + x] = gray
+                placed += 1
+
+
+def released_late():
+    # The same union as above with A as record 221, behind 218 dots that no
+    # pixel touches, and 28 blobs touched at level 100
+    pixels = flat(200)
+    checker_dots(pixels, 218, TILE)
+    for top in range(16, TILE, 4):
+        for left in range(0, TILE, 4):
+            paint(pixels, left, top, 2, 2, 30)
+            pixels[(top + 2) * TILE + left] = 100
+    paint(pixels, 15, 16, 1, 2, 30)
+    pixels[16 * TILE + 14] = 101
+    pixels[TILE * TILE - 1] = 102
+    return pixels
+
+
+def challenger_late(below):
+    # The loser C is record 174, with the given number of touched records
+    # just below it and dots touched at level 100 above it
+    pixels = flat(200)
+    checker_dots(pixels, 174 - below, 28)
+    for k in range(below):
+        pixels[16 * TILE + 3 * k] = 30
+        pixels[17 * TILE + 3 * k] = 100
+    paint(pixels, 27, 16, 2, 1, 30)
+    pixels[17 * TILE + 27] = 100
+    for y in range(19, TILE, 3):
+        for x in range(0, 25, 3):
+            pixels[y * TILE + x] = 30
+            pixels[y * TILE + x + 1] = 100
+    paint(pixels, 30, 0, 2, TILE, 100)
+    pixels[16 * TILE + 29] = 101
+    pixels[31 * TILE + 29] = 102
+    return pixels
+
+
+def challenger_released():
+    # Dots at 30 give records 0 to 99, with C (a 2x1 bar in row 0) as record 9.
+    # Bar S is born at 100 and held by flood when the pixel at 101 joins C to it,
+    # so C loses the union while records 58 and up wait in the closed set.
+    pixels = flat(200)
+    record = 0
+    for y in range(0, TILE, 3):
+        for x in range(0, 25, 3):
+            pixels[y * TILE + x] = 30
+            if record >= 58:
+                pixels[y * TILE + x + 1] = 100
+            record += 1
+            if record == 9:
+                record += 1
+    paint(pixels, 27, 0, 2, 1, 30)
+    pixels[TILE + 27] = 100
+    paint(pixels, 30, 0, 2, TILE, 100)
+    pixels[29] = 101
+    pixels[31 * TILE + 29] = 102
+    return pixels
+
+
+def overflow_older():
+    # With every record in use, pixel r at 2g+2 joins the dot above it, and
+    # its left neighbour p, which overflowed two merges earlier, must not count
+    pixels = flat(255)
+    checker_dots(pixels, 256, TILE, gray=0)
+    for group in range(8):
+        pixels[16 * TILE + 4 * group] = 2 * group + 1
+        pixels[20 * TILE + 4 * group + 2] = 2 * group + 1
+        pixels[16 * TILE + 4 * group + 1] = 2 * group + 2
+    return pixels
+
+
+def overflow_pairs():
+    # 256 isolated pixels at 0 take every record, then each pair at 1 has its
+    # right pixel taken while the left one, which overflows, is still in flight
+    pixels = flat(255)
+    checker_dots(pixels, 256, TILE, gray=0)
+    for y in range(17, TILE, 2):
+        for x in range(0, TILE - 1, 3):
+            pixels[y * TILE + x] = 1
+            pixels[y * TILE + x + 1] = 1
+    return pixels
 
 
 # Model runs
@@ -319,7 +423,7 @@ def model_run(run):
         if step.segment_start:
             tile_number = 0
             regions_total = 0
-        masked = any(other.stalls for other in steps[max(0, index - 2):index + 3])
+        masked = any(other.stalls or other.hold for other in steps[max(0, index - 2):index + 3])
         for position, (last, data) in enumerate(beats_of[index]):
             flags = 0
             if last:
@@ -370,6 +474,7 @@ def pack_step(step):
     line |= step.tile_count << 104
     line |= step.region_count << 120
     line |= int(step.write_in_reset) << 74
+    line |= step.hold << 75
     line |= step.length << 136
     return line
 
@@ -443,6 +548,8 @@ def review_checks(run, beats_of):
             check(trailer >> 31 & 1 == 1, "checkerboard sets the overflow bit")
         if step.name == "five_levels":
             check(len(dark) >= 20, "five levels give %d dark regions" % len(dark))
+        if step.name in ("overflow_pairs", "overflow_older"):
+            check(trailer >> 31 & 1 == 1, "%s sets the overflow bit" % step.name)
 
 
 # Runs
@@ -513,6 +620,9 @@ def overflow(rng):
     run.tile(checkerboard(), "checkerboard", writes={"min_area": 1})
     run.tile(natural(rng), "natural", status=1)
     run.tile(natural(rng), "natural", writes={"min_area": 16}, status=0, counts=True)
+    run.tile(overflow_pairs(), "overflow_pairs", status=1)
+    run.tile(overflow_older(), "overflow_older", status=1)
+    run.tile(natural(rng), "natural", status=0, counts=True)
     return run
 
 
@@ -525,6 +635,8 @@ def burst(rng):
     run.tile(dot_grid(2, 3, 10), "dots100")
     run.tile(dot_grid(3, 5, 6), "dots36")
     run.tile(text(rng, ["ISLE", "POET", "DUCT"]), "text", counts=True)
+    run.tile(dot_grid(2, 3, 10), "dots100", hold=8)
+    run.tile(five_levels(), "five_levels", counts=True)
     return run
 
 
@@ -538,6 +650,11 @@ def review(rng):
     run.tile(flat(128), "flat")
     run.tile(square_on_background(), "square")
     run.tile(edge_stroke(), "stroke")
+    run.tile(released_while_flagged(12), "released_while_flagged")
+    run.tile(released_late(), "released_late")
+    run.tile(challenger_released(), "challenger_released")
+    run.tile(challenger_late(1), "challenger_late")
+    run.tile(challenger_late(2), "challenger_late")
     run.tile(dot_grid(3, 5, 6), "dots36", writes={"min_area": 9})
     run.tile(five_levels(), "five_levels", writes={"min_area": 16}, counts=True)
     return run
