@@ -152,3 +152,37 @@ check-setup: $(STAMPS)/place_gp.done
 
 check-floorplan: $(STAMPS)/place_gp.done
 	CHECK_DB=$(FLOW_BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+SIGNOFF = signoff run signoff/mser.toml
+
+.PHONY: model-test function early ci signoff cycles
+model-test:
+	cd model && python3 -m pytest -q test_model.py
+
+cycles:
+	cd model && python3 cycle_report.py
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mser_function
+
+early: $(STAMPS)/place_gp.done
+	$(SIGNOFF) --early $(FLOW_BUILD)/placed.odb -j 4 --out build/signoff/mser_early
+
+ci: model-test function ci-place early
+
+signoff: $(STAMPS)/final.done
+	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(SIGNOFF) -j 8
+
+# Layout picture of the newest database, for the README
+PICTURE_DB ?= $(lastword $(sort $(wildcard $(ORFS_RESULTS)/[2-6]_*.odb)))
+.PHONY: picture
+picture:
+	PNG_DB=$(PICTURE_DB) PNG_DEF=$(FLOW_BUILD)/picture.def $(OPENROAD) scripts/layout_def.tcl
+	PNG_DEF=$(FLOW_BUILD)/picture.def PNG_OUT=doc/layout.png \
+	PNG_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_BUILD)/views/*.lef)" \
+	klayout -zz -r scripts/layout_png.py

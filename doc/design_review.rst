@@ -25,7 +25,7 @@ First review
      - The merge stage drops duplicate roots after substitution, so each
        distinct root merges once.
      - Model test ``test_pixel_with_repeated_root`` (passes). Bench run
-       ``review``: open until the RTL passes it.
+       ``review`` (passes on the RTL).
    * - R2
      - On a ramp, a pixel writes its half of a parent word while the next
        pixel reads its up neighbour from the same word, which the macro
@@ -35,7 +35,7 @@ First review
        take port 1, and reads use port 0 only when nothing is written. The
        same rule holds for the histogram and record macros.
      - Assertions in the dual-port wrappers, exercised by the ramp tiles
-       of the workload run. Open until the bench passes.
+       of the workload and review runs (silent on the RTL).
    * - R3
      - The last pixel of a level joins A after stability has read A, so A
        is judged one pixel short.
@@ -43,7 +43,7 @@ First review
      - Stability no longer reads records. The plateau test runs in flood at
        a record's first touch, on the record as it was during the plateau.
      - Model region check ``test_regions_are_components`` (passes). Bench
-       run ``review``: open.
+       run ``review`` (passes on the RTL).
    * - R4
      - Flood writes a whole record back and loses a history update that
        stability made in between.
@@ -52,15 +52,15 @@ First review
        writes only byte 14. A flood read that would race a stability write
        holds the drain for a cycle.
      - Bench run ``review`` (growth on consecutive levels with a union
-       after a close). Open.
+       after a close; passes on the RTL).
    * - R5
      - A component touched in consecutive levels is missed because its
        flag from the earlier level is still set.
      - serious
      - Two touched sets alternate by level. Flood waits at a close only
        until the older set is drained.
-     - Bench workload, model stall counts equal to the RTL's through the
-       trailer's cycle count. Open.
+     - Bench workload: every trailer's cycle count equals the model's
+       (passes on the RTL).
    * - R6
      - A configuration write lands while the core samples the bus, which
        can then hold a value never written.
@@ -68,13 +68,13 @@ First review
      - Held bus, toggle, staging copy and acknowledge. A further
        configuration write waits for the acknowledge. Staged values apply
        at flood's next tile start.
-     - Bench run ``config``. Open.
+     - Bench runs ``config`` at two clock phases (pass on the RTL).
    * - R7
      - After an even number of writes a core reset alone leaves the core on
        defaults while APB reads back the written values.
      - serious
      - Each reset of either domain raises a reload request.
-     - Bench runs ``reset_core`` and ``reset_apb``. Open.
+     - Bench runs ``reset_core`` and ``reset_apb`` (pass on the RTL).
    * - R8
      - The 257th component of a checkerboard is marked processed without a
        parent entry, and later finds read a stale entry.
@@ -82,7 +82,8 @@ First review
      - An overflowing pixel sets the overflow bit, joins nothing and stays
        unprocessed.
      - Model test ``test_checkerboard_overflows`` (passes). Bench run
-       ``overflow`` from random memory contents: open.
+       ``overflow`` from random memory contents (passes on the RTL;
+       gate simulation not run yet).
    * - R9
      - The last level of a pass never closes, and a flat tile sends
        nothing at all.
@@ -90,7 +91,7 @@ First review
      - The end of a pass tests the last component, the touched sets are
        cleared before the next pass, and every tile ends with a trailer.
      - Model test ``test_flat_tile_sends_trailer_only`` (passes). Flat
-       tiles in the bench workload: open.
+       tiles in the bench workload (pass on the RTL).
    * - R10
      - Every non-root neighbour needs two reads, so two passes cannot fit
        in 8,192 cycles.
@@ -100,22 +101,23 @@ First review
        cycle. The model gives at most 3.53 cycles a pixel on the standard
        flat, ramp, natural and text tiles.
      - Model test ``test_cycles_within_tile_interval`` and
-       ``model/cycle_report.py`` (pass). Bench ``FIGURE tile_cycles``:
-       open.
+       ``model/cycle_report.py`` (pass). Bench ``FIGURE tile_cycles 5697``
+       on the RTL (goal 8,192); not yet on a final netlist.
    * - R11
      - Mirrored images and lists put the unused port's pins on the core's
        south edge, where they cannot be tied.
      - serious
      - The south macro row is raised by two row heights, and the floorplan
        script checks that every macro signal pin has an open side.
-     - Floorplan check script in CI. Open until the flow lands.
+     - Floorplan check script in CI: every macro pin has an open side in
+       runs ci-place-1 and full-1. Tie cells not yet checked after routing.
    * - R12
      - The fitter needs about 155 cycles a region, and a burst of marks at
        one close stalls flood.
      - minor
      - The fitter is fixed at 160 cycles a region and the model counts
        every stall on the snapshot buffer.
-     - Bench run ``burst``. Open.
+     - Bench run ``burst`` (passes on the RTL).
 
 Second review
 -------------
@@ -136,8 +138,8 @@ Second review
      - The plateau rule tests a record at its first touch in a new level,
        using the levels elapsed since its plateau started, and reports the
        record as it was then.
-     - Model test ``test_square_is_stable`` (passes). Bench run ``review``:
-       open.
+     - Model test ``test_square_is_stable`` (passes). Bench run ``review``
+       (passes on the RTL).
    * - S2
      - Six fraction bits in the centroid make the variance of a thin
        stroke at column 31 read 0.96 instead of 0.045.
@@ -145,7 +147,7 @@ Second review
      - Twelve fraction bits for the centroids and moments, negative
        variances clamped at zero. The fitter stays at 160 cycles.
      - Model test ``test_edge_stroke_variance`` (passes). Bench run
-       ``review``: open.
+       ``review`` (passes on the RTL).
    * - S3
      - The stack entry of a component that lost a union is still evaluated
        at the close, or evaluated twice when its record is reused.
@@ -153,7 +155,7 @@ Second review
      - Freeing a record clears its flags in both touched sets, and
        stability drains flags, not entries, so a freed record is never
        drained. A newborn is not flagged in its birth level.
-     - Model region check (passes). Bench workload: open.
+     - Model region check (passes). Bench workload and ``review`` (pass on the RTL).
    * - S4
      - 36 separate dots at one level overflow a 32-entry stack, so four of
        them miss their evaluation.
@@ -161,7 +163,7 @@ Second review
      - The touched sets hold a flag for every one of the 256 records and
        are drained by a find-first-one, so they cannot overflow.
      - Model test ``test_many_dots_all_reported`` (passes). Bench run
-       ``review``: open.
+       ``review`` (passes on the RTL).
    * - S5
      - Marks from several successive closes pile up in a snapshot buffer
        sized for one close, and flood stalls for thousands of cycles.
@@ -169,4 +171,4 @@ Second review
      - The buffer holds eight snapshots and every stall is counted by the
        model, so the bench compares the cycle count of such a tile. Its
        size is set from the model's backlog on the workload.
-     - Bench run ``burst``. Open.
+     - Bench run ``burst`` (passes on the RTL).

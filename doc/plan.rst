@@ -291,7 +291,25 @@ Cycle figures
 ~~~~~~~~~~~~~
 
 The model gives these flood cycle counts (both passes) with the default
-configuration. ``model/cycle_report.py`` prints them.
+configuration. ``model/cycle_report.py`` prints them (``make cycles``).
+
+============  ======  ==========  =======
+tile          cycles  per pixel   regions
+============  ======  ==========  =======
+flat          3,075   1.50        0
+ramp          4,362   2.13        0
+natural 0     6,313   3.08        5
+natural 1     6,256   3.05        1
+natural 2     5,815   2.84        0
+natural 3     6,274   3.06        5
+text 0        7,155   3.49        3
+text 1        7,229   3.53        5
+checkerboard  4,482   2.19        0
+============  ======  ==========  =======
+
+Every tile fits the 8,192-cycle interval, and the worst needs 3.53 cycles a
+pixel against the plan's 3.6. The sustained interval between trailers on
+the testbench workload of 26 tiles is 5,697 cycles on average.
 
 Descriptors
 -----------
@@ -457,3 +475,35 @@ not empty. Taking a region at cycle t, it is busy until t+159 and pushes
 its two beats in t+158 and t+159. Taking a token at cycle t, it pushes
 the trailer in t+1. A full descriptor queue holds the push, and every
 later step, until it has room.
+
+Floorplan
+---------
+
+The core is 2,790.36 x 2,146.08 um (5.988 mm2, 1.30:1). The ten macros
+take 2.214 mm2. The first placement of the full RTL needed 0.596 mm2 of
+cells with taps, and the clock tree and repair add about a tenth, so 48 %
+utilization on the routed design needs about 5.99 mm2. The outline is not
+frozen yet: it becomes a locked goal at RTL freeze.
+
+The four single-port macros (image and list banks) sit along the south
+edge, mirrored so that port 0 faces the logic, in data-flow order from
+west to east with a gap near the centre for the south pins. Their row is
+raised 13.8 um above the core edge, because mirroring puts the unused
+port's ``addr1`` and ``clk1`` pins on that edge and they are tied from the
+rows beneath. The histogram sits in the north-west corner, the parent
+memory is an island west of the centre, and the four record macros form a
+2x2 cluster in the north-east whose port-0 edges face each other across the
+merge channel. Macros keep 60 um channels with soft placement blockages,
+only R0 and MX orientations are used, and every macro top edge lies 0.8 um
+above a multiple of 6.9 um. ``scripts/check_floorplan.tcl`` holds a
+placed database to these rules.
+
+Pixel ports are on the west edge, descriptor ports on the east edge, and
+APB, clocks, resets and scan on the south edge. The power grid has met1
+rails, met4 vertical and met5 horizontal straps over the whole core, and a
+macro grid from the macros' met4 supply pins to met5. The grid's pins lie
+at the strap ends on all four edges.
+
+The design is one flat level, so no flat-timing script across a hierarchy
+is needed.
+
