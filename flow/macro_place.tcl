@@ -20,24 +20,29 @@ proc microns { value } {
 }
 
 # A macro's top edge sits MACRO_TOP_OFFSET above a multiple of
-# MACRO_ROW_STEP from the core origin. Other offsets overflowed in global
-# routing along the macro edges. Hook scripts run inside a procedure, so the
-# grid is declared global for the procedures below.
-global row_step top_offset site_width
+# MACRO_ROW_STEP from the die origin, where global routing's cells start.
+# Slots are counted from the core origin, so the procedures below shift by
+# it. Run full-1 counted the grid from the core origin instead, put every
+# top edge 4.78 um above a routing cell's edge and overflowed there. Hook
+# scripts run inside a procedure, so the grid is declared global for the
+# procedures below.
+global row_step top_offset site_width grid_origin
 set row_step [microns $::env(MACRO_ROW_STEP)]
 set top_offset [microns $::env(MACRO_TOP_OFFSET)]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set grid_origin $core_y
 
 proc bottom_at_or_above { y height } {
-  global row_step top_offset
-  set steps [expr { int(ceil(double($y + $height - $top_offset) / $row_step)) }]
-  return [expr { $steps * $row_step + $top_offset - $height }]
+  global row_step top_offset grid_origin
+  set top [expr { $grid_origin + $y + $height - $top_offset }]
+  set steps [expr { int(ceil(double($top) / $row_step)) }]
+  return [expr { $steps * $row_step + $top_offset - $height - $grid_origin }]
 }
 
 proc top_at_or_below { top } {
-  global row_step top_offset
-  set steps [expr { int(floor(double($top - $top_offset) / $row_step)) }]
-  return [expr { $steps * $row_step + $top_offset }]
+  global row_step top_offset grid_origin
+  set steps [expr { int(floor(double($grid_origin + $top - $top_offset) / $row_step)) }]
+  return [expr { $steps * $row_step + $top_offset - $grid_origin }]
 }
 
 proc site_at_or_right { x } {

@@ -12,10 +12,17 @@ full-1: first full run of the design
     Total 2450442   522982   21.34%   1 /  2 /  6
     [ERROR GRT-0116] Global routing finished with congestion.
 
-Average use is 21 %, so the six overflows are local. Their places were not
-read from the failed database in this session, so the cause (most likely a
-channel mouth between macros, or the crowded flood cluster in the middle of
-the core) is not yet known.
+Average use is 21 %, so the overflows are local. The congestion report
+names two routing cells with no vertical capacity at all, (1807.8, 1490.4)
+and (1821.6, 1490.4), 6.9 um tall, just under the top edge of ``u_rec0``
+at y = 1495.18. The macro placement aligned every top edge 0.8 um above a
+multiple of 6.9 um counted from the core origin (y = 10.88), which put the
+edges 4.78 um above the edge of a routing cell counted from the die origin.
+Such a cell is two thirds covered by the macro, and over the dense port-0
+pins of the record macro it had no track left. The placement script now
+counts the 6.9 um grid from the die origin, and the floorplan check holds
+the top edges to it (it reports all ten macros of full-1 at 4.78 um). The
+change waits for the next full run.
 
 Figures at each stage (slow corner, flow's own reports):
 

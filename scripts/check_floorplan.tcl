@@ -135,7 +135,7 @@ foreach inst $macros {
   if { [$box xMin] % $grid || [$box yMin] % $grid } {
     fail "$name is off the manufacturing grid"
   }
-  set top [expr { ([$box yMax] - [$core yMin]) % $row_step }]
+  set top [expr { [$box yMax] % $row_step }]
   if { abs($top - $top_offset) > $grid } {
     fail [format "%s: top edge %.3f um above a multiple of %s um, not %s" $name \
       [expr { double($top) / $dbu }] [setting MACRO_ROW_STEP] [setting MACRO_TOP_OFFSET]]

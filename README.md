@@ -57,8 +57,9 @@ Open, each with its figure in `signoff/pending`:
 - timing: -1.34 ns of setup slack after the clock tree, in flood's first
   merge step; the clock port's slew; the merge loop's 1.0 ns margin for
   revision B;
-- routing: six global-route overflows, so no detailed route, GDS or
-  whole signoff run exists yet, and so no gate simulation, equivalence,
+- routing: six global-route overflows at macro top edges that lay off the
+  routing grid (the placement script is fixed, the run is not repeated
+  yet), so no detailed route, GDS or whole signoff run exists yet, and so no gate simulation, equivalence,
   crossings, power, IR drop, DRC or LVS result;
 - size: 72,774 cells besides taps against the planned 36,000, and
   DESC_DEPTH at 20 where the sizing rule now gives 8;
