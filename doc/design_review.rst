@@ -169,6 +169,7 @@ Second review
        sized for one close, and flood stalls for thousands of cycles.
      - serious
      - The buffer holds eight snapshots and every stall is counted by the
-       model, so the bench compares the cycle count of such a tile. Its
-       size is set from the model's backlog on the workload.
+       model, so the bench compares the cycle count of such a tile. The
+       model's largest backlog on the standard tiles is three; 36 marks at
+       one close reach seven and cost 3,112 cycles, within the interval.
      - Bench run ``burst`` (passes on the RTL).

@@ -470,6 +470,12 @@ sum_yy         20     sum of y*y / unused
 sum_xy         20     sum of x*y / unused
 =============  =====  =================================================
 
+The buffer holds eight entries. On the standard flat, ramp, natural and
+text tiles the model's largest backlog is three snapshots and flood never
+waits for a slot. The worst case tried, 36 dots that all become stable at
+one close, fills the buffer to seven and holds flood for 3,112 cycles, and
+that tile still takes 7,121 cycles.
+
 The fitter takes an entry in a cycle where it is idle and the buffer is
 not empty. Taking a region at cycle t, it is busy until t+159 and pushes
 its two beats in t+158 and t+159. Taking a token at cycle t, it pushes
