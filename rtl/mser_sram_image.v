@@ -20,7 +20,7 @@ module mser_sram_image (
         .addr0  (p0_addr),
         .din0   (p0_wdata),
         .dout0  (dout0),
-        .clk1   (1'b0),
+        .clk1   (clk),
         .csb1   (1'b1),
         .addr1  (10'd0),
         .dout1  (unused_dout1)

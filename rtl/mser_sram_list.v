@@ -21,7 +21,7 @@ module mser_sram_list (
         .addr0  (p0_addr),
         .din0   (p0_wdata),
         .dout0  (dout0),
-        .clk1   (1'b0),
+        .clk1   (clk),
         .csb1   (1'b1),
         .addr1  (9'd0),
         .dout1  (unused_dout1)
