@@ -54,3 +54,8 @@ The design holds 122,988 instances: 10 macros, 50,204 tap cells and
 72,774 other cells. That is twice the planned 36,000, mostly in flood.
 
 Not run: detailed routing, GDS, signoff's layout, timing and deck checks.
+
+The unused ports of the image and list macros had their ``clk1`` tied low
+in this run, which kept them off the tree. The CI constraint check then
+reported them as unclocked register pins, so they take ``clk`` again from
+commit 04cd7ee on.
