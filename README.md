@@ -30,9 +30,12 @@ record cluster on the north side, the parent-pointer island in the middle.
 | mutants | 85 % of 30, 70 % of 20 | 26 of 30, 18 of 20 | signoff function checks |
 
 The layout figures and the picture come from run `full-1` on commit
-5125043. The function figures come from commit 8cb026a, whose flood differs
-from 5125043's only in timing structure (same cycle counts, checked by the
-bench on both).
+5125043. The bench and coverage figures come from commit 04cd7ee, whose
+flood differs from 5125043's only in timing structure (same cycle counts,
+checked by the bench on both). Mutants were 26 of 30 on commit 8cb026a and
+on 04cd7ee. One run on 04cd7ee, made while a placement ran beside it, read
+25: the older-slot block in the find issue logic escaped there, so that
+catch depends on machine load and the margin is one mutant.
 
 Nothing here is signed off. Only a whole `signoff run signoff/mser.toml`
 that ends in SIGNOFF PASS is, and no whole run has been made yet.
@@ -63,6 +66,8 @@ Open, each with its figure in `signoff/pending`:
   crossings, power, IR drop, DRC or LVS result;
 - size: 72,774 cells besides taps against the planned 36,000, and
   DESC_DEPTH at 20 where the sizing rule now gives 8;
+- mutants: the older-slot block in the find issue logic is caught only on
+  an unloaded machine and needs a better test;
 - the project's own skew, scan-shift and four-state scripts;
 - RTL freeze and the frozen outline; revision B.
 
