@@ -611,7 +611,7 @@ module mser_tb;
   reg write_posted;
   reg [3:0] kind;
 
-  // Sequencer helpers
+  // Sequencer tasks
   task wait_cycles(input integer amount);
     begin
       repeat (amount) @(negedge clk);
