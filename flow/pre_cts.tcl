@@ -18,3 +18,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 3401 "[llength $sram_clock_pins] SRAM clock pins held out of the tree."
+
+# Clock port buffers
+# Each clock pin drives one strong buffer just inside the south edge, so the
+# long wire to the root of the tree is driven by a cell, not by the port.
+foreach clock_port {clk pclk} {
+  set pin_box [[[ord::get_db_block] findBTerm $clock_port] getBBox]
+  set x [ord::dbu_to_microns [$pin_box xCenter]]
+  set y [expr { [ord::dbu_to_microns [$pin_box yMax]] + 15.0 }]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $clock_port -location [list $x $y] \
+    -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_root
+}

@@ -3,7 +3,7 @@
 // bucket sort to flood. The histogram belongs to the loader, or to bucket
 // sort while it is busy, and the parent and record macros to flood alone.
 module mser #(
-    parameter DESC_DEPTH = 20
+    parameter DESC_DEPTH = 8
 ) (
     input  wire        clk,
     input  wire        rst_n,
