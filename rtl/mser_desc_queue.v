@@ -35,7 +35,8 @@ module mser_desc_queue #(
     reg  [POINTER_WIDTH-1:0] read_pointer;
     reg  [COUNT_WIDTH-1:0]   ring_count;
     reg                      output_valid;
-    reg  [64:0]              output_word;
+    reg  [63:0]              output_word;
+    reg                      output_last;
     reg                      second_beat;
 
     // Handshakes
@@ -100,7 +101,16 @@ module mser_desc_queue #(
     );
 
     always @(posedge output_gated_clk) begin
-        output_word <= ring_empty ? {beat_last, beat_data} : ring_head;
+        output_word <= ring_empty ? beat_data : ring_head[63:0];
+    end
+
+    // desc_tlast is reset with desc_tvalid, so it is never unknown at the port.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_last <= 1'b0;
+        end else if (output_load) begin
+            output_last <= ring_empty ? beat_last : ring_head[64];
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -114,8 +124,8 @@ module mser_desc_queue #(
     end
 
     assign desc_tvalid = output_valid;
-    assign desc_tdata = output_word[63:0];
-    assign desc_tlast = output_word[64];
+    assign desc_tdata = output_word;
+    assign desc_tlast = output_last;
 
     // Ring pointers and fill level
     always @(posedge clk or negedge rst_n) begin
