@@ -172,11 +172,48 @@ function:
 early: $(STAMPS)/place_gp.done
 	$(SIGNOFF) --early $(FLOW_BUILD)/placed.odb -j 4 --out build/signoff/mser_early
 
-ci: model-test function ci-place early
+ci: model-test function four-state ci-place early
 
+# The project's own checks run after signoff, whose parasitics the skew
+# check reads, and all of them run even when one fails.
 signoff: $(STAMPS)/final.done
+	status=0; \
+	$(SIGNOFF) -j 8 || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Own checks: what signoff does not measure
+# -----------------------------------------------------------------------------
+
+.PHONY: own-checks floorplan-final four-state clock-skew scan-shift
+own-checks: floorplan-final four-state clock-skew scan-shift
+
+floorplan-final: $(STAMPS)/final.done
 	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(SIGNOFF) -j 8
+
+four-state:
+	scripts/four_state.sh rtl
+
+# Skew and insertion delay at each corner, with the parasitics that signoff
+# extracted
+SKEW_PARASITICS ?= build/signoff/mser/parasitics
+
+clock-skew: $(STAMPS)/final.done
+	status=0; \
+	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+		CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_CORNER=$${corner%%:*} \
+		CHECK_SPEF=$(SKEW_PARASITICS)/$${corner#*:}.spef SRAM_VIEWS=$(FLOW_BUILD)/views \
+			$(OPENROAD) scripts/clock_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Chain trace and shift simulation of the final database
+SCAN_DIR = $(FLOW_BUILD)/scan
+
+scan-shift: $(STAMPS)/final.done
+	SCAN_DB=$(FLOW_BUILD)/final.odb SCAN_DIR=$(SCAN_DIR) $(OPENROAD) scripts/scan_chains.tcl
+	python3 -B scripts/scan_shift.py $(SCAN_DIR)
 
 # Layout picture of the newest database, for the README
 PICTURE_DB ?= $(lastword $(sort $(wildcard $(ORFS_RESULTS)/[2-6]_*.odb)))

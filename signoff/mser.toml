@@ -1,5 +1,7 @@
 include = "signoff/mser.limits.toml"
 design = "design.json"
+# About 120,000 instances with taps: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/mser/synth.v"
@@ -58,6 +60,7 @@ reason = "test_mode selects the raw resets, which the tester holds inactive whil
 # Resets
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_n", "presetn"]
 reason = "asynchronous assertion, released through mser_reset_sync in each domain"
 
