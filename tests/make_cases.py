@@ -358,6 +358,47 @@ def challenger_released():
     return pixels
 
 
+def survivor_released_held():
+    # Bands of dots at 30 (even columns, odd columns, an empty row) give one
+    # record each in raster order. In each case pixel P at L+1 joins the dot
+    # above it, a 3-pixel bar on its left, which wins and frees the survivor,
+    # and a touched dot on its right, whose read holds that dot in the drain.
+    # Three records drain first, so the target (150 at L=100, 231 at L=110) is
+    # the only record that the drain can take in the cycle the survivor is
+    # freed. A tail of touched records above it keeps the close of L+2 waiting
+    # on the drain, so a lost drain cycle shows in the tile's cycle count.
+    pixels = flat(200)
+    for band in range(8):
+        for x in range(0, TILE, 2):
+            pixels[3 * band * TILE + x] = 30
+            pixels[(3 * band + 1) * TILE + x + 1] = 30
+    for top in (15, 21):
+        pixels[top * TILE + 2] = 200
+        paint(pixels, 1, top + 1, 3, 1, 30)
+
+    # L = 100, record 150 is the dot at x = 13, y = 13
+    for x in (1, 5, 9):
+        pixels[2 * TILE + x] = 100
+    pixels[14 * TILE + 13] = 100
+    pixels[17 * TILE + 5] = 100
+    for x in range(8, TILE, 4):
+        pixels[17 * TILE + x] = 100
+    for x in (7, 11):
+        pixels[20 * TILE + x] = 100
+    pixels[16 * TILE + 4] = 101
+    pixels[28 * TILE + 3] = 102
+
+    # L = 110, record 231 is the dot at x = 20, y = 21
+    for x in (1, 5, 9):
+        pixels[5 * TILE + x] = 110
+    pixels[20 * TILE + 20] = 110
+    for x in range(5, TILE, 2):
+        pixels[23 * TILE + x] = 110
+    pixels[22 * TILE + 4] = 111
+    pixels[28 * TILE + 9] = 112
+    return pixels
+
+
 def overflow_older():
     # With every record in use, pixel r at 2g+2 joins the dot above it, and
     # its left neighbour p, which overflowed two merges earlier, must not count
@@ -655,6 +696,7 @@ def review(rng):
     run.tile(challenger_released(), "challenger_released")
     run.tile(challenger_late(1), "challenger_late")
     run.tile(challenger_late(2), "challenger_late")
+    run.tile(survivor_released_held(), "survivor_released_held")
     run.tile(dot_grid(3, 5, 6), "dots36", writes={"min_area": 9})
     run.tile(five_levels(), "five_levels", writes={"min_area": 16}, counts=True)
     return run
