@@ -130,7 +130,21 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest $(STAMPS)/route.done
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 	touch $@
 
-.PHONY: synth floorplan place-gp place cts grt route final
+# Hand-off views for chip integration. Each corner's timing model is written
+# in a session of its own, because with both corners loaded the fast model
+# takes the slow clock-to-output delays.
+HANDOFF = $(FLOW_BUILD)/handoff
+
+$(STAMPS)/views.done: $(STAMPS)/final.done
+	$(ORFS) CORNERS=slow do-generate_abstract
+	$(ORFS) CORNERS=fast do-generate_abstract
+	mkdir -p $(HANDOFF)
+	cp $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/6_final.sdc $(HANDOFF)/
+	cp $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/mser.lef $(ORFS_RESULTS)/mser_slow.lib $(ORFS_RESULTS)/mser_fast.lib $(HANDOFF)/
+	touch $@
+
+.PHONY: synth floorplan place-gp place cts grt route final views
+views: $(STAMPS)/views.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place-gp: $(STAMPS)/place_gp.done

@@ -1,35 +1,64 @@
 # After the tree: SRAM clocks join it, the SDC is read again with
 # propagated clocks, and timing is repaired.
 
+# Constraints with the built tree
+# ORFS has dropped SDC_FILE by now, hence a variable of our own.
+set ::clock_tree_built 1
+source $::env(MSER_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # SRAM clocks
-# Each pin goes on the leaf net of its own clock's tree whose buffer is
-# nearest, so the macro sees about the latency of its neighbouring flops.
-proc tree_leaves { root } {
+# A leaf is a net that drives flop clock pins. Each SRAM pin goes on the
+# leaf, among the few nearest, whose flops are clocked closest to the mean
+# of its clock, so the macro stays inside the flops' skew.
+proc clock_arrival { iterm } {
+  set pin [sta::find_pin [$iterm getName /]]
+  return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
+}
+
+proc is_flop_clock { iterm } {
+  if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+    return 0
+  }
+  set pin [sta::find_pin [$iterm getName /]]
+  return [expr { $pin != "NULL" && [get_property $pin is_register_clock] }]
+}
+
+proc clock_leaves { root } {
   set leaves {}
-  set nets [list $root]
+  set total 0.0
+  set count 0
+  set nets [list [list $root 1]]
   while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net ungated
     set nets [lrange $nets 1 end]
-    set drives_sinks 0
+    set sum 0.0
+    set flops 0
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
       }
-      set inst [$iterm getInst]
-      if { [regexp {__clkbuf_|__buf_} [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] != "NULL" } {
-        lappend nets [[$inst findITerm X] getNet]
-      } else {
-        set drives_sinks 1
+      if { [is_flop_clock $iterm] } {
+        set arrival [clock_arrival $iterm]
+        set sum [expr { $sum + $arrival }]
+        incr flops
+        continue
       }
+      set output [lindex [lmap term [[$iterm getInst] getITerms] { expr { [$term isOutputSignal] ? $term : [continue] } }] 0]
+      if { $output == "" || [$output getNet] == "NULL" } {
+        continue
+      }
+      set through_buffer [regexp {__clkbuf_|__buf_} [[[$iterm getInst] getMaster] getName]]
+      lappend nets [list [$output getNet] [expr { $ungated && $through_buffer }]]
     }
-    if { $drives_sinks } {
-      lappend leaves $net
+    set total [expr { $total + $sum }]
+    incr count $flops
+    if { $flops > 0 && $ungated } {
+      lappend leaves [list $net [expr { $sum / $flops }]]
     }
   }
-  if { [llength $leaves] == 0 } {
-    return [list $root]
-  }
-  return $leaves
+  return [list $leaves [expr { $count > 0 ? $total / $count : 0.0 }]]
 }
 
 proc driver_location { net } {
@@ -42,31 +71,37 @@ proc driver_location { net } {
 }
 
 global sram_clock_pins
+set candidates 8
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
+  set root_name [$root getName]
+  if { ![info exists leaves_of($root_name)] } {
+    set leaves_of($root_name) [clock_leaves $root]
+  }
+  lassign $leaves_of($root_name) leaves target
   set pin_x [[$iterm getBBox] xCenter]
   set pin_y [[$iterm getBBox] yCenter]
-  set best $root
-  set best_distance inf
-  foreach leaf [tree_leaves $root] {
-    set location [driver_location $leaf]
+  set nearby {}
+  foreach leaf $leaves {
+    lassign $leaf net arrival
+    set location [driver_location $net]
     if { $location == {} } {
       continue
     }
     lassign $location x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $distance < $best_distance } {
-      set best $leaf
-      set best_distance $distance
-    }
+    lappend nearby [list $net [expr { abs($arrival - $target) }] [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+  }
+  set best $root
+  if { [llength $nearby] > 0 } {
+    set nearby [lrange [lsort -integer -index 2 $nearby] 0 [expr { $candidates - 1 }]]
+    set best [lindex [lsort -real -index 1 $nearby] 0 0]
   }
   $iterm connect $best
 }
 utl::info FLW 3402 "[llength $sram_clock_pins] SRAM clock pins joined to the register tree."
 
-# Constraints with the built tree
-# ORFS has dropped SDC_FILE by now, hence a variable of our own.
-set ::clock_tree_built 1
+# The SDC is read again because port budgets count from the mean arrival,
+# which now includes the SRAMs.
 source $::env(MSER_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

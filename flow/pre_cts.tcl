@@ -28,4 +28,12 @@ foreach clock_port {clk pclk} {
   set y [expr { [ord::dbu_to_microns [$pin_box yMax]] + 15.0 }]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $clock_port -location [list $x $y] \
     -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_root
+
+  # The tree builder skips a net driven by a buffer of its own kind (source
+  # TIMING), which would leave the clock without a tree, so the port buffer
+  # is marked as a netlist cell.
+  set port_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  foreach iterm [$port_net getITerms] {
+    [$iterm getInst] setSourceType NETLIST
+  }
 }
