@@ -116,6 +116,8 @@ module mser_flood #(
     reg          merge_valid;
     reg          merge_started;
     reg          merging;
+    reg          taking;
+    reg          add_single;
     reg  [2:0]   merge_step;
     reg  [9:0]   merge_pixel;
     reg  [7:0]   merge_level;
@@ -152,6 +154,7 @@ module mser_flood #(
     reg  [7:0]   survivor_birth;
     reg  [7:0]   survivor_start;
     reg  [7:0]   survivor_prev;
+    wire [7:0]   survivor_start_now;
 
     reg  [1:0]   history_valid;
     reg  [19:0]  history_pixel;
@@ -350,8 +353,8 @@ module mser_flood #(
     wire        case_new;
     wire        alloc_full;
     wire [7:0]  free_rec;
-    wire [9:0]  challenger_root;
-    wire [7:0]  challenger_rec;
+    reg  [9:0]  challenger_root;
+    reg  [7:0]  challenger_rec;
     wire [9:0]  write_node;
 
     // Read data of the parent entries issued two cycles ago
@@ -370,15 +373,42 @@ module mser_flood #(
 
     assign find_start = run && (slot_valid != 2'b11) && (fifo_count != 3'd0) && !taken[10];
 
-    // Neighbours of the next head pixel are formed a cycle ahead
-    wire [9:0]  head_next = fifo_pixel_next[9:0];
+    // Neighbours of the next head pixel are formed a cycle ahead. The head
+    // is picked straight from the FIFO and the image read, because the FIFO
+    // update settles late.
+    wire        head_stored = find_start ? (fifo_count > 3'd1) : (fifo_count != 3'd0);
+    wire [9:0]  head_next   = !head_stored ? image_pixel[19:10] :
+                              find_start ? fifo_pixel[19:10] : fifo_pixel[9:0];
     reg  [39:0] neighbour;
     reg  [3:0]  neighbour_exists;
 
+    wire [39:0] neighbour_next = {head_next + 10'd32, head_next + 10'd1, head_next - 10'd1, head_next - 10'd32};
+
     always @(posedge clk) begin
-        neighbour <= {head_next + 10'd32, head_next + 10'd1, head_next - 10'd1, head_next - 10'd32};
+        neighbour <= neighbour_next;
         neighbour_exists <= {head_next[9:5] != 5'd31, head_next[4:0] != 5'd31,
                              head_next[4:0] != 5'd0, head_next[9:5] != 5'd0};
+    end
+
+    // The bitmap is looked up a cycle ahead, in four shifted views that all
+    // take the head pixel as index, so no adder sits in front of the lookup.
+    // The pixel that the bitmap takes at this edge is compared instead, and
+    // so is the one it takes in the next cycle.
+    wire [1023:0] processed_up    = {processed[991:0], 32'd0};
+    wire [1023:0] processed_left  = {processed[1022:0], 1'b0};
+    wire [1023:0] processed_right = {1'b0, processed[1023:1]};
+    wire [1023:0] processed_down  = {32'd0, processed[1023:32]};
+    wire [3:0]    seen_next       = {processed_down[head_next], processed_right[head_next],
+                                     processed_left[head_next], processed_up[head_next]};
+
+    reg  [3:0]  neighbour_seen;
+
+    always @(posedge clk) begin : seen_update
+        integer k;
+        for (k = 0; k < 4; k = k + 1) begin
+            neighbour_seen[k] <= !pass_init && (seen_next[k] ||
+                                 (processed_late && (neighbour_next[10*k +: 10] == processed_pixel)));
+        end
     end
 
     reg  [3:0]  neighbour_in_flight;
@@ -390,34 +420,40 @@ module mser_flood #(
             neighbour_in_flight[k] = (merge_valid && (neighbour[10*k +: 10] == merge_pixel)) ||
                                      (slot_valid[0] && (neighbour[10*k +: 10] == slot_pixel[9:0])) ||
                                      (slot_valid[1] && (neighbour[10*k +: 10] == slot_pixel[19:10]));
-            neighbour_processed[k] = processed[neighbour[10*k +: 10]] ||
+            neighbour_processed[k] = neighbour_seen[k] ||
                                      (processed_late && (neighbour[10*k +: 10] == processed_pixel));
         end
     end
 
     // Arrivals, hops and new lanes. A hop that meets the survivor's root ends
     // the lane, and the merge may replace the survivor in this very cycle, so
-    // lanes and read issue are worked out for both outcomes and picked late.
+    // lanes and read issue are worked out for every outcome and picked late.
+    // A survivor born in this cycle ends no hop, because no entry written in
+    // this pass points to an unprocessed pixel.
     wire        survivor_born = case_new && !alloc_full;
-    wire [7:0]  keep_rec      = survivor_born ? free_rec : survivor_rec;
     wire [8:0]  write_word    = write_node[9:1];
 
     reg  [7:0]   lane_exists_next;
     reg  [7:0]   lane_forward_next;
     reg  [15:0]  keep_state;
     reg  [15:0]  replace_state;
+    reg  [15:0]  born_state;
     reg  [79:0]  keep_node;
     reg  [79:0]  replace_node;
+    reg  [79:0]  born_node;
     reg  [79:0]  keep_root_next;
     reg  [79:0]  replace_root_next;
+    reg  [79:0]  born_root_next;
     reg  [63:0]  keep_rec_next;
     reg  [63:0]  replace_rec_next;
+    reg  [63:0]  born_rec_next;
     reg  [31:0]  lane_length_next;
     reg  [8*PATH_BITS-1:0] lane_path_next;
     reg  [7:0]   lane_hop;
     reg  [79:0]  lane_target;
     reg  [7:0]   keep_blocked;
     reg  [7:0]   replace_blocked;
+    reg  [7:0]   born_blocked;
     reg          keep_hit;
     reg          match1;
     reg          match0;
@@ -485,13 +521,17 @@ module mser_flood #(
         replace_root_next = keep_root_next;
         replace_rec_next = keep_rec_next;
         replace_blocked = keep_blocked;
+        born_state = keep_state;
+        born_node = keep_node;
+        born_root_next = keep_root_next;
+        born_rec_next = keep_rec_next;
+        born_blocked = keep_blocked;
         for (l = 0; l < 8; l = l + 1) begin
-            keep_hit = survivor_born ? (lane_target[10*l +: 10] == merge_pixel) :
-                                       (survivor_valid && (lane_target[10*l +: 10] == survivor_root));
+            keep_hit = survivor_valid && (lane_target[10*l +: 10] == survivor_root);
             if (lane_hop[l] && keep_hit) begin
                 keep_state[2*l +: 2] = RESOLVED;
                 keep_node[10*l +: 10] = lane_node[10*l +: 10];
-                keep_rec_next[8*l +: 8] = keep_rec;
+                keep_rec_next[8*l +: 8] = survivor_rec;
                 keep_blocked[l] = lane_node[10*l+1 +: 9] == write_word;
             end
             if (lane_hop[l] && (lane_target[10*l +: 10] == challenger_root)) begin
@@ -506,12 +546,14 @@ module mser_flood #(
     // Read issue for both outcomes
     reg  [7:0]  keep_pending;
     reg  [7:0]  replace_pending;
+    reg  [7:0]  born_pending;
 
     always @(*) begin : pending_lanes
         integer l;
         for (l = 0; l < 8; l = l + 1) begin
             keep_pending[l] = keep_state[2*l +: 2] == PENDING;
             replace_pending[l] = replace_state[2*l +: 2] == PENDING;
+            born_pending[l] = born_state[2*l +: 2] == PENDING;
         end
     end
 
@@ -552,16 +594,35 @@ module mser_flood #(
         .issued      (replace_issued)
     );
 
+    wire        born_issue1_valid;
+    wire [9:0]  born_issue1_node;
+    wire        born_issue0_valid;
+    wire [9:0]  born_issue0_node;
+    wire [7:0]  born_issued;
+
+    mser_flood_issue u_born_issue (
+        .older       (older_now),
+        .pending     (born_pending),
+        .node        (born_node),
+        .write_valid (write_valid),
+        .blocked     (born_blocked),
+        .port1_valid (born_issue1_valid),
+        .port1_node  (born_issue1_node),
+        .port0_valid (born_issue0_valid),
+        .port0_node  (born_issue0_node),
+        .issued      (born_issued)
+    );
+
     wire        replace;
-    wire        issue1_valid = replace ? replace_issue1_valid : keep_issue1_valid;
-    wire [9:0]  issue1_node  = replace ? replace_issue1_node : keep_issue1_node;
-    wire        issue0_valid = replace ? replace_issue0_valid : keep_issue0_valid;
-    wire [9:0]  issue0_node  = replace ? replace_issue0_node : keep_issue0_node;
-    wire [15:0] lane_state_mid = replace ? replace_state : keep_state;
-    wire [7:0]  lane_issued    = replace ? replace_issued : keep_issued;
-    wire [79:0] lane_node_next = replace ? replace_node : keep_node;
-    wire [79:0] lane_root_next = replace ? replace_root_next : keep_root_next;
-    wire [63:0] lane_rec_next  = replace ? replace_rec_next : keep_rec_next;
+    wire        issue1_valid = replace ? replace_issue1_valid : survivor_born ? born_issue1_valid : keep_issue1_valid;
+    wire [9:0]  issue1_node  = replace ? replace_issue1_node : survivor_born ? born_issue1_node : keep_issue1_node;
+    wire        issue0_valid = replace ? replace_issue0_valid : survivor_born ? born_issue0_valid : keep_issue0_valid;
+    wire [9:0]  issue0_node  = replace ? replace_issue0_node : survivor_born ? born_issue0_node : keep_issue0_node;
+    wire [15:0] lane_state_mid = replace ? replace_state : survivor_born ? born_state : keep_state;
+    wire [7:0]  lane_issued    = replace ? replace_issued : survivor_born ? born_issued : keep_issued;
+    wire [79:0] lane_node_next = replace ? replace_node : survivor_born ? born_node : keep_node;
+    wire [79:0] lane_root_next = replace ? replace_root_next : survivor_born ? born_root_next : keep_root_next;
+    wire [63:0] lane_rec_next  = replace ? replace_rec_next : survivor_born ? born_rec_next : keep_rec_next;
     reg  [15:0] lane_state_next;
 
     always @(*) begin : state_issue
@@ -826,10 +887,13 @@ module mser_flood #(
     wire        writing     = go && ((merge_count == 3'd0) || (step >= merge_count + 3'd2));
     wire        read_now    = (first_step && (count_now != 3'd0)) || (go && (step < merge_count));
     wire [7:0]  read_rec    = first_step ? new_rec_now[7:0] : merge_new_rec[8*step[1:0] +: 8];
-    wire [1:0]  challenger  = step[1:0] - 2'd2;
-    assign challenger_root = merge_new_root[10*challenger +: 10];
-    assign challenger_rec  = merge_new_rec[8*challenger +: 8];
-    wire        take        = merging && (step == 3'd2) && !merge_inside;
+    // The root merged in the next cycle is picked a cycle ahead
+    wire [1:0]  challenger_next = merge_step[1:0] - 2'd1;
+
+    always @(posedge clk) begin
+        challenger_root <= merge_new_root[10*challenger_next +: 10];
+        challenger_rec <= merge_new_rec[8*challenger_next +: 8];
+    end
 
     assign overflow_now = case_new && alloc_full;
 
@@ -850,12 +914,15 @@ module mser_flood #(
     wire [10:0] touch_area  = merging ? record_area : survivor_area;
     wire [2:0]  touch_plen  = merging ? record_plen : survivor_plen;
     wire [7:0]  touch_birth = merging ? record_birth : survivor_birth;
-    wire [7:0]  touch_start = merging ? record_start : survivor_start;
+    wire [7:0]  touch_start = merging ? record_start : survivor_start_now;
     wire [7:0]  touch_prev  = merging ? record_prev : survivor_prev;
     wire        first       = (touch_survivor || merging) && !query_open && (touch_birth != merge_level);
     wire [7:0]  start_effective = query_closed ? level_closed : touch_start;
-    wire [7:0]  length      = merge_level - start_effective;
-    wire [2:0]  plen_next   = first ? ((length > 8'd7) ? 3'd7 : length[2:0]) : touch_plen;
+    wire [7:0]  length_plain  = merge_level - touch_start;
+    wire [7:0]  length_closed = merge_level - level_closed;
+    wire [2:0]  plen_plain    = (length_plain > 8'd7) ? 3'd7 : length_plain[2:0];
+    wire [2:0]  plen_closed   = (length_closed > 8'd7) ? 3'd7 : length_closed[2:0];
+    wire [2:0]  plen_next   = first ? (query_closed ? plen_closed : plen_plain) : touch_plen;
     wire [7:0]  start_next  = first ? start_effective : touch_start;
     wire [7:0]  prev_next   = first ? ((touch_area > 11'd255) ? 8'd255 : touch_area[7:0]) : touch_prev;
 
@@ -865,12 +932,11 @@ module mser_flood #(
     wire        birth_decides = (TIE_BIRTH != 0) && (record_birth != survivor_birth);
     wire        tie_win      = birth_decides ? (record_birth < survivor_birth) : (challenger_root < survivor_root);
     wire        wins         = area_greater || (area_equal && tie_win);
-    assign      replace      = take || (merging && wins);
-    wire        release_survivor   = merging && !take && wins;
-    wire        release_challenger = merging && !take && !wins;
+    assign      replace      = taking || (merging && wins);
+    wire        release_survivor   = merging && !taking && wins;
+    wire        release_challenger = merging && !taking && !wins;
 
     // Sums
-    wire        add_single = !merging || take;
     wire [10:0] sum_area = (merging ? record_area : survivor_area) + (add_single ? 11'd1 : survivor_area);
     wire [14:0] sum_x    = (merging ? record_sum_x : survivor_sum_x) +
                            (add_single ? {10'd0, merge_single[4:0]} : survivor_sum_x);
@@ -884,6 +950,8 @@ module mser_flood #(
                            (add_single ? {10'd0, merge_single[39:30]} : survivor_sum_xy);
 
     // Parent writes: the pixel, the losers, then the compressed path nodes
+    reg         path_copy;
+    reg         path_slot;
     reg  [CANDIDATES-1:0] candidate;
     reg  [CANDIDATES-1:0] path_equal;
 
@@ -900,13 +968,13 @@ module mser_flood #(
 
     wire [1:0]  loser_index = merge_write[1:0] - 2'd1;
     wire [9:0]  loser_root  = release_survivor ? survivor_root : challenger_root;
-    wire        write_pixel = case_new || case_join || (writing && (merge_write == 3'd0));
-    wire        write_loser = writing && (merge_write != 3'd0) && (merge_write != 3'd4);
-    wire        write_path  = writing && (merge_write == 3'd4);
+    // The write counter alone tells which node is written next, since it
+    // is zero until the first write.
+    wire        next_loser  = (merge_write != 3'd0) && (merge_write != 3'd4);
 
     assign write_valid = (case_new && !alloc_full) || case_join || writing;
-    assign write_node  = write_loser ? merge_losers[10*loser_index +: 10] :
-                         write_path ? merge_next_node : merge_pixel;
+    assign write_node  = (merge_write == 3'd4) ? merge_next_node :
+                         next_loser ? merge_losers[10*loser_index +: 10] : merge_pixel;
     wire [15:0] write_value = case_new ? {8'h80, free_rec} : {6'd0, survivor_root};
 
     always @(*) begin : path_compare
@@ -916,10 +984,10 @@ module mser_flood #(
         end
     end
 
-    wire [CANDIDATES-1:0] remaining_next = merge_remaining & ~((write_loser || write_path) ? path_equal : {CANDIDATES{1'b0}});
-    wire        more_paths = case_join ? (|candidate) : (|remaining_next);
-    wire        more_writes = write_pixel ? ((merge_loser_count != 2'd0) || more_paths) :
-                              write_loser ? ((merge_write[1:0] < merge_loser_count) || more_paths) :
+    wire [CANDIDATES-1:0] remaining_next = merge_remaining & ~((merge_write != 3'd0) ? path_equal : {CANDIDATES{1'b0}});
+    wire        more_paths = path_copy ? (|candidate) : (|remaining_next);
+    wire        more_writes = (merge_write == 3'd0) ? ((merge_loser_count != 2'd0) || more_paths) :
+                              next_loser ? ((merge_write[1:0] < merge_loser_count) || more_paths) :
                               more_paths;
     wire [2:0]  write_next = (merge_write == 3'd0) ? ((merge_loser_count != 2'd0) ? 3'd1 : 3'd4) :
                              (merge_write == 3'd4) ? 3'd4 :
@@ -933,8 +1001,6 @@ module mser_flood #(
     // The path nodes are copied in the cycle after the take, from the slot's
     // own registers. A new find in that slot appends no node before its
     // first read returns, two cycles later.
-    reg         path_copy;
-    reg         path_slot;
 
     wire [4*PATH_BITS-1:0] copy_path = path_slot ? lane_path[8*PATH_BITS-1:4*PATH_BITS] : lane_path[4*PATH_BITS-1:0];
 
@@ -992,6 +1058,8 @@ module mser_flood #(
             merge_valid <= 1'b0;
             merge_started <= 1'b0;
             merging <= 1'b0;
+            taking <= 1'b0;
+            add_single <= 1'b1;
             merge_step <= 3'd0;
             merge_loser_count <= 2'd0;
             merge_touched <= 1'b0;
@@ -999,6 +1067,8 @@ module mser_flood #(
             finished <= 11'd0;
         end else if (pass_init) begin
             merging <= 1'b0;
+            taking <= 1'b0;
+            add_single <= 1'b1;
             merge_valid <= 1'b0;
             merge_started <= 1'b0;
             merge_step <= 3'd0;
@@ -1010,6 +1080,9 @@ module mser_flood #(
             merge_valid <= merge_load || (merge_valid && !merge_finish);
             // The next cycle merges the record read two cycles before it
             merging <= go && (merge_step != 3'd0) && (merge_step <= merge_count);
+            taking <= go && (merge_step == 3'd1) && (merge_count != 3'd0) && !merge_inside;
+            add_single <= !(go && (merge_step != 3'd0) && (merge_step <= merge_count)) ||
+                          ((merge_step == 3'd1) && !merge_inside);
             finished <= finished + {10'd0, merge_finish};
             if (merge_load) begin
                 merge_started <= 1'b0;
@@ -1067,7 +1140,28 @@ module mser_flood #(
         end
     end
 
-    // Survivor register
+    // Survivor register. A start level that stability writes for the
+    // survivor's record reaches the register one cycle late, and the cycle
+    // between reads it through start_late.
+    reg         start_late;
+    reg  [7:0]  start_late_rec;
+    reg  [7:0]  start_late_level;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_late <= 1'b0;
+        end else begin
+            start_late <= drain_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        start_late_rec <= drain_rec;
+        start_late_level <= drain_level;
+    end
+
+    assign survivor_start_now = (start_late && (start_late_rec == survivor_rec)) ? start_late_level : survivor_start;
+
     reg         survivor_valid_d;
     reg  [9:0]  survivor_root_d;
     reg  [7:0]  survivor_rec_d;
@@ -1096,7 +1190,7 @@ module mser_flood #(
         survivor_sum_xy_d = survivor_sum_xy;
         survivor_plen_d = survivor_plen;
         survivor_birth_d = survivor_birth;
-        survivor_start_d = survivor_start;
+        survivor_start_d = survivor_start_now;
         survivor_prev_d = survivor_prev;
         if (case_new && !alloc_full) begin
             survivor_valid_d = 1'b1;
@@ -1133,9 +1227,6 @@ module mser_flood #(
             survivor_rec_d = challenger_rec;
             survivor_new_d = 1'b0;
             survivor_birth_d = record_birth;
-        end
-        if (drain_valid && (drain_rec == survivor_rec_d)) begin
-            survivor_start_d = drain_level;
         end
     end
 
@@ -1255,7 +1346,6 @@ module mser_flood #(
     endgenerate
 
     // Stability
-    wire [7:0] pass_start = query_open ? level_open : query_closed ? level_closed : survivor_start;
     wire       test_valid = first || (pass_test && survivor_valid);
 
     mser_stability u_stability (
@@ -1290,8 +1380,9 @@ module mser_flood #(
         .drain_rec          (drain_rec),
         .drain_level        (drain_level),
         .test_valid         (test_valid),
+        .test_pass_end      (pass_test),
         .test_level         (pass_test ? 9'd256 : {1'b0, merge_level}),
-        .test_start         (pass_test ? pass_start : start_effective),
+        .test_start         (touch_start),
         .test_area          (touch_area),
         .test_plen          (touch_plen),
         .test_prev          (touch_prev),
@@ -1326,7 +1417,7 @@ module mser_flood #(
     assign par1_en    = issue1_valid;
     assign par1_addr  = issue1_node[9:1];
 
-    wire [127:0] survivor_word = {survivor_prev, survivor_start, survivor_birth, survivor_plen,
+    wire [127:0] survivor_word = {survivor_prev, survivor_start_now, survivor_birth, survivor_plen,
                                   survivor_sum_xy, survivor_sum_yy, survivor_sum_xx,
                                   survivor_sum_y, survivor_sum_x, survivor_area};
 

@@ -41,6 +41,7 @@ module mser_stability (
     output wire [7:0]   drain_level,
 
     input  wire         test_valid,
+    input  wire         test_pass_end,
     input  wire [8:0]   test_level,
     input  wire [7:0]   test_start,
     input  wire [10:0]  test_area,
@@ -80,23 +81,38 @@ module mser_stability (
     reg          set_late;
     reg          set_late_set;
     reg  [7:0]   set_late_rec;
+    reg          release_late;
+    reg  [7:0]   release_late_rec;
+    reg          drain_late;
+    reg          drain_late_set;
+    reg  [7:0]   drain_late_rec;
 
-    // Flood's flag for a record it touched goes into its set one cycle late,
-    // and the lookups and the drain search see it in the cycle between.
-    wire [255:0] late_bits = set_late ? (256'd1 << set_late_rec) : 256'd0;
-    wire [255:0] set0_bits = touched0 | (set_late_set ? 256'd0 : late_bits);
-    wire [255:0] set1_bits = touched1 | (set_late_set ? late_bits : 256'd0);
+    // Every change to the sets reaches the flags one cycle late, and the
+    // lookups and the drain search see it in the cycle between. A set and a
+    // clear of one flag never come in the same cycle, so their order does
+    // not matter.
+    wire [255:0] late_bits    = set_late ? (256'd1 << set_late_rec) : 256'd0;
+    wire [255:0] release_bits = release_late ? (256'd1 << release_late_rec) : 256'd0;
+    wire [255:0] drained_bits = drain_late ? (256'd1 << drain_late_rec) : 256'd0;
+    wire [255:0] set0_bits    = (touched0 | (set_late_set ? 256'd0 : late_bits)) & ~release_bits &
+                                ~(drain_late_set ? 256'd0 : drained_bits);
+    wire [255:0] set1_bits    = (touched1 | (set_late_set ? late_bits : 256'd0)) & ~release_bits &
+                                ~(drain_late_set ? drained_bits : 256'd0);
 
     // Flag lookups
     wire [255:0] closed_bits = open_set ? set0_bits : set1_bits;
 
-    // The late flag is compared rather than decoded for the lookups
-    wire late_match = set_late && (set_late_rec == query_rec);
+    // The late changes are compared rather than decoded for the lookups
+    wire late_match    = set_late && (set_late_rec == query_rec);
+    wire release_match = release_late && (release_late_rec == query_rec);
+    wire drain_match   = drain_late && (drain_late_rec == query_rec);
+    wire open_raw      = open_set ? touched1[query_rec] : touched0[query_rec];
+    wire closed_raw    = open_set ? touched0[query_rec] : touched1[query_rec];
 
-    assign query_open   = (open_set ? touched1[query_rec] : touched0[query_rec]) ||
-                          (late_match && (set_late_set == open_set));
-    assign query_closed = (open_set ? touched0[query_rec] : touched1[query_rec]) ||
-                          (late_match && (set_late_set != open_set));
+    assign query_open   = ((open_raw && !(drain_match && (drain_late_set == open_set))) ||
+                           (late_match && (set_late_set == open_set))) && !release_match;
+    assign query_closed = ((closed_raw && !(drain_match && (drain_late_set != open_set))) ||
+                           (late_match && (set_late_set != open_set))) && !release_match;
 
     // Level close
     wire closed_any = |closed_bits;
@@ -192,35 +208,13 @@ module mser_stability (
     assign drain_level = close_now ? level_open : level_closed;
 
     // Touched sets
-    reg [255:0] touched0_next;
-    reg [255:0] touched1_next;
-
-    always @(*) begin
-        touched0_next = set0_bits;
-        touched1_next = set1_bits;
-        if (release_survivor) begin
-            touched0_next[survivor_rec] = 1'b0;
-            touched1_next[survivor_rec] = 1'b0;
-        end
-        if (release_challenger) begin
-            touched0_next[challenger_rec] = 1'b0;
-            touched1_next[challenger_rec] = 1'b0;
-        end
-        if (drain_valid && !drain_set) begin
-            touched0_next[drain_rec] = 1'b0;
-        end
-        if (drain_valid && drain_set) begin
-            touched1_next[drain_rec] = 1'b0;
-        end
-    end
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             touched0 <= 256'd0;
         end else if (clear) begin
             touched0 <= 256'd0;
         end else begin
-            touched0 <= touched0_next;
+            touched0 <= set0_bits;
         end
     end
 
@@ -230,8 +224,27 @@ module mser_stability (
         end else if (clear) begin
             touched1 <= 256'd0;
         end else begin
-            touched1 <= touched1_next;
+            touched1 <= set1_bits;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_late <= 1'b0;
+            drain_late <= 1'b0;
+        end else if (clear) begin
+            release_late <= 1'b0;
+            drain_late <= 1'b0;
+        end else begin
+            release_late <= release_survivor || release_challenger;
+            drain_late <= drain_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        release_late_rec <= release_survivor ? survivor_rec : challenger_rec;
+        drain_late_set <= drain_set;
+        drain_late_rec <= drain_rec;
     end
 
     // Open and closed levels
@@ -306,11 +319,23 @@ module mser_stability (
         end
     end
 
-    // Plateau test
-    wire [8:0]  length       = test_level - {1'b0, test_start};
-    wire        long_plateau = length >= {1'b0, cfg_delta};
-    wire [9:0]  reach        = {1'b0, length} + {7'd0, test_plen};
-    wire        growth_known = reach > {2'd0, cfg_delta};
+    // Plateau test. The flags decide late which level the plateau started
+    // at, so the window is worked out for all three starts.
+    wire [8:0]  length_plain  = test_level - {1'b0, test_start};
+    wire [8:0]  length_closed = test_level - {1'b0, level_closed};
+    wire [8:0]  length_open   = test_level - {1'b0, level_open};
+    wire [9:0]  reach_plain   = {1'b0, length_plain} + {7'd0, test_plen};
+    wire [9:0]  reach_closed  = {1'b0, length_closed} + {7'd0, test_plen};
+    wire [9:0]  reach_open    = {1'b0, length_open} + {7'd0, test_plen};
+    wire        long_plain    = length_plain >= {1'b0, cfg_delta};
+    wire        long_closed   = length_closed >= {1'b0, cfg_delta};
+    wire        long_open     = length_open >= {1'b0, cfg_delta};
+    wire        known_plain   = reach_plain > {2'd0, cfg_delta};
+    wire        known_closed  = reach_closed > {2'd0, cfg_delta};
+    wire        known_open    = reach_open > {2'd0, cfg_delta};
+    wire        start_open    = test_pass_end && query_open;
+    wire        long_plateau  = start_open ? long_open : query_closed ? long_closed : long_plain;
+    wire        growth_known  = start_open ? known_open : query_closed ? known_closed : known_plain;
     wire [10:0] growth       = test_area - {3'd0, test_prev};
     wire [18:0] allowed      = {11'd0, cfg_max_variation} * {8'd0, test_area};
     wire [19:0] margin       = {1'b0, allowed} - {1'b0, growth, 8'd0};
@@ -326,10 +351,16 @@ module mser_stability (
     reg  [2:0]       write_pointer;
     reg  [2:0]       read_pointer;
     reg  [3:0]       count;
+    reg              push_late;
+
+    // A push moves the pointer and the count one cycle late. The cycle
+    // between adds it in, so the buffer looks the same from outside.
+    wire [2:0] write_slot = write_pointer + {2'd0, push_late};
+    wire [3:0] count_now  = count + {3'd0, push_late};
 
     wire push_region = test_valid && stable;
     wire push        = push_region || token_valid;
-    wire pop         = (count != 4'd0) && snap_ready;
+    wire pop         = (count_now != 4'd0) && snap_ready;
 
     wire [ENTRY-1:0] region_entry = {1'b0, polarity, gray, test_area, test_sum_x, test_sum_y,
                                      test_sum_xx, test_sum_yy, test_sum_xy};
@@ -339,16 +370,18 @@ module mser_stability (
     // The free slot at the write pointer is written in every cycle, so the
     // late stable decision only moves the pointer.
     always @(posedge clk) begin
-        if (count != 4'd8) begin
-            entries[write_pointer] <= token_valid ? token_entry : region_entry;
+        if (count_now != 4'd8) begin
+            entries[write_slot] <= token_valid ? token_entry : region_entry;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 3'd0;
-        end else if (push) begin
-            write_pointer <= write_pointer + 3'd1;
+            push_late <= 1'b0;
+        end else begin
+            write_pointer <= write_slot;
+            push_late <= push;
         end
     end
 
@@ -363,17 +396,15 @@ module mser_stability (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 4'd0;
-        end else if (push && !pop) begin
-            count <= count + 4'd1;
-        end else if (pop && !push) begin
-            count <= count - 4'd1;
+        end else begin
+            count <= count_now - {3'd0, pop};
         end
     end
 
     wire [ENTRY-1:0] head = entries[read_pointer];
 
-    assign snap_count    = count;
-    assign snap_valid    = count != 4'd0;
+    assign snap_count    = count_now;
+    assign snap_valid    = count_now != 4'd0;
     assign snap_kind     = head[110];
     assign snap_polarity = head[109];
     assign snap_gray     = head[108:101];
