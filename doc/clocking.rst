@@ -30,6 +30,26 @@ closed while it is high, so the gated clock cannot glitch. Its
 ``test_enable`` input forces the clock on. It must be high during scan
 shift, so the units that gate a clock drive it from ``scan_en``.
 
+Clock trees
+-----------
+
+Both clocks enter on the south edge. Each clock pin drives one
+``clkbuf_16`` placed just inside the core, and the tree builder starts each
+tree at that buffer's output. The buffer is marked as a netlist cell,
+because the tree builder leaves a net alone when a cell of its own kind
+drives it. Each clock gate roots a subtree of its own.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+so the tree builder does not give the macros a tree of their own. After the
+tree is built, each SRAM clock pin joins a leaf net that clocks flip-flops.
+Among the eight leaves nearest to the pin, it takes the one whose flops are
+clocked closest to the mean arrival of the clock, so each macro is clocked
+like its neighbouring flops. The plan allows 300 ps of skew at the slow
+corner over every flip-flop and SRAM clock pin of one clock.
+``scripts/clock_skew.tcl`` measures it, with insertion delay, one corner per
+run (``make clock-skew``). Clock gates are reported on their own and are not
+counted in the skew.
+
 Reset synchronizers
 -------------------
 

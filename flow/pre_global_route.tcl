@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] tie_padding.tcl]
 
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3-met5 0.1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,79 @@
+Own checks: seen to fail
+========================
+
+Each of the project's own checks was run once on a bad input and failed.
+The bad inputs were scratch copies outside the repository.
+
+Four-state simulation
+---------------------
+
+``scripts/four_state.sh`` on the RTL of commit 18fe433 found a
+real fault on its first run: ``desc_tlast`` was unknown from reset until the
+first descriptor beat (5,655 edges), because it was bit 64 of the gated
+output register, which has no reset. Commit b22a0bd gave it a flop of its
+own. The run then passes:
+
+::
+
+    four-state: 6 outputs checked, 23412 cycles checked (17727 clk, 5685 pclk), X found: 0
+    FOUR-STATE PASS
+
+On RTL copies it failed as it should:
+
+==========================================  ====  ==================================
+copy                                        exit  result
+==========================================  ====  ==================================
+``desc_tvalid`` register without its reset  1     5,655 X on ``desc_tvalid``
+``pix_tready`` out of the loader's reset    1     1 X, at the first checked edge
+``pix_tready`` stuck at 0                   1     watchdog, 60,000 clk cycles
+RTL folder that does not exist              1     ``FOUR-STATE FAIL: compile``
+==========================================  ====  ==================================
+
+Icarus takes an unknown ``if`` condition as false, so a register without a
+reset is caught only when its unknown value reaches an output. No gate-level
+four-state run was made.
+
+Scan chains and shift
+---------------------
+
+``scripts/scan_chains.tcl`` and ``scripts/scan_shift.py`` were developed on
+the clock-tree database of run full-1 (7,405 scan flops, chains 0 to 6 of
+1,039 or 1,040 flops, chain 7 of 128). There both pass: 1,056 bits into each
+chain, no mismatch, no flop out of place, 93 s in all. Copies made by
+``scripts/scan_shift_fault.tcl`` failed the trace:
+
+========  ================================================================
+fault     trace result
+========  ================================================================
+cut       ``chain 3 is broken after ... position 399``, 636 flops on no chain
+swap      chain 2 of 639 flops, 395 flops on no chain
+cross     ``chain 6 runs from scan_in[6] to scan_out[7]``, a clk flop on chain 7
+fork      ``chain 4 forks after ...``
+enable    a flop whose SCE does not come from ``scan_en``
+plain     a flop without a scan input
+sync      ``chain 0 ends on ... stage1_index[5]``, which only feeds one D
+========  ================================================================
+
+A reordered chain is whole and passes the trace, so the shift simulation
+was run with the good chain list on the reordered netlist: ``chain 2
+position 100 ... holds 0, expected 1``, 2 flops misplaced, exit 1. The cut
+netlist failed it with 1,697 mismatches. The simulation uses no delays, so
+it says nothing about hold in shift.
+
+Clock skew
+----------
+
+``scripts/clock_skew.tcl`` on the clock-tree database of run full-1 read
+1,771 ps of skew on ``clk`` at ss against 300 ps, and failed. With the limit
+raised to 2,000 ps it passed on a good copy (1,941 ps) and failed on a copy
+whose leaf buffer ``clkbuf_leaf_376_clk_regs`` was made a ``clkbuf_1``
+(5,401 ps). It also fails on a placed database without a tree, on a SPEF
+from another database (2,531 clock nets without parasitics), and on a
+missing database, SPEF, corner or view.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` failed on the placed database of run full-1,
+whose macro top edges lay 4.78 um off the 6.9 um grid, and passes on the
+placement of run full-2.
