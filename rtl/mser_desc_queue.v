@@ -21,8 +21,8 @@ module mser_desc_queue #(
     input  wire        desc_tready,
     output wire        desc_tlast,
 
-    output wire        region_sent,
-    output wire        trailer_sent
+    output reg         region_sent,
+    output reg         trailer_sent
 );
 
     localparam RING_DEPTH = DESC_DEPTH - 1;
@@ -165,7 +165,17 @@ module mser_desc_queue #(
         end
     end
 
-    assign region_sent = pop && !desc_tlast && !second_beat;
-    assign trailer_sent = pop && desc_tlast;
+    // The pulses come a cycle after the beat leaves. They only feed the
+    // status counts, and desc_tready arrives too late for a count in the
+    // same cycle.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            region_sent <= 1'b0;
+            trailer_sent <= 1'b0;
+        end else begin
+            region_sent <= pop && !desc_tlast && !second_beat;
+            trailer_sent <= pop && desc_tlast;
+        end
+    end
 
 endmodule
