@@ -83,7 +83,8 @@ export SCAN_CHAINS = 8
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.05
+# Run full-2 missed hold by up to 0.17 ns at sign-off with a margin of 0.05.
+export HOLD_SLACK_MARGIN = 0.15
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 

@@ -70,8 +70,25 @@ proc driver_location { net } {
   return {}
 }
 
+# Each SRAM clock pin gets a buffer of its own beside the leaf's driver, so
+# the long wire and the macro's pin load that buffer and not the leaf, whose
+# flops would otherwise see a slow clock edge.
+proc add_clock_buffer { leaf iterm name } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x [expr { $y + [ord::microns_to_dbu 2.72] }]
+  $buffer setPlacementStatus PLACED
+}
+
 global sram_clock_pins
 set candidates 8
+set index 0
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
   set root_name [$root getName]
@@ -96,7 +113,7 @@ foreach entry $sram_clock_pins {
     set nearby [lrange [lsort -integer -index 2 $nearby] 0 [expr { $candidates - 1 }]]
     set best [lindex [lsort -real -index 1 $nearby] 0 0]
   }
-  $iterm connect $best
+  add_clock_buffer $best $iterm sram_clock_buffer_[incr index]
 }
 utl::info FLW 3402 "[llength $sram_clock_pins] SRAM clock pins joined to the register tree."
 

@@ -7,3 +7,8 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3-met5 0.1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
+
+# Repair after global routing leaves room for the longer detailed routes
+# and the antenna diodes: run full-2 ended with 608 slew misses at ss.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
