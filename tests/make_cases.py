@@ -423,6 +423,17 @@ def overflow_pairs():
     return pixels
 
 
+def overflow_beside_reads():
+    # The 257th pixel at 0 overflows in the cycle in which q at 1, between four
+    # dots, enters the find stage. That merge cycle writes no parent entry, so
+    # two of q's four reads go out at once
+    pixels = flat(255)
+    checker_dots(pixels, 256, TILE, gray=0)
+    pixels[20 * TILE + 20] = 0
+    pixels[6 * TILE + 5] = 1
+    return pixels
+
+
 # Model runs
 
 def chains_of(steps):
@@ -589,7 +600,7 @@ def review_checks(run, beats_of):
             check(trailer >> 31 & 1 == 1, "checkerboard sets the overflow bit")
         if step.name == "five_levels":
             check(len(dark) >= 20, "five levels give %d dark regions" % len(dark))
-        if step.name in ("overflow_pairs", "overflow_older"):
+        if step.name in ("overflow_pairs", "overflow_older", "overflow_beside_reads"):
             check(trailer >> 31 & 1 == 1, "%s sets the overflow bit" % step.name)
 
 
@@ -663,6 +674,7 @@ def overflow(rng):
     run.tile(natural(rng), "natural", writes={"min_area": 16}, status=0, counts=True)
     run.tile(overflow_pairs(), "overflow_pairs", status=1)
     run.tile(overflow_older(), "overflow_older", status=1)
+    run.tile(overflow_beside_reads(), "overflow_beside_reads", status=1)
     run.tile(natural(rng), "natural", status=0, counts=True)
     return run
 
