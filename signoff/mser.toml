@@ -85,3 +85,14 @@ reason = "configuration word held on pclk; the clk copy is enabled by config_cop
 scheme = "qualified"
 from = ["u_regs.message_overflow", "u_regs.message_framing", "u_regs.message_fetch", "u_regs.message_tile_count", "u_regs.message_region_count"]
 reason = "status word held on clk; the pclk copy is enabled by status_capture, which follows u_status_request_sync"
+
+# APB data bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register field reaches these read-data bits, and VERSION (0x4D530001) has them at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest writable field (MIN_AREA, MAX_AREA) has 11 bits, so write-data bits 31:11 are never stored"
