@@ -2,15 +2,24 @@ Runs
 ====
 
 One row per flow run of the full design. Slack is setup at the slow corner
-(ss, 100 C, 1.60 V) as the flow's own report gives it, hold at the fast
-corner; signoff has not timed any of these runs.
+(ss, 100 C, 1.60 V) and hold at the fast corner, as the flow's own report
+gives them, except where a run has a whole signoff run.
 
-==========  =======  ==============  =======  ========  =====  ========  =====  ====================
+==========  =======  ==============  =======  ========  =====  ========  =====  ======================
 run         commit   stage reached   WNS ns   TNS ns    hold   overflow  DRC    area
-==========  =======  ==============  =======  ========  =====  ========  =====  ====================
+==========  =======  ==============  =======  ========  =====  ========  =====  ======================
 ci-place-1  43fbeba  global place    -5.85    -3,770    n/a    n/a       n/a    51.0 % (core 5.51 mm2)
 full-1      5125043  global route    -1.34    -633      +0.05  6         n/a    47.9 % (core 5.99 mm2)
-==========  =======  ==============  =======  ========  =====  ========  =====  ====================
+full-2      dd4ac5f  GDS, signoff    -1.70    -1,130    -0.17  0         0      47.6 % (core 5.99 mm2)
+full-3      56a7a3e  global route    -0.11    -1.66     n/a    0         n/a    46.3 % placed
+==========  =======  ==============  =======  ========  =====  ========  =====  ======================
+
+Full-2's figures are signoff's (setup at ss, hold the worst of ss, tt and
+ff, TNS the sum over failing endpoints). Full-2 ran the RTL of commit
+428af0b with the flow of dd4ac5f, and full-3 placed twice (commits dd4ac5f
+and 56a7a3e, see its record).
 
 Records: ``model-flood-schedule.rst`` (the flood schedule, model only),
-``ci-place-1.rst``, ``full-1.rst``.
+``ci-place-1.rst``, ``full-1.rst``, ``full-2.rst``, ``cts-skew.rst`` (clock
+tree tries on full-2's placement), ``full-3.rst``, and ``own-checks.rst``
+(each own check on a bad input).
