@@ -513,3 +513,34 @@ at the strap ends on all four edges.
 The design is one flat level, so no flat-timing script across a hierarchy
 is needed.
 
+
+Checks
+------
+
+Sign-off is the ``signoff`` command with ``signoff/mser.toml``, which
+includes the specification's limits. Its misses stand in
+``signoff/pending``, one row each with its figure. The project's own
+scripts cover what it does not measure:
+
+=================================  ===============================================
+script                             holds the design to
+=================================  ===============================================
+``scripts/check_floorplan.tcl``    utilization (standard cells with taps, plus
+                                   macros, over the core: 40 to 49 %), macro
+                                   keep-outs, grid and orientation, pin sides,
+                                   supplies, chains and routing layers
+``scripts/clock_skew.tcl``         insertion delay per clock and corner, and
+                                   skew over flop and SRAM clock pins, at most
+                                   300 ps at ss
+``scripts/scan_chains.tcl``,       eight whole chains in order, chains 0 to 6 on
+``scripts/scan_shift.py``          ``clk`` and 7 on ``pclk``, none ending on a
+                                   synchronizer's first stage, and a shift of
+                                   every chain in Icarus
+``scripts/four_state.sh``          no unknown value on a control output after
+                                   each reset, in Icarus on the RTL
+=================================  ===============================================
+
+``make signoff`` runs them after signoff on the final database, and CI
+runs the floorplan check on the placed database and the four-state
+simulation. ``runs/own-checks.rst`` records each of them failing on a bad
+input.

@@ -7,8 +7,8 @@ placement and failed the floorplan check on utilization:
 
 ::
 
-    FAIL: utilization 51.1 % (cells 0.603 mm2, macros 2.214 mm2, target 
-48 %, allowed 40 to 49)
+    FAIL: utilization 51.1 % (cells 0.603 mm2, macros 2.214 mm2, target 48 %,
+          allowed 40 to 49)
     ok:   every macro pin has an open side
     ok:   all 7108 scan flops on 8 chains
 
