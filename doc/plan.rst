@@ -489,7 +489,7 @@ The core is 2,790.36 x 2,146.08 um (5.988 mm2, 1.30:1). The ten macros
 take 2.214 mm2. The first placement of the full RTL needed 0.596 mm2 of
 cells with taps, and the clock tree and repair add about a tenth, so 48 %
 utilization on the routed design needs about 5.99 mm2. The outline is not
-frozen yet: it becomes a locked goal at RTL freeze.
+frozen yet. The outline proposed at RTL freeze is given below.
 
 The four single-port macros (image and list banks) sit along the south
 edge, mirrored so that port 0 faces the logic, in data-flow order from
@@ -544,3 +544,30 @@ script                             holds the design to
 runs the floorplan check on the placed database and the four-state
 simulation. ``runs/own-checks.rst`` records each of them failing on a bad
 input.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 56a7a3e. Its last changes came from reports,
+each recorded in ``runs/``: the reset of ``desc_tlast`` from the four-state
+run, the flood retiming from run full-2's placement, and the status-count
+pulses from run full-3's placement. A later RTL change needs a reason from a
+report, a review or a failing test, and revision B comes as a patch and an
+ECO on the routed base.
+
+Run full-3 routed this RTL with 0.604 mm2 of standard cells, taps, clock
+tree, repair buffers and antenna diodes included, beside 2.214 mm2 of
+macros. At 48 % that needs a core of 5.869 mm2. At 1.3:1, rounded to
+whole sites (0.46 um) and rows (2.72 um), the proposed outline is:
+
+===========  ==========  ==========  ===========
+             width um    height um   area mm2
+===========  ==========  ==========  ===========
+core         2,762.30    2,124.32    5.868
+die          2,784.38    2,146.08    5.976
+===========  ==========  ==========  ===========
+
+The die adds 11.04 um on each side and 10.88 um at top and bottom for the
+pins and the ends of the power straps, as now. The flow still uses the
+trial core of 2,790.36 x 2,146.08 um, on which run full-3 reads 47.0 %,
+and moves to the proposed outline with its next full run.
