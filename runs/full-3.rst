@@ -40,3 +40,46 @@ full-3b (56a7a3e)      -0.49      -28.48      75.1       114,477
 
 Utilization after detailed placement is 46.3 % (0.558 mm2 of cells with
 taps, 2.214 mm2 of macros). Synthesis gave 56,088 cells.
+
+Routing and the whole signoff run
+---------------------------------
+
+Full-3b went on to GDS with the flow of commit dd4ac5f. The flow's reports
+read, after the clock tree and its repair, 0.00 ns of setup and +0.05 ns of
+hold; at global route -0.11 ns (TNS -1.66 ns) with no overflow; after
+detailed routing no violation, then five rounds of antenna repair, the last
+ones stuck on four nets; and in the final report -0.39 ns of setup and 522
+slew misses.
+
+signoff's whole run (on commit 4f43c12, whose RTL and constraints are the
+run's, with ``--record``) ended in SIGNOFF FAIL with 24 checks passing,
+DRC and LVS among them, and four open:
+
+::
+
+    OPEN  slack        setup/func/ss_100C_1v60: -0.66047 ns, u_flood.read1_node[10] to
+                       u_flood.read1_node[8]; 250 of 13870 endpoints miss, by 56.24 ns in all
+    OPEN  electrical   slew/func/ss_100C_1v60: 741 pins over; worst u_rec3.u_sram/din0[24]
+                       2.166 ns (at most 0.75)
+    OPEN  clocks       slew/func/tt_025C_1v80: 265.8 ps (at most 150); 57 of 6711 pins over
+                       port_skew/func/ss_100C_1v60/clk: 0.50582 ns (at most 0.5)
+    OPEN  antenna      3 nets on met5 into u_parent addr0[4], addr0[6] and u_rec3 din0[31]
+
+Its record check failed only on a stale pending row. Hold passes at every
+corner (+0.016 ns). Against run full-2, setup went from -1.70 to -0.66 ns
+and from 1,315 to 250 failing endpoints.
+
+==================  ==========  ==========
+figure              full-2      full-3
+==================  ==========  ==========
+setup ss (ns)       -1.70       -0.66
+failing endpoints   1,315       250
+hold (ns)           -0.17       +0.016
+slew misses at ss   608         741
+placed cells        70,747      69,004
+power (mW)          141.6       141.5
+==================  ==========  ==========
+
+The project's own checks on the final database: floorplan passes (47.0 %),
+scan trace and shift pass (6,711 flops, 957 bits into each chain), and the
+skew script reads 1,045 ps at ss and 440 ps at ff for ``clk``.

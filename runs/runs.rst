@@ -11,15 +11,19 @@ run         commit   stage reached   WNS ns   TNS ns    hold   overflow  DRC    
 ci-place-1  43fbeba  global place    -5.85    -3,770    n/a    n/a       n/a    51.0 % (core 5.51 mm2)
 full-1      5125043  global route    -1.34    -633      +0.05  6         n/a    47.9 % (core 5.99 mm2)
 full-2      dd4ac5f  GDS, signoff    -1.70    -1,130    -0.17  0         0      47.6 % (core 5.99 mm2)
-full-3      56a7a3e  global route    -0.11    -1.66     n/a    0         n/a    46.3 % placed
+full-3      56a7a3e  GDS, signoff    -0.66    -56.2     +0.02  0         0      47.0 % (core 5.99 mm2)
+full-4      bda7d6f  GDS, partial    -0.65    -43.8     +0.13  0         n/a    47.2 % (core 5.99 mm2)
 ==========  =======  ==============  =======  ========  =====  ========  =====  ======================
 
-Full-2's figures are signoff's (setup at ss, hold the worst of ss, tt and
-ff, TNS the sum over failing endpoints). Full-2 ran the RTL of commit
-428af0b with the flow of dd4ac5f, and full-3 placed twice (commits dd4ac5f
-and 56a7a3e, see its record).
+From full-2 on the figures are signoff's (setup at ss, hold the worst of
+ss, tt and ff, TNS the sum over failing endpoints); full-4 had a partial
+signoff run only. Full-2 ran the RTL of commit 428af0b with the flow of
+dd4ac5f, full-3 placed twice (commits dd4ac5f and 56a7a3e, see its record)
+and routed with the flow of dd4ac5f, and full-4 took full-3's placement
+with the flow of bda7d6f.
 
 Records: ``model-flood-schedule.rst`` (the flood schedule, model only),
 ``ci-place-1.rst``, ``full-1.rst``, ``full-2.rst``, ``cts-skew.rst`` (clock
-tree tries on full-2's placement), ``full-3.rst``, and ``own-checks.rst``
-(each own check on a bad input).
+tree tries on full-2's placement), ``full-3.rst``, ``full-4.rst``, and
+``own-checks.rst`` (each own check on a bad input). ``signoff.csv`` holds
+the figures of full-3's whole signoff run.
