@@ -31,7 +31,7 @@ the flood retiming) had the first whole signoff run; see `runs/full-2.rst`.
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, on the RTL and on both netlists; model worst tile 7,229 | signoff bench and gatesim; `make cycles` |
 | utilization | 48 % | 47.0 % routed (cells with taps 0.604 mm2, macros 2.214 mm2) | full-3 |
 | outline | about 1.3:1, fixed at RTL freeze | proposed: die 2,784.38 x 2,146.08 um (5.976 mm2); the flow still has the trial core 2,790.36 x 2,146.08 um | doc/plan.rst |
-| placed cells | about 36,000 | 69,004 (signoff), with 50,192 taps and 10 macros; synthesis 56,335 besides taps | full-3 |
+| placed cells | about 36,000 | 69,004 besides taps (signoff), with 50,192 taps and 10 macros; synthesis 56,335 | full-3 |
 | routing | met1 to met5, no overflow | no global-route overflow, no detailed-route violation | full-3 |
 | DRC, LVS | clean | DRC 0 violations, LVS clean (signoff) | full-3, whole signoff run |
 | antennas | none | 3 met5 nets into SRAM pins over the ratio | full-3, whole signoff run |
@@ -75,7 +75,7 @@ Open, each with its figure in `signoff/pending`:
   0.006 ns over the port-skew limit; flop-to-flop skew is 1,045 ps at ss
   against the plan's 300 ps, because flops behind clock gates are early;
 - three antenna violations on met5 nets into SRAM pins;
-- the cell count: about 66,000 besides taps against the planned 36,000,
+- the cell count: 69,004 besides taps against the planned 36,000,
   mostly in flood, which is why DESC_DEPTH is at its minimum of 8;
 - the outline is proposed, not yet in the locked limits or the flow;
 - revision B is not built.
@@ -91,13 +91,15 @@ next steps (an ECO stage on the routed database for the last setup and slew
 misses, diodes or buffers at the SRAM pins for the antennas, and the
 proposed outline) are not done.
 
-The mutant check's full draw passes with one mutant to spare. Of the three
-survivors, two were argued to change nothing at the ports (a list read
-held across a cycle where it is never used, a flood flag cleared at every
-pass start), and the status-capture one shows only with a core reset
-shorter than its minimum. Under heavy machine load a proof that signoff
-makes for an equivalent mutant can time out, which has once turned a pass
-into 25 of 30.
+The mutant check's full draw needs 26 of 30 and got 26 in full-3's whole
+run and 27 in a run on commit 0f23ea6, so its margin is one mutant at
+most. Three survivors were argued, not proved, to change nothing at the
+ports: a list read held across a cycle in which it is never used, a flood
+flag that every pass start clears, and a status capture one cycle early,
+which shows only with a core reset shorter than its minimum. A fourth
+(``read_prev_valid`` never reset) is proved equivalent by signoff when its
+proof finishes in time, and under heavy machine load it does not, which
+once turned a pass into 25 of 30.
 
 ## Building and testing
 
