@@ -90,8 +90,14 @@ $(STAMPS)/grt.digest: FORCE $(STAMPS)/cts.digest
 $(STAMPS)/route.digest: FORCE $(STAMPS)/grt.digest
 	$(call write_digest,,cat $(STAMPS)/grt.digest)
 
+# The final report extracts with the rules that signoff uses at ss, so the
+# two read the same slack (run full-4: -0.65 ns with signoff's parasitics,
+# +1.5 ns with the platform's rules). The platform sets RCX_RULES itself,
+# so it is given on the command line.
+FINAL_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 $(STAMPS)/final.digest: FORCE $(STAMPS)/route.digest
-	$(call write_digest,,cat $(STAMPS)/route.digest; $(call config_section,Finishing))
+	$(call write_digest,$(FINAL_RCX_RULES),cat $(STAMPS)/route.digest; $(call config_section,Finishing))
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.digest
@@ -125,7 +131,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.digest $(STAMPS)/grt.done
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.digest $(STAMPS)/route.done
-	$(ORFS) do-finish do-gds
+	$(ORFS) RCX_RULES=$(FINAL_RCX_RULES) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 	touch $@

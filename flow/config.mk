@@ -42,14 +42,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 12820
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
-# Core size: the SRAMs take 2.214 mm2. The first placement of the full RTL
-# gave 0.596 mm2 of cells, taps included, and the tree and repair add about
-# a tenth, so about 0.66 mm2 once routed. At 48 % that needs 5.99 mm2, or
-# 2,790 x 2,146 um at 1.3:1. Rounded to 6,066 sites of 0.46 um and 789 rows
-# of 2.72 um, the core is 2,790.36 x 2,146.08 um (5.988 mm2). The die adds
-# a margin for the pins and the ends of the power straps.
-CORE_WIDTH := 2790.36
-CORE_HEIGHT := 2146.08
+# The outline is fixed at RTL freeze (doc/plan.rst, RTL freeze and
+# outline): run full-3's 0.604 mm2 of routed cells beside 2.214 mm2 of
+# macros at 48 %, at 1.3:1, in whole sites and rows (6,005 x 781).
+CORE_WIDTH := 2762.30
+CORE_HEIGHT := 2124.32
 CORE_LEFT := 11.04
 CORE_BOTTOM := 10.88
 export CORE_AREA := $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_LEFT), $(CORE_BOTTOM), $(CORE_LEFT) + $(CORE_WIDTH), $(CORE_BOTTOM) + $(CORE_HEIGHT) }')
@@ -85,6 +82,10 @@ export SCAN_CHAINS = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 # Run full-2 missed hold by up to 0.17 ns at sign-off with a margin of 0.05.
 export HOLD_SLACK_MARGIN = 0.15
+# The flow's estimates read 0.50 ns better than signoff's extraction on run
+# full-4 (-0.15 ns at global route, -0.65 ns at signoff), so repair aims
+# that far beyond zero.
+export SETUP_SLACK_MARGIN = 0.5
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 

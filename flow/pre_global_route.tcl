@@ -12,3 +12,56 @@ set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
 # and the antenna diodes: run full-2 ended with 608 slew misses at ss.
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20
+
+# Long wires
+# In run full-4 single buf_12 drivers sat up to 1.1 mm from SRAM input
+# pins. The routed wires broke the slew limit at the record macros' data
+# pins and the antenna rule on met5 at those pins, so wires are cut to
+# 300 um here and every SRAM input driven from farther away than 60 um gets
+# a buffer in front of its pin.
+estimate_parasitics -placement
+repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 20
+
+set block [ord::get_db_block]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] == "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set pin_x [[$iterm getBBox] xCenter]
+    set pin_y [[$iterm getBBox] yCenter]
+    if { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= [ord::microns_to_dbu 60] } {
+      continue
+    }
+
+    # Just outside the macro edge nearest to the pin
+    set gap [ord::microns_to_dbu 6]
+    set edges [list \
+      [list [expr { $pin_x - [$macro_box xMin] }] [expr { [$macro_box xMin] - $gap - [ord::microns_to_dbu 4] }] $pin_y] \
+      [list [expr { [$macro_box xMax] - $pin_x }] [expr { [$macro_box xMax] + $gap }] $pin_y] \
+      [list [expr { $pin_y - [$macro_box yMin] }] $pin_x [expr { [$macro_box yMin] - $gap - [ord::microns_to_dbu 2.72] }]] \
+      [list [expr { [$macro_box yMax] - $pin_y }] $pin_x [expr { [$macro_box yMax] + $gap }]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    incr pin_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+      -load_pins [list [$iterm getName /]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_input_buffer_$pin_buffers -net_name sram_input_net_$pin_buffers
+  }
+}
+utl::info FLW 3501 "$pin_buffers SRAM input pins buffered at the pin."
+
+detailed_placement
+check_placement -verbose
+global_connect

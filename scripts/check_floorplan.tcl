@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
 set target [setting TARGET_UTILIZATION]
-set util_min [expr { [info exists ::env(UTIL_MIN)] ? $::env(UTIL_MIN) : $target - 8 }]
+set util_min [expr { [info exists ::env(UTIL_MIN)] ? $::env(UTIL_MIN) : $target - 1 }]
 set util_max [expr { [info exists ::env(UTIL_MAX)] ? $::env(UTIL_MAX) : $target + 1 }]
 set summary [format "utilization %.1f %% (cells %.3f mm2, macros %.3f mm2, target %s %%, allowed %s to %s)" \
   $utilization [expr { $cell_area / 1e6 }] [expr { $macro_area / 1e6 }] $target $util_min $util_max]
