@@ -69,7 +69,7 @@ $(STAMPS)/synth.digest: FORCE $(SRAM_VIEWS)
 		$(call config_section,Sources|SRAM views|Corners|Synthesis); yosys -V; openroad -version)
 
 $(STAMPS)/floorplan.digest: FORCE $(STAMPS)/synth.digest
-	$(call write_digest,flow/scan_replace.tcl flow/macro_place.tcl flow/macro_checks.tcl flow/pdn.tcl flow/fastroute.tcl,\
+	$(call write_digest,flow/scan_replace.tcl flow/macro_place.tcl flow/macro_checks.tcl flow/pdn.tcl flow/fastroute.tcl flow/set_rc.tcl,\
 		cat $(STAMPS)/synth.digest; $(call config_section,Floorplan))
 
 $(STAMPS)/place_gp.digest: FORCE $(STAMPS)/floorplan.digest
@@ -132,8 +132,35 @@ $(STAMPS)/route.done: $(STAMPS)/route.digest $(STAMPS)/grt.done
 
 $(STAMPS)/final.done: $(STAMPS)/final.digest $(STAMPS)/route.done
 	$(ORFS) RCX_RULES=$(FINAL_RCX_RULES) do-finish do-gds
-	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
-	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_BUILD)/routed.odb
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/routed.gds
+	touch $@
+
+# ECO on the routed database
+# signoff extracts the routed database first, and the ECO repairs with
+# those parasitics. Its result is written as the fill stage of the flow
+# variant eco, whose final report and GDS then come from the flow.
+ECO_RESULTS = $(FLOW_BUILD)/results/sky130hd/mser/eco
+ECO_PARASITICS = $(FLOW_BUILD)/eco_signoff
+
+$(STAMPS)/eco_parasitics.done: $(STAMPS)/final.done
+	$(SIGNOFF) -D stage=routed --only parasitics -j 4 --out $(ECO_PARASITICS)
+	touch $@
+
+$(STAMPS)/eco.digest: FORCE $(STAMPS)/final.digest
+	$(call write_digest,flow/eco.tcl flow/tie_padding.tcl,cat $(STAMPS)/final.digest)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.digest $(STAMPS)/eco_parasitics.done
+	mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_IN=$(FLOW_BUILD)/routed.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+		ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/mser/eco \
+		SRAM_VIEWS=$(FLOW_BUILD)/views run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco RCX_RULES=$(FINAL_RCX_RULES) do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 	touch $@
 
 # Hand-off views for chip integration. Each corner's timing model is written
@@ -141,15 +168,15 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest $(STAMPS)/route.done
 # takes the slow clock-to-output delays.
 HANDOFF = $(FLOW_BUILD)/handoff
 
-$(STAMPS)/views.done: $(STAMPS)/final.done
-	$(ORFS) CORNERS=slow do-generate_abstract
-	$(ORFS) CORNERS=fast do-generate_abstract
+$(STAMPS)/views.done: $(STAMPS)/eco.done
+	$(ORFS) FLOW_VARIANT=eco CORNERS=slow do-generate_abstract
+	$(ORFS) FLOW_VARIANT=eco CORNERS=fast do-generate_abstract
 	mkdir -p $(HANDOFF)
-	cp $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/6_final.sdc $(HANDOFF)/
-	cp $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/mser.lef $(ORFS_RESULTS)/mser_slow.lib $(ORFS_RESULTS)/mser_fast.lib $(HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/mser.lef $(ECO_RESULTS)/mser_slow.lib $(ECO_RESULTS)/mser_fast.lib $(HANDOFF)/
 	touch $@
 
-.PHONY: synth floorplan place-gp place cts grt route final views
+.PHONY: synth floorplan place-gp place cts grt route finish eco final views
 views: $(STAMPS)/views.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -158,7 +185,8 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
-final: $(STAMPS)/final.done
+finish: $(STAMPS)/final.done
+eco final: $(STAMPS)/eco.done
 
 # CI: through global placement, then the constraint and floorplan checks
 .PHONY: ci-place check-setup check-floorplan
@@ -196,7 +224,7 @@ ci: model-test function four-state ci-place early
 
 # The project's own checks run after signoff, whose parasitics the skew
 # check reads, and all of them run even when one fails.
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/eco.done
 	status=0; \
 	$(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -209,7 +237,7 @@ signoff: $(STAMPS)/final.done
 .PHONY: own-checks floorplan-final four-state clock-skew scan-shift
 own-checks: floorplan-final four-state clock-skew scan-shift
 
-floorplan-final: $(STAMPS)/final.done
+floorplan-final: $(STAMPS)/eco.done
 	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 four-state:
@@ -219,7 +247,7 @@ four-state:
 # extracted
 SKEW_PARASITICS ?= build/signoff/mser/parasitics
 
-clock-skew: $(STAMPS)/final.done
+clock-skew: $(STAMPS)/eco.done
 	status=0; \
 	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
 		CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_CORNER=$${corner%%:*} \
@@ -231,7 +259,7 @@ clock-skew: $(STAMPS)/final.done
 # Chain trace and shift simulation of the final database
 SCAN_DIR = $(FLOW_BUILD)/scan
 
-scan-shift: $(STAMPS)/final.done
+scan-shift: $(STAMPS)/eco.done
 	SCAN_DB=$(FLOW_BUILD)/final.odb SCAN_DIR=$(SCAN_DIR) $(OPENROAD) scripts/scan_chains.tcl
 	python3 -B scripts/scan_shift.py $(SCAN_DIR)
 

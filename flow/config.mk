@@ -60,6 +60,8 @@ export MACRO_PIN_CLEARANCE = 13.8
 export MACRO_ROW_STEP = 6.9
 export MACRO_TOP_OFFSET = 0.8
 
+# Wire resistance of signoff's extraction rules (flow/set_rc.tcl)
+export LAYER_PARASITICS_FILE = flow/set_rc.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl

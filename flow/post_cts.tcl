@@ -117,6 +117,177 @@ foreach entry $sram_clock_pins {
 }
 utl::info FLW 3402 "[llength $sram_clock_pins] SRAM clock pins joined to the register tree."
 
+# Balancing
+# The tree builder clocks the flops behind the 40 clock gates up to 0.65 ns
+# early, and SRAM pins far from their leaf come in late (runs/cts-skew.rst).
+# Each gate, and each SRAM clock buffer, is moved to the tree net nearby
+# whose arrival plus the sink's own delay comes closest to the mean arrival
+# of the ungated flops. A move that does not bring the sink closer is undone.
+proc pin_arrival { pin } {
+  return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
+}
+
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Mean arrival at the flop clock pins below a net, through buffers only
+proc flops_below { net } {
+  set sum 0.0
+  set count 0
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [is_flop_clock $iterm] } {
+        set sum [expr { $sum + [clock_arrival $iterm] }]
+        incr count
+      } elseif { [regexp {__clkbuf_|__buf_} [[[$iterm getInst] getMaster] getName]] } {
+        set output [output_iterm [$iterm getInst]]
+        if { $output != "NULL" && [$output getNet] != "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $sum $count]
+}
+
+# Buffer-driven nets of the ungated tree, with their driver's arrival
+proc tree_nets { root } {
+  set found {}
+  set nets [list $root]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && ![string match sram_clock_buffer_* [[$driver getInst] getName]] } {
+      lassign [[$driver getInst] getLocation] x y
+      lappend found [list $net [clock_arrival $driver] $x $y]
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [regexp {__clkbuf_|__buf_} [[[$iterm getInst] getMaster] getName]]
+           && ![string match sram_clock_buffer_* [[$iterm getInst] getName]] } {
+        set output [output_iterm [$iterm getInst]]
+        if { $output != "NULL" && [$output getNet] != "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set clk_root [[[ord::get_db_block] findBTerm clk] getNet]
+set block [ord::get_db_block]
+
+# Sinks: the SRAM clock buffers and the clock gates, each with the pin that
+# joins it to the tree
+set sinks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match sram_clock_buffer_* [$inst getName]] } {
+    lappend sinks [list $inst [$inst findITerm A] sram]
+  } elseif { [string match *__dlclkp_* $master] || [string match *__sdlclkp_* $master] } {
+    lappend sinks [list $inst [$inst findITerm CLK] gate]
+  }
+}
+
+proc sink_arrival { inst kind } {
+  set output [output_iterm $inst]
+  if { $kind == "sram" } {
+    foreach iterm [[$output getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        return [clock_arrival $iterm]
+      }
+    }
+  }
+  lassign [flops_below [$output getNet]] sum count
+  return [expr { $count > 0 ? $sum / $count : [clock_arrival $output] }]
+}
+
+proc move_sink { inst input kind net } {
+  $input disconnect
+  $input connect $net
+  if { $kind == "sram" } {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    $inst setLocation $x [expr { $y + [ord::microns_to_dbu 2.72] }]
+  }
+}
+
+set radius [ord::microns_to_dbu 300]
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  estimate_parasitics -placement
+  set tree [tree_nets $clk_root]
+  set ungated_sum 0.0
+  set ungated_count 0
+  foreach entry $tree {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if { [$iterm isInputSignal] && [is_flop_clock $iterm] } {
+        set ungated_sum [expr { $ungated_sum + [clock_arrival $iterm] }]
+        incr ungated_count
+      }
+    }
+  }
+  set target [expr { $ungated_sum / $ungated_count }]
+
+  # Every sink that a nearby net would bring closer moves at once
+  set moves {}
+  foreach sink $sinks {
+    lassign $sink inst input kind
+    set source [$input getNet]
+    if { $source == "NULL" || [get_property [sta::find_pin [$input getName /]] clocks] == "" } {
+      continue
+    }
+    set error [expr { [sink_arrival $inst $kind] - $target }]
+    set wanted [expr { [clock_arrival [$source getFirstOutput]] - $error }]
+    lassign [$inst getLocation] sink_x sink_y
+    set best {}
+    foreach entry $tree {
+      lassign $entry net net_arrival x y
+      if { $net == $source || abs($x - $sink_x) + abs($y - $sink_y) > $radius } {
+        continue
+      }
+      set miss [expr { abs($net_arrival - $wanted) }]
+      if { $best == {} || $miss < [lindex $best 1] } {
+        set best [list $net $miss]
+      }
+    }
+    if { $best != {} && [lindex $best 1] < abs($error) - 0.03 } {
+      lappend moves [list $sink $source $error]
+      move_sink $inst $input $kind [lindex $best 0]
+    }
+  }
+
+  # Moves that made a sink worse are undone
+  estimate_parasitics -placement
+  set undone 0
+  foreach move $moves {
+    lassign $move sink source error
+    lassign $sink inst input kind
+    set new_error [expr { [sink_arrival $inst $kind] - $target }]
+    if { abs($new_error) >= abs($error) } {
+      move_sink $inst $input $kind $source
+      incr undone
+    }
+  }
+  utl::info FLW 3403 [format "Balancing pass %d: %d of %d sinks moved, %d undone, mean %.3f ns." \
+    $pass [llength $moves] [llength $sinks] $undone $target]
+  if { [llength $moves] == $undone } {
+    break
+  }
+}
+estimate_parasitics -placement
+
 # The SDC is read again because port budgets count from the mean arrival,
 # which now includes the SRAMs.
 source $::env(MSER_FLOW_SDC)

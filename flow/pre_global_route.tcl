@@ -13,15 +13,13 @@ set_routing_layers -clock met3-$::env(MAX_ROUTING_LAYER)
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20
 
-# Long wires
+# SRAM inputs
 # In run full-4 single buf_12 drivers sat up to 1.1 mm from SRAM input
-# pins. The routed wires broke the slew limit at the record macros' data
-# pins and the antenna rule on met5 at those pins, so wires are cut to
-# 300 um here and every SRAM input driven from farther away than 60 um gets
-# a buffer in front of its pin.
-estimate_parasitics -placement
-repair_design -max_wire_length 300 -slew_margin 30 -cap_margin 20
-
+# pins, and routes round the record cluster ran up to 2.9 mm. Those wires
+# broke the slew limit at the record macros' data pins and the antenna rule
+# on met5 at them. Every SRAM input driven from farther away than 60 um
+# gets a buffer in front of its pin, so the last wire is short and on low
+# metal.
 set block [ord::get_db_block]
 set pin_buffers 0
 foreach inst [$block getInsts] {
@@ -54,8 +52,7 @@ foreach inst [$block getInsts] {
       [list [expr { [$macro_box yMax] - $pin_y }] $pin_x [expr { [$macro_box yMax] + $gap }]]]
     lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
     incr pin_buffers
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
-      -load_pins [list [$iterm getName /]] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list [$iterm getName /]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name sram_input_buffer_$pin_buffers -net_name sram_input_net_$pin_buffers
   }

@@ -3,10 +3,14 @@ design = "design.json"
 # About 120,000 instances with taps: every tool gets three times its usual time.
 patience = 3
 
+# The ECO extracts the routed database before it repairs it (-D stage=routed).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/mser/synth.v"
-odb = "build/mser/final.odb"
-gds = "build/mser/final.gds"
+odb = "build/mser/$stage.odb"
+gds = "build/mser/$stage.gds"
 
 [[mode]]
 name = "func"
