@@ -482,6 +482,76 @@ its two beats in t+158 and t+159. Taking a token at cycle t, it pushes
 the trailer in t+1. A full descriptor queue holds the push, and every
 later step, until it has room.
 
+Size
+----
+
+The first estimate gave the units a budget of about 30,500 synthesized
+cells, or about 36,000 placed cells once scan, the clock tree and repair
+were in. Trial synthesis showed that this was low. The flow synthesizes the
+frozen RTL into 56,335 cells, and run full-3 placed 69,004 cells besides
+taps and macros with ``DESC_DEPTH`` at its minimum of 8. The planned size is
+therefore about 56,000 synthesized and 69,000 placed cells. The design is
+neither padded nor cut to meet the old figure.
+
+``scripts/unit_cells.sh`` counts the units one by one. It synthesizes the RTL
+with the flow's settings (ABC area script, no adder map, SRAM macros as black
+boxes) against the slow Liberty, but keeps the boundaries of the units, the
+wrappers and the top level. The helpers of flood and stability (bitmap rows,
+first-one searches, read issue) are flattened into their parents. The cell
+counts include the flops.
+
+=====================  =======  ===========  =====  ======================================
+unit                   planned  synthesized  flops  reason for the excess
+=====================  =======  ===========  =====  ======================================
+``mser_loader``        1,200    649          138    under the plan
+``mser_bucket_sort``   1,500    847          183    under the plan
+``mser_flood``         12,500   33,507       3,671  1,024-flag processed bitmap read four
+                                                    times a cycle, eight find lanes with
+                                                    nine-node paths, and the lane update
+                                                    built for three survivor outcomes
+``mser_stability``     4,500    17,838       1,467  two 256-flag touched sets, four
+                                                    256-bit first-one searches of about
+                                                    850 cells each, and a snapshot buffer
+                                                    of 8 x 111 bits
+``mser_ellipse``       4,000    1,942        225    under the plan
+``mser_desc_queue``    5,000    1,631        533    under the plan, at 8 beats, not 16
+``mser_regs``          1,500    859          202    under the plan
+wrappers               300      2,094        492    read-data registers with enable muxes
+                                                    on the 16 SRAM read ports (480 flops),
+                                                    and 40 clock gates
+``mser`` top level     none     741          41     bank control and the steering of the
+                                                    macro ports between units
+sum                    30,500   60,108       6,952
+=====================  =======  ===========  =====  ======================================
+
+The same synthesis run flat (once, from a scratch copy of the script) gives
+56,160 cells, within 0.3 % of the flow's 56,335. The hierarchical sum is
+3,948 cells higher because a flat synthesis optimizes across the unit ports.
+It drops the read-data bits that no unit reads (233 flops in the wrappers,
+with their muxes) and merges stability's register of the drain record with
+the identical one in flood (8 flops), so the flat netlist of run full-3 holds
+6,711 flops against 6,952 here. The rest is combinational logic that the flat
+synthesis simplifies across the ports, which was not traced further. The
+flow's synthesis maps with the typical Liberty. With that Liberty the
+hierarchical sum is 60,528, so the corner moves the count by less than 1 %.
+
+Placement and routing add buffers, the clock tree, tie cells, hold cells and
+antenna diodes. Scan replaces the 6,711 flops one for one after the
+floorplan, so it adds area but no cells. In run full-3:
+
+==================================================  =========  =========  ======
+cells besides taps, fill and macros                 synthesis  global     final
+                                                               placement
+==================================================  =========  =========  ======
+buffers (``buf``, ``clkbuf``)                       3,649      10,975     12,743
+inverters (``clkinv``, ``clkinvlp``, ``bufinv``)    84         73         480
+antenna diodes                                      0          0          2,871
+hold delay cells (``dlygate4sd3``)                  0          0          136
+tie cells                                           2          114        114
+other                                               52,600     52,611     52,660
+total                                               56,335     63,773     69,004
+==================================================  =========  =========  ======
+
 Floorplan
 ---------
 

@@ -77,3 +77,19 @@ Floorplan check
 ``scripts/check_floorplan.tcl`` failed on the placed database of run full-1,
 whose macro top edges lay 4.78 um off the 6.9 um grid, and passes on the
 placement of run full-2.
+
+Unit cell count
+---------------
+
+``scripts/unit_cells.sh`` on the frozen RTL prints the unit counts that
+``doc/plan.rst`` gives under Size and exits 0 (69 s). On RTL copies it failed as
+it should:
+
+=========================================  ====  ==========================================
+copy                                       exit  result
+=========================================  ====  ==========================================
+``rtl/mser_ellipse.v`` left out            1     ``unknown module 'mser_ellipse'``,
+                                                 ``UNIT CELLS FAIL: yosys``
+``mser_ellipse`` renamed ``mser_fitter``   1     ``UNIT CELLS FAIL: no cells for
+                                                 mser_ellipse``
+=========================================  ====  ==========================================
