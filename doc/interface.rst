@@ -7,34 +7,34 @@ data formats and the region rule are in ``doc/plan.rst``.
 Ports
 -----
 
-=====================  ===  =====  ======  ===========================================
-port                   dir  width  clock   use
-=====================  ===  =====  ======  ===========================================
-``clk``                in   1              core clock, 78 MHz
-``rst_n``              in   1              core reset, active low, asynchronous assert
-``pclk``               in   1              APB clock, 25 MHz, asynchronous to clk
-``presetn``            in   1              APB reset, active low, asynchronous assert
-``pix_tdata``          in   32     clk     four pixels, pixel 4b+j in bits 8j+7:8j
-``pix_tvalid``         in   1      clk     beat valid
-``pix_tready``         out  1      clk     beat accepted when valid and ready
-``pix_tlast``          in   1      clk     last beat of a tile (beat 255)
-``desc_tdata``         out  64     clk     descriptor beat
-``desc_tvalid``        out  1      clk     beat valid
-``desc_tready``        in   1      clk     beat taken when valid and ready
-``desc_tlast``         out  1      clk     trailer beat, last of a tile
-``apb_psel``           in   1      pclk    APB select
-``apb_penable``        in   1      pclk    APB enable
-``apb_pwrite``         in   1      pclk    write
-``apb_paddr``          in   12     pclk    byte address
-``apb_pwdata``         in   32     pclk    write data
-``apb_prdata``         out  32     pclk    read data
-``apb_pready``         out  1      pclk    transfer done
-``apb_pslverr``        out  1      pclk    address not mapped
-``scan_en``            in   1              scan shift enable
-``test_mode``          in   1              test mode, bypasses the reset synchronizers
-``scan_in``            in   8              scan chain inputs, chain 7 on pclk
-``scan_out``           out  8              scan chain outputs
-=====================  ===  =====  ======  ===========================================
+=====================  ===  =====  ======  =====  ===========================================
+port                   dir  width  clock   edge   use
+=====================  ===  =====  ======  =====  ===========================================
+``clk``                in   1              south  core clock, 78 MHz
+``rst_n``              in   1              south  core reset, active low, asynchronous assert
+``pclk``               in   1              south  APB clock, 25 MHz, asynchronous to clk
+``presetn``            in   1              south  APB reset, active low, asynchronous assert
+``pix_tdata``          in   32     clk     west   four pixels, pixel 4b+j in bits 8j+7:8j
+``pix_tvalid``         in   1      clk     west   beat valid
+``pix_tready``         out  1      clk     west   beat accepted when valid and ready
+``pix_tlast``          in   1      clk     west   last beat of a tile (beat 255)
+``desc_tdata``         out  64     clk     east   descriptor beat
+``desc_tvalid``        out  1      clk     east   beat valid
+``desc_tready``        in   1      clk     east   beat taken when valid and ready
+``desc_tlast``         out  1      clk     east   trailer beat, last of a tile
+``apb_psel``           in   1      pclk    south  APB select
+``apb_penable``        in   1      pclk    south  APB enable
+``apb_pwrite``         in   1      pclk    south  write
+``apb_paddr``          in   12     pclk    south  byte address
+``apb_pwdata``         in   32     pclk    south  write data
+``apb_prdata``         out  32     pclk    south  read data
+``apb_pready``         out  1      pclk    south  transfer done
+``apb_pslverr``        out  1      pclk    south  address not mapped
+``scan_en``            in   1              south  scan shift enable
+``test_mode``          in   1              south  test mode, bypasses the reset synchronizers
+``scan_in``            in   8              south  scan chain inputs, chain 7 on pclk
+``scan_out``           out  8              south  scan chain outputs
+=====================  ===  =====  ======  =====  ===========================================
 
 Both streams follow AXI4-Stream: a beat moves in a cycle where valid and
 ready are both high, and a master holds valid and data until then. In

@@ -33,5 +33,8 @@ macros' data pins and on antenna diodes beside them. ``make views`` was
 run on this database and wrote the GDS, netlist, SDC, SPEF, abstract LEF
 and a Liberty model at ss and at ff, each corner in a session of its own.
 
+The hand-off view check (``scripts/check_views.tcl``) passes on those
+views at both corners in both modes (``runs/own-checks.rst``).
+
 Not run on full-4: the rest of signoff (DRC, LVS, equivalence and so on)
-and the project's own checks.
+and the project's other checks.

@@ -77,3 +77,48 @@ Floorplan check
 ``scripts/check_floorplan.tcl`` failed on the placed database of run full-1,
 whose macro top edges lay 4.78 um off the 6.9 um grid, and passes on the
 placement of run full-2.
+
+Hand-off views
+--------------
+
+``scripts/check_views.tcl`` passes on the hand-off views of run full-4 at
+ss and ff, each with the functional and the shift SDC, in under a second
+a session. The smallest margin is ``desc_tready`` at ss:
+
+::
+
+    ok:   desc_tready  in  clk  budget  6.40 ns of 12.82, setup slack +0.218 ns (desc_tready) hold slack +1.516 ns (desc_tready)
+    check_views: passed, slow corner, constraints/mser_func.sdc, /var/cache/mser-build/full4/handoff
+
+On scratch copies of those views it failed as it should:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 6 54
+
+   * - copy
+     - exit
+     - result
+   * - LEF with ``pix_tvalid`` moved to the south edge and ``desc_tlast``
+       renamed ``desc_last``
+     - 1
+     - ``LEF pin pix_tvalid is on the south edge, doc/interface.rst says
+       west``, no pin ``desc_tlast``, and ``desc_last`` not in the table
+   * - slow Liberty with 0.5 ns more setup on ``desc_tready``
+     - 1
+     - setup slack -0.282 ns on ``desc_tready`` in functional mode, a pass
+       in shift
+   * - folder without ``mser_fast.lib``
+     - 1
+     - ``cannot read .../mser_fast.lib``, cannot run
+   * - slow Liberty without the clock tree arcs of ``clk``
+     - 1
+     - ``Liberty pin clk has no clock tree insertion delay``, cannot run
+   * - port table of commit ecbcc77, which has no edge column
+     - 1
+     - ``the port table of doc/interface.rst has no 'edge' column``, cannot
+       run
+
+Run through the ``views-check`` recipe, each of the bad folders made it
+fail. The netlist, SPEF, GDS and ``6_final.sdc`` of the
+hand-off are not read by the check.

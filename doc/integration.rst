@@ -1,0 +1,300 @@
+Integration notes
+=================
+
+``mser`` is one hard block for the camera SoC. It takes pixel tiles from
+the scaler on its west edge, sends descriptors to the classifier's DMA on
+its east edge, and has its APB slave, clocks, resets and scan ports on the
+south edge. Its ports and registers are in ``doc/interface.rst``.
+
+The hand-off views were last written from run full-4, and the block is not
+signed off (``README.md``). The final run will move pins and change the
+timing figures below, so each figure names its run, and the views of the
+final run take precedence over them.
+
+Hand-off views
+--------------
+
+``make views`` writes these files into ``build/mser/handoff`` from the
+final database, each Liberty corner in its own session:
+
+=================  ================================================  ===============
+file               contents                                          checked by
+=================  ================================================  ===============
+``mser.lef``       abstract: outline, pins, supply straps,           check_views.tcl
+                   obstructions
+``mser_slow.lib``  timing model at ss, 1.60 V, 100 C                 check_views.tcl
+``mser_fast.lib``  timing model at ff, 1.95 V, -40 C                 check_views.tcl
+``6_final.v``      routed netlist with the stitched scan chains      not checked
+``6_final.spef``   parasitics of the routed database                 not checked
+``6_final.sdc``    the flow's constraints after routing              not checked
+``6_final.gds``    layout                                            not checked
+=================  ================================================  ===============
+
+``scripts/check_views.tcl`` reads the abstract with the sky130hd
+technology LEF and one Liberty model into OpenROAD, as an integrator would,
+and fails on any miss. It holds the outline to the die of
+``flow/config.mk`` and every port of ``doc/interface.rst`` to its
+direction, width and edge in both views. It looks for VPWR and VGND, with
+straps on met4 and met5 that reach all four edges, checks that every
+clocked port has timing arcs to its own clock only, and then times the
+model in a wrapper against the port budgets of one mode SDC. It
+runs once per corner and mode (``make views-check``), and it passed on the
+views of run full-4 at both corners in both modes. Its rule is set out
+under Port budgets.
+
+The script does not read the netlist, the SPEF, the GDS or
+``6_final.sdc``. On run full-4 the GDS has not been through DRC or LVS
+either, because that run had only a partial signoff run
+(``runs/full-4.rst``).
+
+Outline and pins
+----------------
+
+The block is 2,812.44 x 2,167.84 um (run full-4, the trial outline). The
+core sits 11.04 um inside the west and east edges and 10.88 um inside the
+south and north edges. The next full run moves to the outline proposed at
+RTL freeze, a die of 2,784.38 x 2,146.08 um (``doc/plan.rst``).
+
+Every signal pin is a single shape on the die edge. South pins are met2
+(0.14 x 0.485 um) and west and east pins are met3 (0.8 x 0.3 um). The
+flow holds each group to its edge, and the south group to the gap in the
+south row of macros, while the pin placer picks the positions, so they
+change from run to run. Run full-4 has them here (pin centres, measured
+from the south-west corner):
+
+============================================  =====  ========================
+pins                                          edge   position (um)
+============================================  =====  ========================
+pixel stream (``pix_*``)                      west   y 523.9 to 572.9
+descriptor stream (``desc_*``)                east   y 1,505.9 to 1,670.4
+``clk``                                       south  x 1,176.9
+``pclk``                                      south  x 1,285.5
+APB, ``rst_n``, ``presetn``, scan and test    south  x 1,020.5 to 1,337.0
+============================================  =====  ========================
+
+The south pins lie in the gap between the image and sorted-list macros of
+the south row, with ``clk`` at its centre, because that is where the clock
+trees start (``doc/clocking.rst``).
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs li1, met1 to met5 and both wells over the whole
+outline, so nothing of the SoC may route over the block, and the SoC's
+met4 and met5 grid stops at its edges. Inside, the block routes signals on
+met1 to met5. Pins are reached from outside the outline only.
+
+Supplies and grid
+-----------------
+
+The block has one supply pair, VPWR and VGND at 1.8 V, with no other
+domain. The macros' own supply pins are joined to the same nets.
+
+=====  ===========  ==========  ==========  ==========================================
+layer  direction    width (um)  pitch (um)  ends
+=====  ===========  ==========  ==========  ==========================================
+met1   horizontal   0.48        5.44        rails on the row boundaries, inside the core
+met4   vertical     1.6         27.14       at the south and north edges
+met5   horizontal   1.6         27.2        at the west and east edges
+=====  ===========  ==========  ==========  ==========================================
+
+The pitch is from one VPWR shape to the next, and VGND lies half a pitch
+away (13.57 um on met4, 13.6 um on met5). In run full-4 the abstract has
+met4 straps of each net at 103 x positions, and met5 straps of VPWR and
+VGND at 79 and 80 y positions. ``flow/pdn.tcl`` builds the grid, and the
+SRAMs get a grid of their own that joins their met4 supply pins to the met5
+straps.
+
+The SoC ring meets the grid at the strap ends on all four edges, the met4
+ends on the south and north sides and the met5 ends on the west and east
+sides. Signoff's static IR drop analysis takes every strap end as an ideal
+source, so its figure holds only if the ring connects every one of them.
+
+The block's own drop is 0.05 % (0.9 mV) with every macro counted as
+accessed every cycle at 6 mW (run full-3, whole signoff run). That figure
+is an estimate, because the SRAM views are typical only. Drops of the
+levels add, so the SoC's grid and ring up to the strap ends get what is
+left of the chip's budget after those 0.9 mV.
+
+Power
+~~~~~
+
+On the testbench workload (26 tiles back to back) the block takes
+141.5 mW at the typical corner, 93.9 mW of it in the ten macros (run
+full-3, whole signoff run). The macro share is an estimate, for the same
+reasons as the IR drop. Power at ss or ff was not computed, and run full-4
+has no power figure.
+
+Clocks and resets
+-----------------
+
+=========  =========  ==========  ===========================================
+clock      frequency  period      domain
+=========  =========  ==========  ===========================================
+``clk``    78 MHz     12.82 ns    core, SRAM wrappers, core side of mser_regs
+``pclk``   25 MHz     40 ns       APB side of mser_regs, scan chain 7
+=========  =========  ==========  ===========================================
+
+The two clocks have no phase relation, and every crossing between them is
+inside ``mser_regs`` behind its synchronizers. In scan shift both run at
+20 MHz (50 ns) from separate tester channels.
+
+Each clock pin drives one buffer just inside the core, which roots the
+block's own tree. The Liberty models give the insertion delay from the pin
+to the registers as their clock tree paths:
+
+=========  =================  =================
+clock      ss (ns)            ff (ns)
+=========  =================  =================
+``clk``    3.215 to 4.370     1.258 to 1.792
+``pclk``   1.478 to 1.524     0.601 to 0.627
+=========  =================  =================
+
+These are run full-4's models, rising edge, earliest to latest register.
+The port budgets count from the mean arrival of the clock at the block's
+registers, so the SoC's tree must reach the ``clk`` pin earlier than the
+SoC's own interface flops by about the middle of that range (3.79 ns at ss
+in run full-4). If the pin were clocked together with the SoC's interface
+flops instead, ``desc_tready`` and ``pix_tvalid`` would miss hold by more
+than 2 ns at ss. The skew
+script read 1,045 ps at ss and 440 ps at ff for ``clk`` and 52 ps for
+``pclk`` (run full-3, ``make clock-skew``), against 300 ps in the plan,
+because flops behind clock gates are early. Run full-4 has no skew
+measurement.
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer of the domain they reset, so the SoC may drive them from any
+clock or none. No port accepts a transfer while the logic behind it is in
+reset (``doc/interface.rst``).
+
+===========  =======  ======================================================
+reset        domain   minimum assertion
+===========  =======  ======================================================
+``rst_n``    clk      six ``pclk`` periods (240 ns, about 19 ``clk`` cycles)
+``presetn``  pclk     the flops' minimum reset pulse width
+===========  =======  ======================================================
+
+``doc/clocking.rst`` derives both and gives what a reset of one domain
+alone does to the other. The Liberty models give each reset a setup arc to
+the first stage of its own synchronizer (``rst_n`` 2.25 ns at ss to
+``clk``, ``presetn`` 1.16 ns to ``pclk``). Those paths need no budget
+outside the block, because the release is resynchronized inside.
+
+In normal operation ``scan_en`` and ``test_mode`` must be tied to 0. With
+``test_mode`` at 1 the reset synchronizers are bypassed and the raw resets
+reach every register, so the tester controls the reset timing.
+
+Port budgets
+------------
+
+The specification gives each interface a share of its clock period
+outside the block. The mode SDCs (``constraints/mser_func.sdc`` and
+``constraints/mser_shift.sdc``) hold the block to them, with a
+``sky130_fd_sc_hd__buf_2`` driving every input, 20 fF on every output,
+0.38 ns of setup and 0.05 ns of hold uncertainty.
+
+=================================  =====  ============  ============  =========  =========
+ports                              clock  input (ns)    output (ns)   setup ss   hold ff
+=================================  =====  ============  ============  =========  =========
+pixel stream inputs                clk    0 to 5.8                    +2.91      +0.46
+``pix_tready``                     clk                  0 to 5.8      +5.31      +0.40
+``desc_tready``                    clk    0 to 6.4                    +0.22      +0.48
+descriptor stream outputs          clk                  0 to 6.4      +4.00      +0.36
+APB inputs                         pclk   0 to 16                     +1.61      +0.44
+APB outputs                        pclk                 0 to 16       +1.61      +0.64
+tester ports in scan shift         both   0 to 10       0 to 10       +23.61     +0.16
+=================================  =====  ============  ============  =========  =========
+
+The last two columns are the worst slack in ns that ``check_views.tcl``
+found with run full-4's models, setup at ss and hold at ff, which is where
+each is worst. The tester ports are every port but the clocks, resets,
+``scan_en`` and ``test_mode``, with both clocks at 50 ns. In scan shift the
+worst paths are the APB read through the block (setup) and ``scan_out[5]``
+(hold). In functional mode the scan ports get a nominal 2 ns, which
+nothing outside uses.
+
+The check takes the model's setup S and clock-to-output C, which count
+from the clock at the pin, and moves the outside's clock to the mean
+register arrival L, the middle of the model's insertion range. For an
+input with budget B at period T and setup uncertainty U it then needs
+L + B + S + U <= T, and for an output C + B + U <= T + L. An APB read that
+passes straight through the block sees both budgets, and L cancels. For
+example, ``desc_tready`` at ss has L = 3.79 ns, B = 6.4 ns plus 0.17 ns of
+driver, S = 1.86 ns and U = 0.38 ns, which leaves 0.22 ns of 12.82 ns.
+
+Some paths go straight from input to output. The read data is a
+multiplexer on ``apb_paddr`` (5.6 ns at ss with 20 fF in run full-4's
+model), ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and
+``apb_paddr``, and ``apb_pready`` follows ``apb_pwrite`` and
+``apb_paddr``. The 16 ns of each APB side leave these paths 8 ns of the
+40 ns period.
+
+Twenty-nine APB data bits have no timing arc at all. Write data bits 31:11
+reach no register, since the widest field has 11 bits, and read data bits
+18, 19, 21, 23, 25, 28, 29 and 31 are tied low, since only VERSION drives
+bits 31:16 and it has zeros there.
+
+What the models assume
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs have a typical view only (1.8 V, 25 C), which both corners
+  use. Every macro path in the slow and fast models, and every power and IR
+  figure, is therefore an estimate. The mode SDCs give the macros a 10 %
+  derate at each corner to cover this.
+- The models carry no on-chip variation. The mode SDCs time the block with
+  5 % derates on cells and wires, so signoff's margins at the ports are a
+  little smaller than those in the table.
+- They were written with the flow's constraints, in which ``scan_en`` and
+  ``test_mode`` are free, so both have setup arcs. ``scan_en`` drives every
+  scan flop and needs 28.3 ns of setup to ``clk`` and 10.9 ns to ``pclk``
+  at ss (run full-4), which one 50 ns shift period covers.
+- ``6_final.sdc`` is those flow constraints after routing, with the
+  budgets tied to one register's clock pin. The mode SDCs in
+  ``constraints/`` are the ones signoff uses.
+- VPWR and VGND appear in the Liberty models as plain input pins without
+  ``pg_pin`` groups.
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains. Chains 0 to 6 hold the
+``clk`` flops and chain 7 the ``pclk`` flops, and no chain crosses
+between the clocks, so there are no lockup latches. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``.
+
+===========  =====  ======================
+chains       clock  flops (run full-3)
+===========  =====  ======================
+0, 2, 4      clk    941 each
+1, 3, 5, 6   clk    940 each
+7            pclk   128
+===========  =====  ======================
+
+That is 6,711 flops in all. The chains are stitched by location after
+placement, so their order belongs to the run, and ``6_final.v`` carries
+it. ``scripts/scan_chains.tcl`` lists the chains of a database, and ``make
+scan-shift`` shifted 957 bits through each chain of run full-3 in Icarus
+without an error. The chains of run full-4 were not traced.
+
+In shift ``scan_en`` and ``test_mode`` are both 1. ``scan_en`` selects the
+scan input of every flop and forces every clock gate open, and
+``test_mode`` bypasses the reset synchronizers. Both clocks run at 20 MHz
+and the tester ports have 10 ns of the 50 ns period on each side.
+
+Revision B
+----------
+
+Revision B gives an area tie between two merging components to the one
+with the older birth level, where the base gives it to the lower root
+index. It comes as a functional ECO on the routed base, changes no port,
+and has not been built yet.
+
+Software tells the revisions apart by VERSION (0x020), which reads
+0x4D530001 in the base and 0x4D530002 in revision B. In revision B, CTRL
+bit 1 (``tie_birth``) selects the new rule. It resets to 0, so CTRL still
+resets to 0x1 and the block behaves as the base until software sets the
+bit, for example by writing 0x3 to CTRL. The bit travels with the rest of
+the configuration, so it takes effect when flood starts its next tile, and
+a tile already started keeps the rule it began with. In the base, bit 1
+is reserved, reads 0 and ignores writes, so software must read VERSION
+before it relies on the bit.

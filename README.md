@@ -122,7 +122,7 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), clocks and resets (`clocking.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), clocks and resets (`clocking.rst`), integration notes (`integration.rst`), review table (`design_review.rst`) |
 | `model/` | the Python reference model, its tests and the synthetic tiles |
 | `rtl/` | the Verilog of `mser`, one module per file |
 | `tb/` | the top-level testbench, the four-state and scan-shift benches, and behavioural models of the SRAM macros |
