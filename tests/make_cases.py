@@ -52,6 +52,8 @@ class Step:
         self.gaps = options.pop("gaps", 0)
         self.stalls = options.pop("stalls", 0)
         self.hold = options.pop("hold", 0)
+        self.overlap = options.pop("overlap", False)
+        self.ties = options.pop("ties", False)
         assert not options, options
         self.segment_start = False
         self.tile_count = 0
@@ -68,6 +70,7 @@ class Run:
         self.name = name
         self.steps = []
         self.registers = list(DEFAULTS)
+        self.tie_birth = 0
         self.new_segment = True
 
     def tile(self, pixels, name, writes=None, write=WRITE_BEFORE, **options):
@@ -80,8 +83,14 @@ class Run:
         if writes:
             assert step.event not in (APB_RESET, BOTH_RESETS)
             step.write = write
-            step.serial = True
+            # an overlapped write lands while flood still works on the previous tile
+            step.serial = step.serial or not step.overlap
+            assert not step.overlap or (write == WRITE_DURING_LOAD and step.write_beat > 0)
             for register, value in writes.items():
+                if register == "tie_birth":
+                    step.write_mask |= 1
+                    self.tie_birth = value
+                    continue
                 bit = REGISTERS.index(register)
                 step.write_mask |= 1 << bit
                 self.registers[bit] = value
@@ -89,7 +98,9 @@ class Run:
             step.serial = True
         if step.event in (APB_RESET, BOTH_RESETS):
             self.registers = list(DEFAULTS)
-        step.config = mser_model.Config(*self.registers)
+            self.tie_birth = 0
+        assert not (step.overlap and step.serial)
+        step.config = mser_model.Config(*self.registers, tie_birth=self.tie_birth)
         step.segment_start = self.new_segment
         self.new_segment = step.event in (CORE_RESET, BOTH_RESETS)
         self.steps.append(step)
@@ -434,6 +445,104 @@ def overflow_beside_reads():
     return pixels
 
 
+# Area ties. In each case pixel P joins two components of equal area, where
+# the survivor's area counts P. The later touch Q within delta levels reports
+# the union only when the winner brings a long plateau (plen 7), so with
+# max_variation 160 the tie's outcome shows in the descriptors. In the bright
+# pass equal grays go in falling pixel order, so those cases are mirrored.
+
+def newborn_tie(pixels, x, y, size, older, gray, bright):
+    # B is born at P's level just before P, the older A hangs below P
+    direction = -1 if bright else 1
+    for step in range(1, size):
+        pixels[y * TILE + x - direction * step] = gray
+    pixels[y * TILE + x] = gray
+    for step in range(size):
+        pixels[(y + 1 + step) * TILE + x] = older
+    pixels[(y + 1 + size) * TILE + x] = gray + 2 * direction
+
+
+def grown_tie(pixels, x, y, size, born, grown, gray, bright):
+    # A and B are born together, A grows two levels before P and is the survivor
+    direction = -1 if bright else 1
+    for step in range(1, size + 3):
+        pixels[y * TILE + x - direction * step] = born
+    pixels[y * TILE + x] = gray
+    for step in range(size):
+        pixels[(y + 1 + step) * TILE + x] = born
+    pixels[(y + 1 + size) * TILE + x] = grown
+    pixels[(y + 2 + size) * TILE + x] = gray + 2 * direction
+
+
+def apart_tie_dark(pixels, x, y, size, older, gray, grown=None):
+    # A lone pixel C at P's level is the survivor, so B above P is read first
+    # and holds P. B is newborn, or born with A when A grows two levels early.
+    bar = older if grown else gray
+    for column in range(x - size + 1, x + 1):
+        pixels[y * TILE + column] = bar
+    pixels[y * TILE + x + 2] = gray
+    pixels[(y + 1) * TILE + x] = gray
+    column_size = size if grown else size + 1
+    for step in range(column_size):
+        pixels[(y + 2 + step) * TILE + x] = older
+    bottom = y + 2 + column_size
+    if grown:
+        pixels[bottom * TILE + x] = grown
+        bottom += 1
+    pixels[bottom * TILE + x] = gray + 2
+
+
+def apart_tie_bright(pixels, x, y, size, older, gray, grown=None):
+    # The same in the bright pass. A reaches left of P and then down past B,
+    # so that its root pixel is the later one.
+    bar = older if grown else gray
+    for column in range(x, x + size):
+        pixels[y * TILE + column] = bar
+    pixels[y * TILE + x - 5] = gray
+    pixels[(y - 1) * TILE + x] = gray
+    for column in (x - 1, x - 2, x - 3):
+        pixels[(y - 1) * TILE + column] = older
+    column_size = size - 5 if grown else size - 4
+    for step in range(column_size):
+        pixels[(y + step) * TILE + x - 3] = older
+    bottom = y + column_size
+    if grown:
+        pixels[bottom * TILE + x - 3] = grown
+        bottom += 1
+    pixels[bottom * TILE + x - 3] = gray - 2
+
+
+def joined_ties():
+    pixels = flat(128)
+    newborn_tie(pixels, 10, 1, 10, 40, 60, False)
+    newborn_tie(pixels, 21, 1, 10, 240, 230, True)
+    grown_tie(pixels, 11, 16, 8, 40, 48, 50, False)
+    grown_tie(pixels, 20, 16, 8, 215, 207, 205, True)
+    return pixels
+
+
+def apart_ties():
+    pixels = flat(128)
+    apart_tie_dark(pixels, 10, 1, 9, 30, 70)
+    apart_tie_bright(pixels, 20, 2, 10, 245, 220)
+    apart_tie_dark(pixels, 10, 17, 8, 35, 80, grown=78)
+    apart_tie_bright(pixels, 20, 18, 10, 200, 176, grown=178)
+    return pixels
+
+
+def late_ties():
+    # A dark half at 10 delays the dark ties to about cycle 780 of the tile,
+    # after an overlapped write to the next tile has landed
+    pixels = flat(128)
+    for y in range(TILE):
+        paint(pixels, 0, y, 16, 1, 10)
+    newborn_tie(pixels, 2, 1, 10, 240, 230, True)
+    grown_tie(pixels, 2, 16, 8, 215, 207, 205, True)
+    newborn_tie(pixels, 27, 1, 10, 40, 60, False)
+    grown_tie(pixels, 29, 16, 8, 40, 48, 50, False)
+    return pixels
+
+
 # Model runs
 
 def chains_of(steps):
@@ -528,6 +637,7 @@ def pack_step(step):
     line |= int(step.write_in_reset) << 74
     line |= step.hold << 75
     line |= step.length << 136
+    line |= (config.tie_birth & 1) << 144
     return line
 
 
@@ -542,10 +652,12 @@ def write_run(run):
                 for lane in range(4):
                     word |= step.pixels[4 * beat + lane] << (8 * lane)
                 handle.write("%08x\n" % word)
+    packed = [pack_step(step) for step in run.steps]
+    digits = 37 if any(line >> 144 for line in packed) else 36
     with open(os.path.join(CASES, run.name + "_cfg.hex"), "w") as handle:
         handle.write(header + ", one line a tile\n")
-        for step in run.steps:
-            handle.write("%036x\n" % pack_step(step))
+        for line in packed:
+            handle.write("%0*x\n" % (digits, line))
     with open(os.path.join(CASES, run.name + "_expect.hex"), "w") as handle:
         handle.write(header + ", {flags, last, data} a beat\n")
         for line in lines:
@@ -602,6 +714,68 @@ def review_checks(run, beats_of):
             check(len(dark) >= 20, "five levels give %d dark regions" % len(dark))
         if step.name in ("overflow_pairs", "overflow_older", "overflow_beside_reads"):
             check(trailer >> 31 & 1 == 1, "%s sets the overflow bit" % step.name)
+
+
+# Checks of the tie cases of revision B
+
+class TieTile(mser_model.Tile):
+    """Counts area ties by kind and pass, and can reverse the root fallback in one pass."""
+
+    counts = {}
+    reversed_pass = None
+
+    def wins(self, challenger_root, challenger, holder_root, holder):
+        result = super().wins(challenger_root, challenger, holder_root, holder)
+        if challenger.area != holder.area:
+            return result
+        if challenger.birth == holder.birth:
+            key = ("equal", self.polarity)
+            if self.polarity == TieTile.reversed_pass:
+                result = not result
+        elif (challenger.birth < holder.birth) == (challenger_root > holder_root):
+            # the older component has the higher root, so the two rules disagree
+            key = ("birth", self.polarity)
+        else:
+            key = ("agree", self.polarity)
+        TieTile.counts[key] = TieTile.counts.get(key, 0) + 1
+        return result
+
+
+def run_ties(pixels, config, reversed_pass=None):
+    saved = mser_model.Tile
+    mser_model.Tile = TieTile
+    TieTile.counts = {}
+    TieTile.reversed_pass = reversed_pass
+    try:
+        result = mser_model.run_tiles([pixels], [config])
+    finally:
+        mser_model.Tile = saved
+    return result, TieTile.counts
+
+
+def pass_regions(result, polarity):
+    return [data for last, data in result.beats if not last and (data >> 59) & 1 == polarity]
+
+
+def tie_checks(run):
+    for index, step in enumerate(run.steps):
+        if not step.ties:
+            continue
+        config = step.config
+        assert config.tie_birth == 1
+        older, counts = run_ties(step.pixels, config)
+        lower, _ = run_ties(step.pixels, mser_model.Config(**dict(vars(config), tie_birth=0)))
+        print("  step %d %s: ties decided by birth %d dark, %d bright; equal births %d dark, %d bright" % (
+            index, step.name, counts.get(("birth", 0), 0), counts.get(("birth", 1), 0),
+            counts.get(("equal", 0), 0), counts.get(("equal", 1), 0)))
+        for polarity, side in enumerate(("dark", "bright")):
+            check(counts.get(("birth", polarity), 0) > 0, "%s pass has a tie that the birth levels decide" % side)
+            check(counts.get(("equal", polarity), 0) > 0, "%s pass has a tie at equal birth levels" % side)
+            check(pass_regions(older, polarity) != pass_regions(lower, polarity),
+                  "%s regions change with CTRL bit 1" % side)
+            reversed_result, _ = run_ties(step.pixels, config, reversed_pass=polarity)
+            check(pass_regions(older, polarity) != pass_regions(reversed_result, polarity),
+                  "%s regions change when equal births go to the higher root" % side)
 
 
 # Runs
@@ -762,7 +936,69 @@ def reset_both(rng):
     return run
 
 
-RUNS = [workload, backpressure, config, overflow, burst, review, reset_core, reset_apb, reset_both]
+# Revision B runs, with the tie to the older birth level behind CTRL bit 1
+TIE_CASE = {"tie_birth": 1, "max_variation": 160}
+
+
+def revb_ties(rng):
+    run = Run("revb_ties")
+    run.tile(joined_ties(), "joined_ties", writes=TIE_CASE, ties=True)
+    run.tile(apart_ties(), "apart_ties", ties=True)
+    run.tile(late_ties(), "late_ties", ties=True)
+    run.tile(text(rng, ["LIFE", "TOP"], ink=45, noise=3), "text")
+    run.tile(natural(rng), "natural")
+    run.tile(joined_ties(), "joined_ties", writes={"tie_birth": 0})
+    run.tile(apart_ties(), "apart_ties")
+    run.tile(late_ties(), "late_ties")
+    run.tile(text(rng, ["CODE", "SIP", "FLU"], ink=50, noise=3), "text",
+             writes={"tie_birth": 1, "max_variation": 64})
+    run.tile(joined_ties(), "joined_ties")
+    run.tile(apart_ties(), "apart_ties", counts=True)
+    return run
+
+
+def revb_switch(rng):
+    run = Run("revb_switch")
+    run.tile(late_ties(), "late_ties", writes=TIE_CASE)
+
+    # back to back, each tile's write made during its own load
+    for position in range(6):
+        maker = [apart_ties, late_ties, joined_ties][position % 3]
+        run.tile(maker(), maker.__name__, writes={"tie_birth": position % 2},
+                 write=WRITE_DURING_LOAD, write_beat=40, overlap=True)
+
+    run.tile(joined_ties(), "joined_ties", writes={"tie_birth": 0}, write=WRITE_DURING_PREVIOUS)
+    run.tile(apart_ties(), "apart_ties", writes={"tie_birth": 1}, write=WRITE_DURING_LOAD, write_beat=100)
+    run.tile(late_ties(), "late_ties", event=ENABLE_HOLD, event_beat=100, length=100)
+    run.tile(joined_ties(), "joined_ties")
+    run.tile(apart_ties(), "apart_ties", event=ENABLE_IDLE, length=100)
+    run.tile(text(rng, ["HELD", "TIE"], noise=2), "text", writes={"tie_birth": 0})
+    run.tile(late_ties(), "late_ties", writes={"tie_birth": 1}, write=WRITE_DURING_PREVIOUS)
+    run.tile(joined_ties(), "joined_ties", counts=True)
+    return run
+
+
+def revb_reset(rng):
+    run = Run("revb_reset")
+    run.tile(joined_ties(), "joined_ties", writes=TIE_CASE)
+    run.tile(natural(rng), "natural", event=CORE_RESET, event_beat=77, serial=True)
+    run.tile(joined_ties(), "joined_ties")
+    run.tile(apart_ties(), "apart_ties")
+    run.tile(natural(rng), "natural", event=CORE_RESET, event_beat=0, serial=True)
+    run.tile(apart_ties(), "apart_ties", writes={"tie_birth": 0}, write_in_reset=True)
+    run.tile(late_ties(), "late_ties", writes={"tie_birth": 1})
+    run.tile(apart_ties(), "apart_ties", event=APB_RESET, event_beat=100)
+    run.tile(joined_ties(), "joined_ties", writes={"max_variation": 160})
+    run.tile(late_ties(), "late_ties", writes={"tie_birth": 1}, counts=True)
+    run.tile(joined_ties(), "joined_ties", event=BOTH_RESETS, event_beat=50, length=SHORT_PULSE)
+    run.tile(apart_ties(), "apart_ties", writes=TIE_CASE)
+    run.tile(late_ties(), "late_ties", event=APB_RESET, event_after_output=True)
+    run.tile(joined_ties(), "joined_ties", writes={"max_variation": 160}, counts=True)
+    return run
+
+
+RUNS = [workload, backpressure, config, overflow, burst, review, reset_core, reset_apb, reset_both,
+        revb_ties, revb_switch, revb_reset]
 
 
 def main():
@@ -779,6 +1015,7 @@ def main():
             sustained = -(-sum(chain[1:]) // len(chain[1:]))
             print("  model trailer interval from tile 2: mean %d, largest %d" % (sustained, max(chain[1:])))
         review_checks(run, beats_of)
+        tie_checks(run)
     if FAILED_CHECKS:
         print("%d model checks failed" % len(FAILED_CHECKS))
         return 1
