@@ -263,6 +263,26 @@ scan-shift: $(STAMPS)/eco.done
 	SCAN_DB=$(FLOW_BUILD)/final.odb SCAN_DIR=$(SCAN_DIR) $(OPENROAD) scripts/scan_chains.tcl
 	python3 -B scripts/scan_shift.py $(SCAN_DIR)
 
+# Hand-off views against the port table and the port budgets, each corner
+# and mode in a session of its own
+VIEWS_DIR ?= $(HANDOFF)
+
+.PHONY: views-check
+views-check:
+	status=0; \
+	for corner in slow fast; do \
+		for sdc in $(MSER_FUNC_SDC) $(MSER_SHIFT_SDC); do \
+			VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_SDC=$$sdc \
+				$(OPENROAD) scripts/check_views.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# Cells by unit, from a hierarchical synthesis
+.PHONY: unit-cells
+unit-cells:
+	scripts/unit_cells.sh
+
 # Layout picture of the newest database, for the README
 PICTURE_DB ?= $(lastword $(sort $(wildcard $(ORFS_RESULTS)/[2-6]_*.odb)))
 .PHONY: picture
