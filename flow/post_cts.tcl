@@ -215,6 +215,34 @@ proc sink_arrival { inst kind } {
   return [expr { $count > 0 ? $sum / $count : [clock_arrival $output] }]
 }
 
+# A gate that no nearby net can delay enough gets clock buffers in series
+# in front of it, one a pass.
+proc delay_gate { inst input index } {
+  set block [ord::get_db_block]
+  set name gate_delay_buffer_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set source [$input getNet]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  $input disconnect
+  $input connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x [expr { $y + [ord::microns_to_dbu 2.72] }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc undelay_gate { input buffer } {
+  set net [$input getNet]
+  set source [[$buffer findITerm A] getNet]
+  $input disconnect
+  $input connect $source
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
 proc move_sink { inst input kind net } {
   $input disconnect
   $input connect $net
@@ -225,7 +253,8 @@ proc move_sink { inst input kind net } {
 }
 
 set radius [ord::microns_to_dbu 300]
-for { set pass 1 } { $pass <= 4 } { incr pass } {
+set delay_index 0
+for { set pass 1 } { $pass <= 5 } { incr pass } {
   estimate_parasitics -placement
   set tree [tree_nets $clk_root]
   set ungated_sum 0.0
@@ -263,8 +292,10 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
       }
     }
     if { $best != {} && [lindex $best 1] < abs($error) - 0.03 } {
-      lappend moves [list $sink $source $error]
+      lappend moves [list $sink $source $error {}]
       move_sink $inst $input $kind [lindex $best 0]
+    } elseif { $kind == "gate" && $error < -0.12 } {
+      lappend moves [list $sink $source $error [delay_gate $inst $input [incr delay_index]]]
     }
   }
 
@@ -272,11 +303,15 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
   estimate_parasitics -placement
   set undone 0
   foreach move $moves {
-    lassign $move sink source error
+    lassign $move sink source error buffer
     lassign $sink inst input kind
     set new_error [expr { [sink_arrival $inst $kind] - $target }]
     if { abs($new_error) >= abs($error) } {
-      move_sink $inst $input $kind $source
+      if { $buffer != {} } {
+        undelay_gate $input $buffer
+      } else {
+        move_sink $inst $input $kind $source
+      }
       incr undone
     }
   }
