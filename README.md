@@ -91,15 +91,47 @@ next steps (an ECO stage on the routed database for the last setup and slew
 misses, diodes or buffers at the SRAM pins for the antennas, and the
 proposed outline) are not done.
 
-The mutant check's full draw needs 26 of 30 and got 26 in full-3's whole
-run and 27 in a run on commit 0f23ea6, so its margin is one mutant at
-most. Three survivors were argued, not proved, to change nothing at the
-ports: a list read held across a cycle in which it is never used, a flood
-flag that every pass start clears, and a status capture one cycle early,
-which shows only with a core reset shorter than its minimum. A fourth
-(``read_prev_valid`` never reset) is proved equivalent by signoff when its
-proof finishes in time, and under heavy machine load it does not, which
-once turned a pass into 25 of 30.
+The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
+run, 27 in a run on commit 0f23ea6 and 26 in a run on commit ecbcc77, and
+the control draw got 20 of 20 in each. The bench has fixed seeds, so every
+catch repeats exactly. What varies between runs is signoff's equivalence
+proof, which has about a minute for each mutant. A mutant that it proves
+is drawn again, and one whose proof runs out counts as a survivor. In the
+current draw this decides only mutant 1 (``read_prev_valid`` never reset),
+which gives 27 when its proof finishes and 26 when it does not, so the
+margin is one mutant at most. The run on commit 04cd7ee that read 25 under
+load lost the proof of another mutant (``older`` inverted at
+``blocked[lane]`` in ``u_replace_issue``), which no bench run caught and
+every other stored run proved. That mutant is not in the current draw.
+
+The other three survivors change nothing that a test may check, so we
+wrote no test for them:
+
+- Mutant 7 clears bit 7 of list bank 0's read register in every cycle
+  without a read. Flood uses a list word only in the cycle after that
+  register is loaded (``list_pipe[1]``), so the cleared bit is never used.
+- Mutant 29 (``u_flood.read0_valid`` never reset) delays ``issue0_valid``
+  by two cycles, and ``issue0_valid`` is 0 while flood is in reset. The core
+  reset releases on the second ``clk`` edge after ``rst_n`` rises, so both
+  stages hold 0 at every release, and each pass start clears them as well.
+- Mutant 4 loads ``received_overflow`` in every ``pclk`` cycle except the
+  copy, so STATUS takes the overflow bit one edge early. The status word
+  changes between a send and its copy only when a core reset comes in
+  between, and only a reset in the last ``pclk`` cycle before the copy shows
+  the mutant. The mutant then reports the sent event and the base design
+  loses it. The specification asks for the event, so no test can expect the
+  base design's result.
+
+That loss is a real difference from the specification. The core loads a new
+status word in every cycle of a core reset, because ``status_request`` and
+its synchronized acknowledge are both reset and ``status_send`` stays high.
+A reset that starts less than 115 to 128 ns after a send, depending on the
+``pclk`` phase, replaces the word before the APB side copies it, and the
+overflow or framing event in it never reaches STATUS. In silicon the word
+can also change on the copy edge itself. ``doc/clocking.rst`` and the
+comment in ``mser_regs.v`` say that the word holds through a core reset. We
+found this in a simulation of ``mser_regs`` alone with 240 ns resets, which
+is not in the repository, and the bench does not test the case.
 
 ## Building and testing
 
