@@ -163,6 +163,38 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest $(STAMPS)/eco_parasitics.done
 	cp $(ECO_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 	touch $@
 
+# -----------------------------------------------------------------------------
+# Revision B
+#
+# The frozen base stays as it is. The patches in eco/ are applied to a copy
+# of the sources, which is synthesized by the same flow, and the ECO puts
+# the difference into the base's final database.
+# -----------------------------------------------------------------------------
+
+REVB_BUILD = build/revb
+REVB_SRC = $(REVB_BUILD)/src
+REVB_PATCHES = eco/revb_rtl.patch eco/revb_doc.patch eco/revb_tb.patch
+REVB_RTL = $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(MSER_RTL))
+
+$(REVB_BUILD)/stamps/src.digest: FORCE
+	$(call write_digest,$(REVB_PATCHES) $(MSER_RTL) tb/mser_tb.v doc/plan.rst doc/interface.rst,)
+
+$(REVB_BUILD)/stamps/src.done: $(REVB_BUILD)/stamps/src.digest
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r rtl tb doc $(REVB_SRC)/
+	for patch in $(REVB_PATCHES); do patch -p1 -d $(REVB_SRC) < $$patch || exit 1; done
+	touch $@
+
+# The sub-make keeps its own stamps in build/revb, so it does nothing when
+# the patched sources and the synthesis settings are unchanged.
+$(REVB_BUILD)/synth.v: $(REVB_BUILD)/stamps/src.done FORCE
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(REVB_BUILD) MSER_RTL="$(REVB_RTL)"
+
+.PHONY: revb-src revb-synth
+revb-src: $(REVB_BUILD)/stamps/src.done
+revb-synth: $(REVB_BUILD)/synth.v
+
 # Hand-off views for chip integration. Each corner's timing model is written
 # in a session of its own, because with both corners loaded the fast model
 # takes the slow clock-to-output delays.
@@ -239,33 +271,45 @@ signoff: $(STAMPS)/eco.done
 # Own checks: what signoff does not measure
 # -----------------------------------------------------------------------------
 
-.PHONY: own-checks floorplan-final four-state clock-skew scan-shift
+# The same checks serve revision B (own-checks-revb), with its database,
+# sources and parasitics.
+FINAL_STAMP ?= $(STAMPS)/eco.done
+FINAL_DB ?= $(FLOW_BUILD)/final.odb
+FOUR_STATE_RTL ?= rtl
+FOUR_STATE_BUILD ?= build/four_state
+
+.PHONY: own-checks own-checks-revb floorplan-final four-state clock-skew scan-shift
 own-checks: floorplan-final four-state clock-skew scan-shift
 
-floorplan-final: $(STAMPS)/eco.done
-	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+own-checks-revb: $(STAMPS)/revb.done
+	$(MAKE) --no-print-directory -k own-checks FINAL_STAMP=$(STAMPS)/revb.done FINAL_DB=$(FLOW_BUILD)/revb.odb \
+		FOUR_STATE_RTL=$(REVB_SRC)/rtl FOUR_STATE_BUILD=build/four_state_revb \
+		SKEW_PARASITICS=build/signoff/mser_revb/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_revb
+
+floorplan-final: $(FINAL_STAMP)
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 four-state:
-	scripts/four_state.sh rtl
+	FOUR_STATE_BUILD=$(FOUR_STATE_BUILD) scripts/four_state.sh $(FOUR_STATE_RTL)
 
 # Skew and insertion delay at each corner, with the parasitics that signoff
 # extracted
 SKEW_PARASITICS ?= build/signoff/mser/parasitics
 
-clock-skew: $(STAMPS)/eco.done
+clock-skew: $(FINAL_STAMP)
 	status=0; \
 	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
-		CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_CORNER=$${corner%%:*} \
+		CHECK_DB=$(FINAL_DB) CHECK_CORNER=$${corner%%:*} \
 		CHECK_SPEF=$(SKEW_PARASITICS)/$${corner#*:}.spef SRAM_VIEWS=$(FLOW_BUILD)/views \
 			$(OPENROAD) scripts/clock_skew.tcl || status=1; \
 	done; \
 	exit $$status
 
 # Chain trace and shift simulation of the final database
-SCAN_DIR = $(FLOW_BUILD)/scan
+SCAN_DIR ?= $(FLOW_BUILD)/scan
 
-scan-shift: $(STAMPS)/eco.done
-	SCAN_DB=$(FLOW_BUILD)/final.odb SCAN_DIR=$(SCAN_DIR) $(OPENROAD) scripts/scan_chains.tcl
+scan-shift: $(FINAL_STAMP)
+	SCAN_DB=$(FINAL_DB) SCAN_DIR=$(SCAN_DIR) $(OPENROAD) scripts/scan_chains.tcl
 	python3 -B scripts/scan_shift.py $(SCAN_DIR)
 
 # Hand-off views against the port table and the port budgets, each corner

@@ -555,11 +555,10 @@ total                                               56,335     63,773     69,004
 Floorplan
 ---------
 
-The core is 2,790.36 x 2,146.08 um (5.988 mm2, 1.30:1). The ten macros
-take 2.214 mm2. The first placement of the full RTL needed 0.596 mm2 of
-cells with taps, and the clock tree and repair add about a tenth, so 48 %
-utilization on the routed design needs about 5.99 mm2. The outline is not
-frozen yet. The outline proposed at RTL freeze is given below.
+The core is 2,762.30 x 2,124.32 um (5.868 mm2, 1.30:1), fixed at RTL freeze
+as derived under RTL freeze and outline below. The ten macros take
+2.214 mm2, and the routed cells of run full-3 took 0.604 mm2, so the routed
+design sits at about 48 %.
 
 The four single-port macros (image and list banks) sit along the south
 edge, mirrored so that port 0 faces the logic, in data-flow order from
@@ -628,7 +627,7 @@ ECO on the routed base.
 Run full-3 routed this RTL with 0.604 mm2 of standard cells, taps, clock
 tree, repair buffers and antenna diodes included, beside 2.214 mm2 of
 macros. At 48 % that needs a core of 5.869 mm2. At 1.3:1, rounded to
-whole sites (0.46 um) and rows (2.72 um), the proposed outline is:
+whole sites (0.46 um) and rows (2.72 um), the outline is:
 
 ===========  ==========  ==========  ===========
              width um    height um   area mm2
@@ -638,6 +637,7 @@ die          2,784.38    2,146.08    5.976
 ===========  ==========  ==========  ===========
 
 The die adds 11.04 um on each side and 10.88 um at top and bottom for the
-pins and the ends of the power straps, as now. The flow still uses the
-trial core of 2,790.36 x 2,146.08 um, on which run full-3 reads 47.0 %,
-and moves to the proposed outline with its next full run.
+pins and the ends of the power straps. The outline is now part of the
+specification's limits (die area 5,975,000 to 5,976,000 um2), and the flow
+uses it from run full-5 on. Runs full-1 to full-4 used a trial core of
+2,790.36 x 2,146.08 um, on which run full-3 read 47.0 %.
