@@ -13,7 +13,7 @@
 
 FLOW_BUILD ?= build/mser
 FLOW_CONFIG = flow/config.mk
-FLOW_THREADS = 4
+FLOW_THREADS = 8
 MSER_RTL ?= $(sort $(wildcard rtl/*.v))
 MSER_FUNC_SDC ?= constraints/mser_func.sdc
 MSER_SHIFT_SDC ?= constraints/mser_shift.sdc
