@@ -59,38 +59,34 @@ global_route -start_incremental
 
 # Repair
 # Slew and capacitance first, then setup and hold at a small margin, since
-# the parasitics are signoff's own.
+# the parasitics are signoff's own. On run full-4 an ECO that could also
+# remove and clone buffers read -0.09 ns on the old wires and -0.88 ns once
+# routed again: a nor2_8 left to drive 172 fF alone. Setup repair keeps
+# the netlist's buffers and clones no gate.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
 report_state "repaired"
 
-# Only new and resized cells move
+# Placement
+# Resized cells rarely fit between locked neighbours (full-4: cells moved
+# up to 216 um), so the legalizer may shift neighbours too.
+set locations_before [dict create]
+foreach inst [$block getInsts] {
+  dict set locations_before [$inst getName] [$inst getLocation]
+}
+source [file join [file dirname [info script]] tie_padding.tcl]
+detailed_placement
+check_placement -verbose
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]
+       || ![dict exists $locations_before $name] || [dict get $locations_before $name] ne [$inst getLocation] } {
     lappend changed $inst
   }
 }
-set changed_names [lmap inst $changed { $inst getName }]
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed_names } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-source [file join [file dirname [info script]] tie_padding.tcl]
-set locations [dict create]
-foreach inst $changed {
-  dict set locations [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Wires of the touched nets
 set nets [dict create]
@@ -108,7 +104,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 3603 "[llength $changed] cells added or resized, [dict size $nets] nets to route again."
+utl::info FLW 3603 "[llength $changed] cells added, resized or moved, [dict size $nets] nets to route again."
 global_connect
 global_route -end_incremental
 
