@@ -44,3 +44,34 @@ the best skew seen, but it is a 356-line post-tree script, its gates arrive
 about 1 ns ahead of their flops (which costs the enable paths that much
 setup), and it has not been taken through repair and routing, so it is not
 in the flow. Clustering size, diameter and buffer distance were not tried.
+
+Balancing at the gates and SRAM pins
+------------------------------------
+
+The tree was tried again on run full-4's placement, with the flow's hooks of
+commit 8eef946 and no timing repair, and measured with the skew script on
+placement parasitics at ss:
+
+=====  ==============================================  ================  ========
+try    change                                          clk min/mean/max  skew ss
+                                                       at ss (ns)        (ps)
+=====  ==============================================  ================  ========
+A2     hooks of 43182e3 without balancing              3.54/4.00/4.99    1,447
+D      each clock gate and SRAM clock buffer moved to  3.54/4.12/4.72    1,179
+       the tree net within 300 um whose arrival plus
+       the sink's own delay is nearest the ungated
+       flops' mean, five passes, worse moves undone
+E      D, and a gate that no net can delay enough      3.74/4.15/4.51    770
+       gets ``clkbuf_2`` cells in series, one a pass
+=====  ==============================================  ================  ========
+
+In A2 the flops of the eight descriptor-queue gates arrive at 3.54 to
+3.59 ns and those of the 32 processed-row gates at 3.60 to 3.91 ns, against
+a median of 4.26 ns for ungated flops; the SRAM pins arrive at 4.42 to
+5.24 ns. Try D brought the row gates to 3.99 to 4.26 ns but left five
+queue gates where they were and moved three too far (4.69 ns), because no
+net within reach arrives between 2.3 and 3.4 ns. Try E adds the delay
+those gates lack. What remains is the spread of the ungated leaves
+themselves and the SRAM pins far from any early net. The flow of commit
+8eef946 has try E (``flow/post_cts.tcl``, Balancing), and run full-5 is
+the first to route it.
