@@ -61,10 +61,11 @@ global_route -start_incremental
 # Slew and capacitance first, then setup and hold at a small margin, since
 # the parasitics are signoff's own. On run full-4 an ECO that could also
 # remove and clone buffers read -0.09 ns on the old wires and -0.88 ns once
-# routed again: a nor2_8 left to drive 172 fF alone. Setup repair keeps
-# the netlist's buffers and clones no gate.
+# routed again: a nor2_8 left to drive 172 fF alone. On run full-5 a
+# split-load buf_1 from the same repair drove 150 fF at 2.65 ns of slew
+# once routed. Setup repair therefore only sizes gates.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
 repair_timing -hold -hold_margin 0.05
 report_state "repaired"
 

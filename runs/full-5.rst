@@ -71,3 +71,52 @@ at ss and 356 ps at ff, from ``u_sort1`` ``clk1`` (3.42 ns) to ``u_rec0``
 695 ps between the 1st and 99th percentiles), so the leaf stages of the
 tree, not the gates, now set the skew. The gates' flops sit inside that
 range.
+
+ECO stage and whole signoff run
+-------------------------------
+
+The ECO stage (``flow/eco.tcl`` of commit 1e82d85) repaired on signoff's
+parasitics of the routed database::
+
+    [INFO FLW-3602] start
+    worst slack max -0.663
+    [INFO FLW-3604] start: 121 slew, capacitance and fanout misses
+    [INFO RSZ-0045] Inserted 10 buffers, 10 to split loads.
+    [INFO RSZ-0051] Resized 516 instances: 516 up, 0 up match, 0 down, 0 VT
+    [INFO FLW-3602] repaired
+    worst slack max 0.011
+    [INFO FLW-3604] repaired: 13 slew, capacitance and fanout misses
+    [INFO FLW-3603] 1170 cells added, resized or moved, 2538 nets to route again.
+
+The incremental route needed about 90 minutes at eight threads, beside
+another run, and ended with no violation and no antenna net. The whole
+signoff run on the result (configuration of commit 3ad7388, 1,301 s at six
+cores) read:
+
+==================  ========================  ========================
+check               routed (partial run)      final (whole run)
+==================  ========================  ========================
+setup ss            -0.66 ns, 278 ends        -1.77 ns, 391 ends
+slew misses         121 at ss                 79 ss, 30 tt, 24 ff
+capacitance         pass                      4 outputs over
+antenna             1 net                     pass
+clock slew at tt    1 flop, 205 ps            1 flop, 205 ps
+==================  ========================  ========================
+
+Signoff passed 25 checks, among them DRC, LVS, equivalence, the RTL
+match, gate simulation (the model's 5,697 cycles a tile), crossings,
+mutants (27 of 30, 20 of 20), coverage, IR drop (0.05 %), power
+(141.8 mW) and the goals, the die area of the fixed outline included.
+
+The ECO made setup and slew worse. Its worst path runs through
+``split25548``, a ``buf_1`` that the setup repair added to split a load:
+on estimated wires it paid, once routed it drove 145 fF at 2.65 ns of slew.
+The same happened on run eco-4 with a removed buffer. The ECO's setup
+repair now only sizes gates (``-skip_buffering``, commit after 3ad7388);
+that version has not been run. The routed database before the ECO is
+therefore the better base of run full-5.
+
+Run full-6 is ``make signoff`` in a clean clone of commit 1e82d85, started
+at 08:31 UTC. At landing it had reached the ECO stage, with the same
+figures as full-5 so far (start -0.663 ns, repaired +0.011 ns); its end was
+not waited for.

@@ -13,6 +13,9 @@ full-1      5125043  global route    -1.34    -633      +0.05  6         n/a    
 full-2      dd4ac5f  GDS, signoff    -1.70    -1,130    -0.17  0         0      47.6 % (core 5.99 mm2)
 full-3      56a7a3e  GDS, signoff    -0.66    -56.2     +0.02  0         0      47.0 % (core 5.99 mm2)
 full-4      bda7d6f  GDS, partial    -0.65    -43.8     +0.13  0         n/a    47.2 % (core 5.99 mm2)
+eco-4       43182e3  ECO, partial    -0.88    -52.6     n/a    n/a       n/a    on full-4
+full-5      1e82d85  routed,part.  -0.66    -71.8     +0.09  0         0      48 % (core 5.87 mm2)
+full-5 ECO  1e82d85  GDS, signoff    -1.77    -344.7    pass   0         0      48 % (core 5.87 mm2)
 ==========  =======  ==============  =======  ========  =====  ========  =====  ======================
 
 From full-2 on the figures are signoff's (setup at ss, hold the worst of
@@ -25,5 +28,6 @@ with the flow of bda7d6f.
 Records: ``model-flood-schedule.rst`` (the flood schedule, model only),
 ``ci-place-1.rst``, ``full-1.rst``, ``full-2.rst``, ``cts-skew.rst`` (clock
 tree tries on full-2's placement), ``full-3.rst``, ``full-4.rst``, and
-``own-checks.rst`` (each own check on a bad input). ``signoff.csv`` holds
+``own-checks.rst`` (each own check on a bad input), ``flow-gap.rst``
+(flow against signoff), ``eco-4.rst`` and ``full-5.rst``. ``signoff.csv`` holds
 the figures of full-3's whole signoff run.

@@ -9,44 +9,55 @@ macros, configured over APB on its own 25 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run `full-3` after detailed routing, before fill: the image
-and list banks along the south edge, the histogram in the north-west, the
-record cluster in the north-east with the merge channel between its rows,
-the parent-pointer island in the west, and flood's logic in the middle.
+The picture is run `full-3` after detailed routing, before fill (the
+floorplan of run `full-5` is the same on a slightly smaller core): the
+image and list banks along the south edge, the histogram in the
+north-west, the record cluster in the north-east with the merge channel
+between its rows, the parent-pointer island in the west, and flood's logic
+in the middle.
+
+**Nothing is signed off.** Only a whole `signoff run signoff/mser.toml`
+that ends in SIGNOFF PASS is, and every whole run so far ends in SIGNOFF
+FAIL with the misses listed in `signoff/pending`. Revision B is not built
+to a database yet, and release 1.0 is not made.
 
 ## Targets and results
 
-The layout figures come from run `full-3`: the frozen RTL of commit
-56a7a3e with the flow of commit dd4ac5f, routed to GDS. Its whole signoff
-run was made on commit 4f43c12, whose RTL and constraints are those of the
-run, and gave the signoff figures below (`runs/signoff.csv`). The scan row
-comes from the same database. Run `full-2` (commit 428af0b, the RTL before
-the flood retiming) had the first whole signoff run; see `runs/full-2.rst`.
+The figures below come from run `full-5` and its whole signoff run
+(configuration of commit 3ad7388; the repository at landing holds them), (RTL frozen at commit 56a7a3e,
+flow of commits 43182e3 to 1e82d85, see `runs/full-5.rst`) on the fixed
+outline, unless a row names another run. "Routed" is the database before
+the ECO stage, "final" the one after it; the ECO made setup worse
+(`runs/full-5.rst`), so the routed figures are the better ones.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | -0.66 ns, 250 of 13,870 endpoints, -56 ns in all (signoff) | full-3, whole signoff run |
-| hold | met at ss and ff | +0.016 ns, worst of ss, tt and ff (signoff) | full-3, whole signoff run |
-| placed timing | within 5 % of the period (-0.64 ns) | -0.49 ns, TNS -28.5 ns (flow report, ideal clocks) | full-3, detailed placement |
-| tile interval | at most 8,192 cycles sustained | 5,697 on the workload, on the RTL and on both netlists; model worst tile 7,229 | signoff bench and gatesim; `make cycles` |
-| utilization | 48 % | 47.0 % routed (cells with taps 0.604 mm2, macros 2.214 mm2) | full-3 |
-| outline | about 1.3:1, fixed at RTL freeze | proposed: die 2,784.38 x 2,146.08 um (5.976 mm2); the flow still has the trial core 2,790.36 x 2,146.08 um | doc/plan.rst |
-| placed cells | about 36,000 | 69,004 besides taps (signoff), with 50,192 taps and 10 macros; synthesis 56,335 | full-3 |
-| routing | met1 to met5, no overflow | no global-route overflow, no detailed-route violation | full-3 |
-| DRC, LVS | clean | DRC 0 violations, LVS clean (signoff) | full-3, whole signoff run |
-| antennas | none | 3 met5 nets into SRAM pins over the ratio | full-3, whole signoff run |
-| slew, capacitance | kit limits, 0.75 ns | 741 pins over the slew limit at ss (worst 2.17 ns at a record macro data pin); one SRAM output 0.11 fF over its load limit | full-3, whole signoff run |
-| clock skew | plan: under 300 ps at ss | 1,045 ps at ss, 440 ps at ff for clk; 52 ps for pclk (extracted) | `make clock-skew` |
-| static IR drop | 3 % per rail | 0.05 % (0.9 mV), with the strap ends as the sources (estimate: the SRAM views are typical only) | full-3, whole signoff run |
-| power | | 141.5 mW on the workload, 93.9 mW of it the macros at 6 mW each (estimate) | full-3, whole signoff run |
-| bench, coverage | all runs pass, 90 % lines and branches | 11 of 11 runs; lines 99.8 %, branches 99.0 % | full-3's whole signoff run |
-| mutants | 85 % of 30, 70 % of 20 | 26 of 30 and 20 of 20 in full-3's whole run; 27 of 30 in a run on commit 0f23ea6 | signoff mutants check |
-| scan | eight chains, chain 7 on pclk | 6,711 flops on eight chains (128 on pclk), 957 bits shifted through each, no error | `make scan-shift`, full-3 |
-| four-state | no unknown control output after reset | none in 23,412 clock edges | `make four-state` |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (after the ECO): -1.77 ns, 391 endpoints, -344.7 ns | full-5, signoff (partial run on routed, whole run on final) |
+| hold | met at every corner | +0.088 ns (routed), passes on final | full-5, signoff |
+| tile interval | at most 8,192 cycles sustained | 5,697 on the workload, on the RTL and on both netlists | full-5 whole signoff run (bench, gatesim) |
+| utilization | 48 % | 48 % routed (2,808,274 um2 of cells and macros on 5.868 mm2) | full-5, flow report |
+| outline | fixed at RTL freeze, die 5,975,000 to 5,976,000 um2 | die 2,784.38 x 2,146.08 um, 5,975,500 um2 (goal passes) | full-5 whole signoff run |
+| placed cells | estimate about 36,000 | 69,004 besides taps on full-3, synthesis 56,335; per unit in doc/plan.rst | full-3, `make unit-cells` |
+| routing | met1 to met5, no overflow | no overflow, no detailed-route violation; signoff routing passes | full-5 |
+| DRC, LVS | clean | DRC and LVS pass | full-5 whole signoff run |
+| antennas | none | routed: 1 SRAM clock net; final: none | full-5, signoff |
+| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns), none at tt or ff; final: 79 at ss (worst 3.43 ns) and 4 capacitance misses on ECO buffers | full-5, signoff |
+| clock slew, port skew | 150 ps at tt, port limits | 1 flop at 205 ps; port skew passes | full-5, signoff |
+| clock skew | plan: under 300 ps at ss | 1,032 ps at ss, 356 ps at ff (routed, signoff's parasitics) | `scripts/clock_skew.tcl`, full-5 |
+| static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate: SRAM views are typical only | full-5 whole signoff run |
+| power | | 141.8 mW at tt on the workload (estimate) | full-5 whole signoff run |
+| bench, coverage | all runs pass, 90 % | 15 of 15 runs; lines 99.8 %, branches 99.0 % | full-5 whole signoff run |
+| mutants | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | full-5 whole signoff run |
+| scan | eight chains, chain 7 on pclk | 6,711 flops on eight chains (128 on pclk) at placement; shift simulated on full-3 | floorplan check, `make scan-shift` |
+| four-state | no unknown control output after reset | none | `make four-state` |
+| revision B | tie to the older birth, CTRL bit 1 | patched RTL passes its bench (17 runs, by hand); no database | `eco/` |
 
-Nothing here is signed off. Only a whole `signoff run signoff/mser.toml`
-that ends in SIGNOFF PASS is, and the whole runs so far end in SIGNOFF
-FAIL with the misses listed in `signoff/pending`.
+The whole signoff run on full-5's final database (commit 1e82d85's
+configuration, 1,301 s at 6 cores) ended in SIGNOFF FAIL: 25 checks pass,
+DRC, LVS, equivalence, gate simulation, crossings, IR drop and goals among
+them; slack, clocks and electrical are open; antenna failed only because
+its pending row had nothing left to cover, and record because
+`runs/signoff.csv` still holds run full-3's figures.
 
 ## What is closed and what is open
 
@@ -54,42 +65,43 @@ Closed, with what shows it:
 
 - the specification, the interface, the review table and a cycle-exact
   reference model whose flood needs at most 3.53 cycles a pixel;
-- the full RTL at full size, frozen at commit 56a7a3e, with a testbench
-  written from the specification that compares every descriptor, trailer
-  and tile cycle count with the model in 11 runs; signoff's bench, coverage
-  and mutant checks pass, and so does its gate simulation on the synthesized
-  and final netlists, with the model's 5,697 cycles a tile;
-- placed timing within 5 % of the period (-0.49 ns in run full-3);
-- the layout to GDS with no routing violation, and signoff's DRC, LVS,
-  equivalence, crossings, placement, macros, grid, routing, IR drop, power,
-  parasitics, corners, constraints and exceptions checks passing on it;
-- the project's floorplan, scan-shift and four-state checks.
+- the full RTL, frozen at commit 56a7a3e, with a testbench written from the
+  specification that compares every descriptor, trailer and tile cycle
+  count with the model in 11 runs; signoff's bench, coverage, mutant and
+  gate-simulation checks pass;
+- the fixed outline (die 2,784.38 x 2,146.08 um), now in the locked limits
+  and in the flow, at 48 % routed;
+- the flow times what signoff times: on full-5's routed database both read
+  -0.66 ns and -71.77 ns of TNS (`runs/flow-gap.rst`);
+- the slew and antenna misses at the SRAM data pins, cured by a buffer in
+  front of every far-driven SRAM input (full-5 routed: 121 slew misses at
+  ss only, worst 1.04 ns, against 741 and 2.17 ns on full-3);
+- the planned size, corrected in `doc/plan.rst` with the cells of each unit
+  (`make unit-cells`);
+- the project's floorplan, four-state, scan-shift and hand-off view checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at ss after routing: -0.66 ns on 250 endpoints, mostly flood's
-  parent hop; hold passes;
-- slew at the record macros' data pins (741 pins over 0.75 ns at ss) and
-  one SRAM output 0.1 fF over its capacitance limit;
-- clock slew at tt (266 ps against 150 ps at 57 flops) and one port register
-  0.006 ns over the port-skew limit; flop-to-flop skew is 1,045 ps at ss
-  against the plan's 300 ps, because flops behind clock gates are early;
-- three antenna violations on met5 nets into SRAM pins;
-- the cell count: 69,004 besides taps against the planned 36,000,
-  mostly in flood, which is why DESC_DEPTH is at its minimum of 8;
-- the outline is proposed, not yet in the locked limits or the flow;
-- revision B is not built.
-
-Run `full-4` (commit bda7d6f: a clock buffer for each SRAM clock pin, a
-hold margin of 0.15 ns and repair margins after global routing) took
-full-3's placement to GDS. Its partial signoff run (slack, clocks,
-electrical, antenna) reads -0.65 ns of setup on 178 endpoints, +0.13 ns of
-hold, 217 slew misses at ss, one flop over the clock slew limit and two
-antenna nets, so `signoff/pending` gives its figures for those checks. The
-hand-off views (`make views`) were written from it. Its whole run, and the
-next steps (an ECO stage on the routed database for the last setup and slew
-misses, diodes or buffers at the SRAM pins for the antennas, and the
-proposed outline) are not done.
+- setup at ss: -0.66 ns on 278 endpoints on full-5's routed database, in
+  flood's merge and find logic. Three attempts: more repair margin and
+  signoff's resistance in the flow (full-5), and two ECOs on the routed
+  database with signoff's parasitics (eco-4, full-5's ECO stage). Each ECO
+  reached about 0 ns on the old wires and lost it once the changed nets were
+  routed again (-0.88 ns and -1.77 ns), because its new and removed buffers
+  were judged on estimated wires. The ECO now only sizes gates; that version
+  has not been run;
+- slew: 121 pins over 0.75 ns at ss on the routed database (worst 1.04 ns);
+- clock slew at tt: one flop at 205 ps against 150 ps; port skew passes;
+- one antenna net, an SRAM clock net (`u_img0` `clk0`) on the routed
+  database;
+- clock skew: 1,032 ps at ss (SRAM pins at both ends) against the plan's
+  300 ps; the ungated and gated flops alone span 754 ps (`runs/cts-skew.rst`,
+  three tries);
+- revision B: its RTL, document and bench patches are in `eco/` and the
+  revision B bench passes 17 of 17 runs on the patched RTL (Verilator, run
+  by hand, not by signoff), but the functional ECO on the routed base, its
+  signoff run and the hand-off views of the final databases are not done;
+- a difference from the specification in the frozen RTL, described below.
 
 The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
 run, 27 in a run on commit 0f23ea6 and 26 in a run on commit ecbcc77, and
@@ -144,7 +156,10 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 |---|---|
 | `bash .ci/run` | the test command: model tests, signoff's function checks (lock, design, bench, coverage, mutants), the four-state simulation, the flow through global placement with its constraint and floorplan checks, and signoff's early checks on the placed database |
 | `make cycles` | the model's flood cycle counts on the standard tiles |
-| `make final` | the flow to GDS; every stage reruns when the content of its inputs changes |
+| `make final` | the flow to GDS and the ECO stage on the routed database; every stage reruns when the content of its inputs changes |
+| `make revb-synth` | revision B's sources (the base with the `eco/` patches, in `build/revb`) and their synthesis |
+| `make views-check` | the hand-off LEF and Liberty against the port table and budgets |
+| `make unit-cells` | cells and flops of each unit from a hierarchical synthesis |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF and SDC |
 | `make signoff` | the flow to GDS, a whole signoff run, then the project's own checks (`make own-checks`: floorplan, four-state, clock skew, scan shift) |
 
@@ -159,6 +174,7 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `rtl/` | the Verilog of `mser`, one module per file |
 | `tb/` | the top-level testbench, the four-state and scan-shift benches, and behavioural models of the SRAM macros |
 | `tests/` | the case generator and the generated cases |
+| `eco/` | revision B as patches to the frozen RTL, documents and bench |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/`, `scripts/` | ORFS configuration and hooks, and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
