@@ -23,10 +23,10 @@ to a database yet, and release 1.0 is not made.
 
 ## Targets and results
 
-The figures below come from run `full-5` and its whole signoff run
-(configuration of commit 3ad7388; the repository at landing holds them), (RTL frozen at commit 56a7a3e,
-flow of commits 43182e3 to 1e82d85, see `runs/full-5.rst`) on the fixed
-outline, unless a row names another run. "Routed" is the database before
+The figures below come from run `full-5` on the fixed outline (RTL frozen
+at commit 56a7a3e, flow of commits 43182e3 to 1e82d85, see
+`runs/full-5.rst`) and its whole signoff run with the configuration of
+commit 3ad7388, unless a row names another run. "Routed" is the database before
 the ECO stage, "final" the one after it; the ECO made setup worse
 (`runs/full-5.rst`), so the routed figures are the better ones.
 
