@@ -59,3 +59,95 @@ schedule and the tile cycle count do not change.
 Note that ``u_regs.hold_tie_birth`` is a held word register crossing from
 pclk to clk, so it belongs with the other ``u_regs.hold_*`` registers
 wherever those are listed as qualified crossings.
+
+Layout ECO
+----------
+
+The layout change is made in three steps. The patched copy is synthesized
+by the flow's own synthesis stage, ``scripts/eco_patch.py`` computes the
+patch from the base's final netlist and that synthesized netlist, and
+``flow/revb_eco.tcl`` applies it to the base's routed database.
+
+Patch
+~~~~~
+
+No tool computes a functional patch, so ``eco_patch.py`` finds one by
+simulation. Both netlists are evaluated on the same random patterns
+(8,192 by default, bit-parallel, fixed seed), with primary inputs,
+register outputs and SRAM outputs as free inputs, and with register next
+states, clock-gate enables, SRAM inputs and outputs as compare points.
+Registers are matched by instance name and else by output net. The
+revision B netlist is evaluated twice, with the new registers random and
+at 0. A net whose value changes with the new registers is changed, and on
+each path from a new register the first changed net whose value at 0 is
+carried by a base net, in either polarity, becomes a substitution point.
+It takes over the loads of that base net. Each substituted net and each
+new register's inputs are copied from the revision B netlist down to nets
+whose value a base net carries.
+
+Compare points that still differ take a fix at the top of their buffer
+chain. Where the difference to the base net is itself carried by a base
+net, or is such a term gated by one new register, the fix is one or two
+cells on the base net. This is how the VERSION bits and CTRL bit 1 reach
+the APB read data. Otherwise the compare point gets its whole revision B
+cone. The patched base is simulated again and must equal revision B at
+every compare point, on the main patterns and on two further pattern sets.
+A match that the further sets tell apart is dropped and the patch computed
+again.
+
+Wide compares such as the area equality and the address decode almost
+never fire on uniform patterns, so each bus takes a pattern mode per group
+of 64 patterns (uniform, sparse, dense, low bits only, counting, or equal
+to every other bus in the same mode). Only ``scan_en`` is held at 0.
+Holding ``test_mode`` as well made the reset bypass muxes equal to the
+synchronizer outputs, and a new flop then took its reset from behind the
+bypass.
+
+The script stops when a compare point differs from the base with the new
+registers at 0 and is not declared with ``--changed`` (revision B declares
+``apb_prdata*`` for VERSION), when no patch is found, and when the patch
+adds more than 150 cells. The proof of the result is signoff's ``equiv``
+against the synthesized netlist, not the simulation.
+
+Layout
+~~~~~~
+
+``revb_eco.tcl`` reads the patch and these variables:
+
+==================  ==============================================================
+variable            contents
+==================  ==============================================================
+``ECO_IN``          the base's routed database
+``ECO_PATCH``       the patch from ``eco_patch.py``
+``ECO_OUT``         the database written
+``ECO_REPORTS``     folder for the reports
+``SRAM_VIEWS``      folder of the run-time SRAM Liberty views
+``MSER_FLOW_SDC``   ``flow/mser_flow.sdc``, with ``MSER_FUNC_SDC`` for the functional SDC
+``ECO_RCX_RULES``   extraction rules, signoff's at ss
+``ECO_SPEF_DIR``    optional, signoff's parasitics of the base, for the merge loop before
+``ECO_VERILOG``     optional, the netlist written as the flow writes ``6_final.v``
+==================  ==============================================================
+
+The new gates are named ``revb_1`` onwards and start with their revision
+B cell. Each starts at the mean position of the cells it connects to and
+then takes the nearest of the equal base nets that the patch offers. A
+base net read from farther than 80 um gets a buffer beside its driver, so
+that its own wire stays short. The new registers keep their revision B
+names and become the base's scan flops (``sdfxtp_1``, or ``sdfrtp_1`` with
+a reset). Each joins the nearest ungated leaf of its clock and is spliced
+into the scan chain behind the nearest flop of the same clock, at the pin
+that carried the chain on, so hold buffers already on the chain stay in
+front of it. Base cells left without loads are removed.
+
+Timing is repaired twice, first on placement estimates and then on an
+extraction with ``ECO_RCX_RULES`` after the first detailed route. Every
+base cell and net is dont_touch for ``repair_design`` and
+``repair_timing``, so only the new cells are sized and only the nets they
+drive are buffered. Only new cells are legalized, with every other cell
+locked, and every net whose pins changed is routed again. Antenna repair
+runs up to three rounds after each route and stops when no net violates
+beyond the base's own misses. Those misses, at SRAM inputs, take more
+diodes in every round without being mended, so they are hidden from the
+repair. The script writes the added, resized, moved and removed cells to
+``revb_eco_cells.rpt`` and stops when more than 150 cells are added,
+resized or moved.

@@ -77,3 +77,24 @@ Floorplan check
 ``scripts/check_floorplan.tcl`` failed on the placed database of run full-1,
 whose macro top edges lay 4.78 um off the 6.9 um grid, and passes on the
 placement of run full-2.
+
+ECO patch
+---------
+
+``scripts/eco_patch.py`` was run on two scratch copies of run full-4's
+``6_final.v`` against the revision B synthesized netlist, with the same
+arguments as the good run. Both stopped with exit 1:
+
+=============================================  =========================================================
+copy                                           result
+=============================================  =========================================================
+``_53412_`` changed from ``nor2_1`` to         220 compare points differ from the base with the new
+``nand2_1`` (area compare of the merge loop)   registers at 0 and are not declared as changed, first
+                                               ``u_flood.alloc[0]``
+``_53412_`` given a cell that does not exist   ``_53412_ is a sky130_fd_sc_hd__nor2_7, which is in no
+                                               Liberty file``
+=============================================  =========================================================
+
+On the good copy it found a patch of 76 gates and 4 registers that equals
+revision B at all 8,625 compare points on three sets of 8,192 patterns.
+The simulation is no proof, which is left to signoff's ``equiv``.

@@ -25,5 +25,6 @@ with the flow of bda7d6f.
 Records: ``model-flood-schedule.rst`` (the flood schedule, model only),
 ``ci-place-1.rst``, ``full-1.rst``, ``full-2.rst``, ``cts-skew.rst`` (clock
 tree tries on full-2's placement), ``full-3.rst``, ``full-4.rst``, and
-``own-checks.rst`` (each own check on a bad input). ``signoff.csv`` holds
-the figures of full-3's whole signoff run.
+``own-checks.rst`` (each own check on a bad input). ``revb-eco-full4.rst``
+records revision B as an ECO on full-4's routed database. ``signoff.csv``
+holds the figures of full-3's whole signoff run.

@@ -1,0 +1,798 @@
+# Revision B on the routed base database, from the patch of scripts/eco_patch.py
+package require json
+
+foreach name {ECO_IN ECO_PATCH ECO_OUT ECO_REPORTS SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC ECO_RCX_RULES} {
+  if { ![info exists ::env($name)] } {
+    utl::error FLW 3701 "$name is not set."
+  }
+}
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+set script_dir [file dirname [info script]]
+
+# Corners
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach lib [lsort [glob -directory $::env(SRAM_VIEWS) *.lib]] {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+
+# Design and constraints
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(MSER_FLOW_SDC)
+source $script_dir/set_rc.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Merge loop, from the survivor's area (the area compare) and from its
+# birth level (the tie rule) back into the survivor register
+proc report_merge_loop { stage } {
+  global reports
+  report_worst_slack -max -digits 3
+  set survivors [get_cells {u_flood.survivor_*}]
+  set report [open $reports/revb_merge_loop_$stage.rpt w]
+  foreach field {area birth} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -from [get_cells u_flood.survivor_${field}*] \
+      -to $survivors] 0]
+    if { $path eq "" } {
+      utl::error FLW 3714 "No path from u_flood.survivor_$field into the survivor register."
+    }
+    set slack [format %.3f [get_property $path slack]]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $report "from survivor_$field: slack $slack ns, $start to $end"
+    utl::info FLW 3702 "$stage: merge loop from survivor_$field, slack at ss $slack ns"
+  }
+  close $report
+  report_checks -path_delay max -corner slow -from [get_cells {u_flood.survivor_area* u_flood.survivor_birth*}] \
+    -to $survivors -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $reports/revb_merge_loop_$stage.rpt
+}
+
+# Merge loop before the change, on signoff's parasitics where given
+if { [info exists ::env(ECO_SPEF_DIR)] } {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+  report_merge_loop before
+}
+
+# Antenna misses of the base, which the ECO leaves as they are
+check_antennas -report_file $reports/revb_antennas_base.log
+
+# Cells before the change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+
+# Same layers and adjustments as the flow's global route
+set_routing_layers -signal met1-met5
+set_routing_layers -clock met3-met5
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3-met5 0.1
+global_route -start_incremental
+
+# Patch
+set file [open $::env(ECO_PATCH)]
+set patch [json::json2dict [read $file]]
+close $file
+
+proc base_net { name } {
+  global block
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 3703 "Net $name of the patch is not in the base database."
+  }
+  return $net
+}
+
+proc base_inst { name } {
+  global block
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 3704 "Instance $name of the patch is not in the base database."
+  }
+  return $inst
+}
+
+# Nets whose pins change, to be routed again
+set touched [dict create]
+proc touch { net } {
+  global touched
+  if { $net != "NULL" && ![$net isSpecial] } {
+    dict set touched [$net getName] $net
+  }
+}
+
+# New nets and cells
+set new_insts [dict create]
+set pin_refs {}
+proc new_net { name } {
+  global block
+  if { [$block findNet $name] != "NULL" } {
+    utl::error FLW 3705 "Net $name of the patch already exists."
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+proc new_inst { master_name name } {
+  global block db new_insts
+  set master [$db findMaster $master_name]
+  if { $master == "NULL" } {
+    utl::error FLW 3706 "Cell $master_name is not in the libraries."
+  }
+  if { [$block findInst $name] != "NULL" } {
+    utl::error FLW 3707 "Instance $name of the patch already exists."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  dict set new_insts $name $inst
+  return $inst
+}
+
+foreach register [dict get $patch registers] {
+  set inst [new_inst [dict get $register master] [dict get $register name]]
+  [$inst findITerm Q] connect [new_net [dict get $register q]]
+  foreach {pin reference} [dict get $register inputs] {
+    lappend pin_refs [list $inst $pin $reference]
+  }
+}
+foreach cell [dict get $patch cells] {
+  set inst [new_inst [dict get $cell master] [dict get $cell name]]
+  set output [dict get $cell output]
+  [$inst findITerm [dict get $output pin]] connect [new_net [dict get $output net]]
+  foreach {pin reference} [dict get $cell inputs] {
+    lappend pin_refs [list $inst $pin $reference]
+  }
+}
+
+# Moved loads, checked against the netlist that the patch was computed from
+set substitution_loads {}
+foreach substitution [dict get $patch substitutions] {
+  set replaced [base_net [dict get $substitution replaces]]
+  set target [base_net [dict get [dict get $substitution net] patch]]
+  foreach load [dict get $substitution loads] {
+    lassign $load inst_name pin
+    set iterm [[base_inst $inst_name] findITerm $pin]
+    if { $iterm == "NULL" || [$iterm getNet] != $replaced } {
+      utl::error FLW 3708 "$inst_name/$pin is not on [$replaced getName], so the patch is for another netlist."
+    }
+    lappend substitution_loads [list $iterm $target]
+  }
+}
+
+# Places
+# A new cell starts at the mean of the base cells it connects to and of
+# the new cells beside it, and then takes the nearest of the equal base nets
+# that the patch offers for each input.
+proc net_location { net } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend points [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xCenter] [$box yCenter]]
+  }
+  return [lindex $points 0]
+}
+
+proc distance { a b } {
+  expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
+}
+
+set anchors [dict create]
+set neighbours [dict create]
+foreach ref $pin_refs {
+  lassign $ref inst pin reference
+  set name [$inst getName]
+  if { [dict exists $reference base] } {
+    set location [net_location [base_net [lindex [dict get $reference base] 0]]]
+    if { $location ne "" } {
+      dict lappend anchors $name $location
+    }
+  } else {
+    set driver [[base_net [dict get $reference patch]] getFirstOutput]
+    if { $driver != "NULL" } {
+      dict lappend neighbours $name [[$driver getInst] getName]
+      dict lappend neighbours [[$driver getInst] getName] $name
+    }
+  }
+}
+foreach load $substitution_loads {
+  lassign $load iterm target
+  set driver [[$target getFirstOutput] getInst]
+  dict lappend anchors [$driver getName] [[$iterm getInst] getLocation]
+}
+
+set places [dict create]
+dict for {name inst} $new_insts {
+  dict set places $name [expr { [dict exists $anchors $name] ? [lindex [dict get $anchors $name] 0] : [list 0 0] }]
+}
+for { set sweep 0 } { $sweep < 30 } { incr sweep } {
+  dict for {name inst} $new_insts {
+    set points [expr { [dict exists $anchors $name] ? [dict get $anchors $name] : {} }]
+    if { [dict exists $neighbours $name] } {
+      foreach neighbour [dict get $neighbours $name] {
+        lappend points [dict get $places $neighbour]
+      }
+    }
+    if { [llength $points] > 0 } {
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr { $x + [lindex $point 0] }]
+        set y [expr { $y + [lindex $point 1] }]
+      }
+      dict set places $name [list [expr { $x / [llength $points] }] [expr { $y / [llength $points] }]]
+    }
+  }
+}
+
+# Inputs
+set patch_inputs {}
+foreach ref $pin_refs {
+  lassign $ref inst pin reference
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" } {
+    utl::error FLW 3709 "[$inst getName] has no pin $pin."
+  }
+  if { [dict exists $reference patch] } {
+    $iterm connect [base_net [dict get $reference patch]]
+    continue
+  }
+  set place [dict get $places [$inst getName]]
+  set best "NULL"
+  foreach name [dict get $reference base] {
+    set net [base_net $name]
+    set location [net_location $net]
+    if { $location eq "" } {
+      continue
+    }
+    if { $best == "NULL" || [distance $place $location] < $best_distance } {
+      set best $net
+      set best_distance [distance $place $location]
+    }
+  }
+  if { $best == "NULL" } {
+    utl::error FLW 3710 "No driven net for [$inst getName]/$pin."
+  }
+  $iterm connect $best
+  touch $best
+  lappend patch_inputs [list $iterm $best]
+}
+dict for {name inst} $new_insts {
+  $inst setLocation {*}[dict get $places $name]
+  $inst setPlacementStatus PLACED
+}
+
+# Loads of the replaced nets
+foreach load $substitution_loads {
+  lassign $load iterm target
+  touch [$iterm getNet]
+  $iterm connect $target
+}
+
+# Base cells without loads
+proc real_sinks { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]] } {
+      incr sinks
+    }
+  }
+  return [expr { $sinks + [llength [$net getBTerms]] }]
+}
+
+set removed {}
+set candidates {}
+foreach substitution [dict get $patch substitutions] {
+  set driver [[base_net [dict get $substitution replaces]] getFirstOutput]
+  if { $driver != "NULL" } {
+    lappend candidates [[$driver getInst] getName]
+  }
+}
+while { [llength $candidates] > 0 } {
+  set name [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || [dict exists $new_insts $name] } {
+    continue
+  }
+  set outputs {}
+  set inputs {}
+  set dead 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      lappend outputs $net
+      if { [real_sinks $net] > 0 } {
+        set dead 0
+      }
+    } elseif { [$iterm isInputSignal] } {
+      lappend inputs $net
+    }
+  }
+  if { !$dead || [llength $outputs] == 0 } {
+    continue
+  }
+  foreach net $outputs {
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { $load != $inst } {
+        lappend removed [$load getName]
+        odb::dbInst_destroy $load
+      }
+    }
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+  lappend removed $name
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    touch $net
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" } {
+      lappend candidates [[$driver getInst] getName]
+    }
+  }
+}
+
+# The patch lists what loses its loads with the first of each choice of
+# equal nets, so a nearer choice can keep a buffer that it lists.
+set expected [dict get $patch removed]
+foreach name $removed {
+  if { ![string match *diode* $name] && [lsearch -exact $expected $name] < 0 } {
+    utl::error FLW 3711 "$name lost its loads, which the patch does not expect."
+  }
+}
+utl::info FLW 3712 "[dict size $new_insts] cells added, [llength $substitution_loads] loads moved,\
+  [llength $removed] cells removed."
+
+# Only the new cells move
+proc place_new_cells {} {
+  global block before script_dir
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  source $script_dir/tie_padding.tcl
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+place_new_cells
+
+# Far inputs
+# A base net that a new cell reads from farther than 80 um gets a buffer
+# beside its driver. Its own wire then stays short, and the long wire is a
+# new net, which repair below may size and split.
+set far_loads [dict create]
+foreach input $patch_inputs {
+  lassign $input iterm net
+  set source [net_location $net]
+  if { [distance $source [[$iterm getInst] getLocation]] > [ord::microns_to_dbu 80] } {
+    dict lappend far_loads [$net getName] $iterm
+  }
+}
+set far_count 0
+dict for {name iterms} $far_loads {
+  incr far_count
+  set source [net_location [$block findNet $name]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [lmap iterm $iterms { $iterm getName / }] \
+    -location [lmap value $source { ord::dbu_to_microns $value }] \
+    -buffer_name revb_input_buffer_$far_count -net_name revb_input_net_$far_count
+}
+utl::info FLW 3723 "$far_count base nets read from farther than 80 um get a buffer."
+place_new_cells
+
+# Clock leaves
+# A leaf is a net that clocks flops directly and goes back to its port
+# through buffers alone, so gated branches are left out.
+proc ungated_root { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![regexp {__(clk)?(buf|inv)_|__clkdlybuf} [[$inst getMaster] getName]] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] != "NULL" } {
+      incr flops
+    }
+  }
+  if { $flops > 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" } {
+      lappend leaves [list $net [ungated_root $net] [[$driver getInst] getLocation]]
+    }
+  }
+}
+
+# Scan chains
+# Each new flop is spliced in behind the nearest flop of its clock, at the
+# pin that carried the chain on, after any hold buffers. A flop whose Q
+# feeds only the D of one other flop (a synchronizer's first stage) keeps
+# its chain neighbour.
+source $script_dir/scan_common.tcl
+
+proc chain_next { flop } {
+  set nets [list [[$flop findITerm Q] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [sink_iterms $net] {
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if { [[$iterm getMTerm] getName] eq "SCD" } {
+        return $iterm
+      }
+      if { $output != "NULL" && [$output getNet] != "NULL" } {
+        if { [llength [[$output getNet] getBTerms]] > 0 && [string match scan_out* [[lindex [[$output getNet] getBTerms] 0] getName]] } {
+          return $iterm
+        }
+        if { [regexp {__(buf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]] } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+proc chain_of { flop } {
+  set position 0
+  for { set steps 0 } { $steps < 20000 } { incr steps } {
+    set net [[$flop findITerm SCD] getNet]
+    while { 1 } {
+      foreach bterm [$net getBTerms] {
+        if { [regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain] } {
+          return [list $chain $position]
+        }
+      }
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        return {}
+      }
+      set inst [$driver getInst]
+      if { [$inst findITerm SCD] != "NULL" } {
+        set flop $inst
+        incr position
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return {}
+}
+
+proc synchronizer_stage { flop } {
+  set sinks [sink_iterms [[$flop findITerm Q] getNet]]
+  set data 0
+  foreach iterm $sinks {
+    if { [[$iterm getMTerm] getName] eq "D" } {
+      incr data
+    }
+  }
+  return [expr { $data == 1 && [llength $sinks] <= 2 }]
+}
+
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_report {}
+foreach register [dict get $patch registers] {
+  set inst [dict get $new_insts [dict get $register name]]
+  set clock [dict get $register clock]
+  set location [$inst getLocation]
+
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net root driver_location
+    if { $root eq $clock && ($best eq "" || [distance $location $driver_location] < $best_distance) } {
+      set best $net
+      set best_distance [distance $location $driver_location]
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 3715 "No leaf of $clock for [$inst getName]."
+  }
+  [$inst findITerm CLK] connect $best
+  touch $best
+
+  set neighbour "NULL"
+  foreach flop [$block getInsts] {
+    if { [$flop findITerm SCD] == "NULL" || $flop == $inst || [dict exists $new_insts [$flop getName]] } {
+      continue
+    }
+    set flop_clock [ungated_root [[$flop findITerm CLK] getNet]]
+    if { $flop_clock eq "" } {
+      set flop_clock [clock_root [[$flop findITerm CLK] getNet]]
+    }
+    if { $flop_clock ne $clock } {
+      continue
+    }
+    set gap [distance $location [$flop getLocation]]
+    if { $neighbour == "NULL" || $gap < $neighbour_distance } {
+      if { ![synchronizer_stage $flop] && [chain_next $flop] != "NULL" } {
+        set neighbour $flop
+        set neighbour_distance $gap
+      }
+    }
+  }
+  if { $neighbour == "NULL" } {
+    utl::error FLW 3716 "No scan flop on $clock near [$inst getName]."
+  }
+  set chain [chain_of $neighbour]
+  if { [llength $chain] == 0 } {
+    utl::error FLW 3717 "[$neighbour getName] is on no scan chain."
+  }
+  set continuation [chain_next $neighbour]
+  set carried [$continuation getNet]
+  [$inst findITerm SCD] connect $carried
+  [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+  touch $carried
+  touch [[$neighbour findITerm SCE] getNet]
+  $continuation connect [[$inst findITerm Q] getNet]
+  lappend scan_report [list [$inst getName] $clock [$best getName] [lindex $chain 0] [expr { [lindex $chain 1] + 1 }] \
+    [$neighbour getName] [[$continuation getInst] getName]]
+  utl::info FLW 3718 "[$inst getName]: leaf [$best getName], chain [lindex $chain 0] after [$neighbour getName]"
+}
+
+# Repair of the new logic
+# The patch's cells keep their revision B sizes and sit up to 600 um from
+# their loads, which left slews of several ns and paths 4 ns longer than
+# the base's. Only the nets that new cells drive are free for repair, and
+# every other net and cell is dont_touch. repair_design may also free the
+# base cells on those nets, because it buffers before them and resizes only
+# drivers, while repair_timing would resize them.
+proc free_new_logic { with_loads } {
+  global block before
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] } {
+      continue
+    }
+    unset_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || ![$iterm isOutputSignal] } {
+        continue
+      }
+      unset_dont_touch [get_nets [$net getName]]
+      if { $with_loads } {
+        foreach pin [$net getITerms] {
+          unset_dont_touch [get_cells [[$pin getInst] getName]]
+        }
+      }
+    }
+  }
+}
+
+proc repair_new_logic { margin } {
+  free_new_logic 1
+  repair_design
+  free_new_logic 0
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+}
+
+# The placement estimates read up to 3.6 ns better than the extraction on
+# the patch's long nets (run full-4), so the first repair aims 1 ns beyond
+# zero. The second works on extracted parasitics, but the nets that it
+# changes are estimated again, and on full-4 it ended 0.6 ns short with a
+# margin of 0.05 ns, so it aims 0.7 ns beyond zero.
+estimate_parasitics -placement
+repair_new_logic 1.0
+place_new_cells
+
+# Wires of the changed nets
+proc destroy_wires { cells } {
+  global block touched
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  set touched [dict create]
+  utl::info FLW 3719 "$count routed nets lose their wires."
+}
+
+set placed [dict create]
+dict for {name state} $before {
+  dict set placed $name [lrange $state 0 1]
+}
+destroy_wires $placed
+global_connect
+global_route -end_incremental
+
+# Routing and antennas
+# The base keeps antenna misses of its own at SRAM inputs, where diodes do
+# not help (GRT-0243) and each round would add more. Those nets are made
+# special for the repair, which skips them.
+proc antenna_nets { report } {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^Net: (\S+)} $line -> name] } {
+      lappend nets $name
+    }
+  }
+  close $file
+  return $nets
+}
+
+set base_antennas [antenna_nets $reports/revb_antennas_base.log]
+set route_args [list -output_drc $reports/revb_route_drc.rpt -verbose 1]
+proc route { stage } {
+  global block reports route_args base_antennas
+  detailed_route {*}$route_args
+  for { set round 1 } { $round <= 3 } { incr round } {
+    check_antennas -report_file $reports/revb_antennas_${stage}_$round.log
+    set hidden {}
+    set own 0
+    foreach name [antenna_nets $reports/revb_antennas_${stage}_$round.log] {
+      if { $name ni $base_antennas } {
+        incr own
+      } else {
+        lappend hidden [$block findNet $name]
+      }
+    }
+    utl::info FLW 3722 "$stage, antenna round $round: $own nets violate, and [llength $hidden] violations of the base\
+      are left as they were."
+    if { $own == 0 } {
+      break
+    }
+    foreach net $hidden {
+      $net setSpecial
+    }
+    repair_antennas
+    foreach net $hidden {
+      $net clearSpecial
+    }
+    detailed_route {*}$route_args
+  }
+}
+route first
+
+# Second round on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $reports/revb_routed.spef
+read_spef -corner slow $reports/revb_routed.spef
+report_merge_loop routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_new_logic 0.7
+place_new_cells
+destroy_wires $placed
+global_connect
+global_route -end_incremental
+route second
+check_antennas -report_file $reports/revb_antennas.log
+
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement -verbose
+
+# Cells added, resized, moved and removed, fill aside
+set changes [dict create added {} resized {} moved {} removed {}]
+set after [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set after $name 1
+  if { [string match sky130_fd_sc_hd__fill_* $master] } {
+    continue
+  }
+  if { ![dict exists $before $name] } {
+    dict lappend changes added $name
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location old_orient
+  if { $master ne $old_master } {
+    dict lappend changes resized $name
+  }
+  if { [$inst getLocation] ne $old_location || [$inst getOrient] ne $old_orient } {
+    dict lappend changes moved $name
+  }
+}
+dict for {name state} $before {
+  if { ![dict exists $after $name] && ![string match sky130_fd_sc_hd__fill_* [lindex $state 0]] } {
+    dict lappend changes removed $name
+  }
+}
+set report [open $reports/revb_eco_cells.rpt w]
+foreach kind {added resized moved removed} {
+  puts $report "$kind [llength [dict get $changes $kind]]"
+}
+foreach kind {added resized moved removed} {
+  foreach name [lsort [dict get $changes $kind]] {
+    puts $report "$kind $name"
+  }
+}
+foreach entry $scan_report {
+  lassign $entry name clock leaf chain position neighbour next
+  puts $report "register $name clock $clock leaf $leaf chain $chain position $position after $neighbour before $next"
+}
+close $report
+set edited [expr { [llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]] }]
+utl::info FLW 3720 "[llength [dict get $changes added]] cells added, [llength [dict get $changes resized]] resized,\
+  [llength [dict get $changes moved]] moved, [llength [dict get $changes removed]] removed."
+if { $edited > 150 } {
+  utl::error FLW 3721 "$edited cells added, resized or moved, more than 150."
+}
+
+# The second round's extraction stays out of the database, whose
+# parasitics signoff extracts itself.
+$block destroyParasitics [$block getNets]
+write_db $::env(ECO_OUT)
+# Netlist without fill, taps and other cells that have no signal pin
+if { [info exists ::env(ECO_VERILOG)] } {
+  set physical_only {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if { [llength [lmap mterm [$master getMTerms] { if { [$mterm getSigType] ne "SIGNAL" } continue; set mterm }]] == 0 } {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $::env(ECO_VERILOG)
+}
+
+# Merge loop after the change, extracted with the rules that signoff uses at ss
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $reports/revb_eco.spef
+read_spef -corner slow $reports/revb_eco.spef
+read_spef -corner fast $reports/revb_eco.spef
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_merge_loop after
