@@ -29,5 +29,6 @@ Records: ``model-flood-schedule.rst`` (the flood schedule, model only),
 ``ci-place-1.rst``, ``full-1.rst``, ``full-2.rst``, ``cts-skew.rst`` (clock
 tree tries on full-2's placement), ``full-3.rst``, ``full-4.rst``, and
 ``own-checks.rst`` (each own check on a bad input), ``flow-gap.rst``
-(flow against signoff), ``eco-4.rst`` and ``full-5.rst``. ``signoff.csv`` holds
-the figures of full-3's whole signoff run.
+(flow against signoff), ``eco-4.rst``, ``full-5.rst`` and
+``revb-eco-full4.rst`` (revision B as an ECO on full-4's routed database).
+``signoff.csv`` holds the figures of full-3's whole signoff run.
