@@ -18,8 +18,8 @@ in the middle.
 
 **Nothing is signed off.** Only a whole `signoff run signoff/mser.toml`
 that ends in SIGNOFF PASS is, and every whole run so far ends in SIGNOFF
-FAIL with the misses listed in `signoff/pending`. Revision B is not built
-to a database yet, and release 1.0 is not made.
+FAIL with the misses listed in `signoff/pending`. Revision B exists only as an
+ECO on run full-4 without a signoff run, and release 1.0 is not made.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ the ECO stage, "final" the one after it; the ECO made setup worse
 | mutants | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | full-5 whole signoff run |
 | scan | eight chains, chain 7 on pclk | 6,711 flops on eight chains (128 on pclk) at placement; shift simulated on full-3 | floorplan check, `make scan-shift` |
 | four-state | no unknown control output after reset | none | `make four-state` |
-| revision B | tie to the older birth, CTRL bit 1 | patched RTL passes its bench (17 runs, by hand); no database | `eco/` |
+| revision B | tie to the older birth, CTRL bit 1 | patched RTL passes its bench (17 runs, by hand); ECO on full-4: 108 cells added, setup -1.00 ns (estimate), no signoff run | `eco/`, `runs/revb-eco-full4.rst` |
 
 The whole signoff run on full-5's final database (commit 1e82d85's
 configuration, 1,301 s at 6 cores) ended in SIGNOFF FAIL: 25 checks pass,
@@ -99,8 +99,14 @@ Open, each with its figure in `signoff/pending`:
   three tries);
 - revision B: its RTL, document and bench patches are in `eco/` and the
   revision B bench passes 17 of 17 runs on the patched RTL (Verilator, run
-  by hand, not by signoff), but the functional ECO on the routed base, its
-  signoff run and the hand-off views of the final databases are not done;
+  by hand, not by signoff). The functional ECO (`scripts/eco_patch.py`,
+  `flow/revb_eco.tcl`) ran once on full-4's routed database: 108 cells
+  added, none resized or moved, 24 removed, the new flops on clock leaves
+  and scan chains 7, 2 and 3; setup at ss went from -0.65 to -1.00 ns
+  (estimated extraction), because the birth compare reaches the union's
+  win signal 0.75 ns later (`runs/revb-eco-full4.rst`). It is not wired into
+  `make`, and it has had no signoff run, no run on full-5, and no hand-off
+  views;
 - a difference from the specification in the frozen RTL, described below.
 
 The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
