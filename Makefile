@@ -156,7 +156,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.digest $(STAMPS)/eco_parasitics.done
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_IN=$(FLOW_BUILD)/routed.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 		ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/mser/eco \
-		SRAM_VIEWS=$(FLOW_BUILD)/views run
+		ECO_RCX_RULES=$(FINAL_RCX_RULES) SRAM_VIEWS=$(FLOW_BUILD)/views run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco RCX_RULES=$(FINAL_RCX_RULES) do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb

@@ -4,7 +4,7 @@
 # mended on the routed layout: only new and resized cells are placed, the
 # nets they touch are routed again, and every other wire stays.
 
-foreach name {ECO_IN ECO_OUT ECO_SPEF_DIR ECO_REPORTS SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC} {
+foreach name {ECO_IN ECO_OUT ECO_SPEF_DIR ECO_REPORTS ECO_RCX_RULES SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC} {
   if { ![info exists ::env($name)] } {
     utl::error FLW 3601 "$name is not set."
   }
@@ -47,85 +47,178 @@ report_state "start"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/eco_start_setup.rpt
 
-# Cells before repair
 set block [ord::get_db_block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+set eco_dir [file dirname [info script]]
+
+# Registers on branch nets
+# The tree can leave a register on a net that also feeds clock buffers far
+# apart (full-5: u_loader.beat_data[6] at 205 ps of clock slew at tt, on a
+# 550 um branch). Such a register moves to the nearest leaf buffer on that net.
+proc register_clock_pin { iterm } {
+  set master [[$iterm getInst] getMaster]
+  expr { [$master getType] eq "CORE" && [[$iterm getMTerm] getSigType] eq "CLOCK"
+         && ![string match *dlclkp* [$master getName]] }
 }
 
-remove_fillers
-global_route -start_incremental
-
-# Repair
-# Slew and capacitance first, then setup and hold at a small margin, since
-# the parasitics are signoff's own. On run full-4 an ECO that could also
-# remove and clone buffers read -0.09 ns on the old wires and -0.88 ns once
-# routed again: a nor2_8 left to drive 172 fF alone. On run full-5 a
-# split-load buf_1 from the same repair drove 150 fF at 2.65 ns of slew
-# once routed. Setup repair therefore only sizes gates.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
-repair_timing -hold -hold_margin 0.05
-report_state "repaired"
-
-# Placement
-# Resized cells rarely fit between locked neighbours (full-4: cells moved
-# up to 216 um), so the legalizer may shift neighbours too.
-set locations_before [dict create]
-foreach inst [$block getInsts] {
-  dict set locations_before [$inst getName] [$inst getLocation]
-}
-source [file join [file dirname [info script]] tie_padding.tcl]
-detailed_placement
-check_placement -verbose
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]
-       || ![dict exists $locations_before $name] || [dict get $locations_before $name] ne [$inst getLocation] } {
-    lappend changed $inst
+proc leaf_buffer_output { inst } {
+  if { ![string match *clkbuf* [[$inst getMaster] getName]] } {
+    return ""
   }
-}
-
-# Wires of the touched nets
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
+  set net [[$inst findITerm X] getNet]
+  if { $net == "NULL" } {
+    return ""
+  }
+  foreach load [$net getITerms] {
+    if { [register_clock_pin $load] } {
+      return $net
     }
   }
+  return ""
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 3603 "[llength $changed] cells added, resized or moved, [dict size $nets] nets to route again."
-global_connect
-global_route -end_incremental
 
-# Routing
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+proc move_branch_registers {} {
+  global block
+  set clock_moves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [register_clock_pin $iterm] } {
+        lappend registers $iterm
+      } elseif { [set leaf_net [leaf_buffer_output [$iterm getInst]]] ne "" } {
+        lappend leaves [list [$iterm getInst] $leaf_net]
+      }
+    }
+    if { [llength $leaves] == 0 } {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best_distance -1
+      foreach leaf $leaves {
+        lassign $leaf buffer leaf_net
+        lassign [$buffer getLocation] leaf_x leaf_y
+        set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set best_distance $distance
+          set best_net $leaf_net
+        }
+      }
+      utl::info FLW 3605 "[[$iterm getInst] getName] moves from [$net getName] to [$best_net getName], [expr { $best_distance / 1000.0 }] um away."
+      $iterm disconnect
+      $iterm connect $best_net
+      lappend clock_moves $net $best_net
+    }
+  }
+  return $clock_moves
+}
+
+# One round: repair, legalize, reroute what changed
+# Setup repair only sizes gates. On run full-4 an ECO that could also remove
+# and clone buffers read -0.09 ns on the old wires and -0.88 ns once routed
+# again (a nor2_8 left to drive 172 fF alone), and on run full-5 a
+# split-load buf_1 drove 150 fF at 2.65 ns of slew once routed.
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
-for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
-  repair_antennas
+
+proc eco_round { round } {
+  global block reports route_args eco_dir
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set moved_nets {}
+  if { $round == 1 } {
+    set moved_nets [move_branch_registers]
+  }
+
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  repair_timing -hold -hold_margin 0.05
+  report_state "repaired_$round"
+
+  # Resized cells rarely fit between locked neighbours (full-4: cells moved
+  # up to 216 um), so the legalizer may shift neighbours too.
+  source [file join $eco_dir tie_padding.tcl]
+  detailed_placement
+  check_placement -verbose
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name]
+         || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      lappend changed $inst
+    }
+  }
+
+  set nets [dict create]
+  foreach net $moved_nets {
+    dict set nets [$net getName] $net
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 3603 "round $round: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again."
+  global_connect
+  global_route -end_incremental
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route {*}$route_args
+  for { set pass 1 } { $pass <= 3 && [check_antennas] } { incr pass } {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
+
+# Extraction with signoff's rules at ss
+# It read within 5 ps of signoff's setup on run full-4 (revision B record).
+proc read_extraction { round } {
+  global reports
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $reports/eco_routed_$round.spef
+  read_spef -corner slow $reports/eco_routed_$round.spef
+  read_spef -corner fast $reports/eco_routed_$round.spef
+  report_state "routed_$round"
+}
+
+define_process_corner -ext_model_index 0 X
+eco_round 1
+read_extraction 1
+
+# A second round when the first leaves misses on its new wires. The fast
+# corner then times on the maximum extraction, which only adds margin to
+# hold repair.
+if { [sta::worst_slack_cmd max] < 0 } {
+  eco_round 2
+  read_extraction 2
 }
 check_antennas -report_file $reports/eco_antennas.log
 
 filler_placement [list {*}$::env(FILL_CELLS)]
 global_connect
 check_placement -verbose
-
-# Figures on estimated parasitics for the rerouted nets
-report_state "routed"
 write_db $::env(ECO_OUT)
