@@ -177,7 +177,7 @@ REVB_PATCHES = eco/revb_rtl.patch eco/revb_doc.patch eco/revb_tb.patch
 REVB_RTL = $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(MSER_RTL))
 
 $(REVB_BUILD)/stamps/src.digest: FORCE
-	$(call write_digest,$(REVB_PATCHES) $(MSER_RTL) tb/mser_tb.v doc/plan.rst doc/interface.rst,)
+	$(call write_digest,$(REVB_PATCHES) $(MSER_RTL) tb/mser_tb.v doc/plan.rst doc/interface.rst,true)
 
 $(REVB_BUILD)/stamps/src.done: $(REVB_BUILD)/stamps/src.digest
 	rm -rf $(REVB_SRC)
@@ -194,6 +194,64 @@ $(REVB_BUILD)/synth.v: $(REVB_BUILD)/stamps/src.done FORCE
 .PHONY: revb-src revb-synth
 revb-src: $(REVB_BUILD)/stamps/src.done
 revb-synth: $(REVB_BUILD)/synth.v
+
+# Patch from the base's final netlist to the revision B netlist
+# The stages below hash the base files themselves, so a newer base final
+# database redoes them even where the base's own stamps were marked.
+REVB_PATCH = $(FLOW_BUILD)/revb_patch.json
+PATCH_LIBERTY = $(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+PATCH_MACRO_LIBERTY = $(filter %.lib,$(SRAM_VIEWS))
+
+$(STAMPS)/revb_patch.digest: FORCE $(STAMPS)/eco.done $(REVB_BUILD)/synth.v
+	$(call write_digest,scripts/eco_patch.py $(ECO_RESULTS)/6_final.v $(REVB_BUILD)/synth.v $(PATCH_LIBERTY) $(PATCH_MACRO_LIBERTY),\
+		python3 --version)
+
+$(STAMPS)/revb_patch.done: $(STAMPS)/revb_patch.digest
+	rm -f $(REVB_PATCH)
+	python3 -B scripts/eco_patch.py --base $(ECO_RESULTS)/6_final.v --revised $(REVB_BUILD)/synth.v \
+		--liberty $(PATCH_LIBERTY) --macro-liberty $(PATCH_MACRO_LIBERTY) \
+		--hold scan_en=0 --exclude-output 'scan_out*' --changed 'apb_prdata*' --out $(REVB_PATCH) | tee $(FLOW_BUILD)/revb_patch.log
+	test -f $(REVB_PATCH)
+	touch $@
+
+# Parasitics of the base's final database, for the merge loop before the change
+REVB_PARASITICS = $(FLOW_BUILD)/revb_signoff
+
+$(STAMPS)/revb_parasitics.digest: FORCE $(STAMPS)/eco.done
+	$(call write_digest,$(FLOW_BUILD)/final.odb,true)
+
+$(STAMPS)/revb_parasitics.done: $(STAMPS)/revb_parasitics.digest
+	$(SIGNOFF) --only parasitics -j 4 --out $(REVB_PARASITICS)
+	touch $@
+
+# Layout ECO, written as the fill stage of the flow variant revb
+REVB_RESULTS = $(FLOW_BUILD)/results/sky130hd/mser/revb
+REVB_REPORTS = $(FLOW_BUILD)/reports/sky130hd/mser/revb
+
+$(STAMPS)/revb.digest: FORCE $(STAMPS)/revb_patch.done $(STAMPS)/revb_parasitics.done
+	$(call write_digest,flow/revb_eco.tcl flow/tie_padding.tcl flow/scan_common.tcl flow/set_rc.tcl \
+		flow/mser_flow.sdc $(MSER_FUNC_SDC) $(FINAL_RCX_RULES) $(PATCH_MACRO_LIBERTY) \
+		$(FLOW_BUILD)/final.odb $(ECO_RESULTS)/6_final.sdc $(REVB_PATCH) \
+		$(REVB_PARASITICS)/parasitics/ss_100C_1v60.spef $(REVB_PARASITICS)/parasitics/ff_n40C_1v95.spef,\
+		$(call config_section,Corners|Finishing); openroad -version)
+
+$(STAMPS)/revb.done: $(STAMPS)/revb.digest
+	rm -rf $(REVB_RESULTS)
+	mkdir -p $(REVB_RESULTS)
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/
+	$(ORFS) FLOW_VARIANT=revb RUN_SCRIPT=flow/revb_eco.tcl RUN_LOG_NAME_STEM=revb_eco \
+		ECO_IN=$(FLOW_BUILD)/final.odb ECO_PATCH=$(REVB_PATCH) ECO_OUT=$(REVB_RESULTS)/6_1_fill.odb \
+		ECO_SPEF_DIR=$(REVB_PARASITICS)/parasitics ECO_REPORTS=$(REVB_REPORTS) \
+		ECO_RCX_RULES=$(FINAL_RCX_RULES) SRAM_VIEWS=$(FLOW_BUILD)/views run
+	test -f $(REVB_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=revb RCX_RULES=$(FINAL_RCX_RULES) do-6_final.sdc do-6_report do-gds
+	cp $(REVB_RESULTS)/6_final.odb $(FLOW_BUILD)/revb.odb
+	cp $(REVB_RESULTS)/6_final.gds $(FLOW_BUILD)/revb.gds
+	touch $@
+
+.PHONY: revb revb-patch
+revb-patch: $(STAMPS)/revb_patch.done
+revb: $(STAMPS)/revb.done
 
 # Hand-off views for chip integration. Each corner's timing model is written
 # in a session of its own, because with both corners loaded the fast model
@@ -260,11 +318,23 @@ early: $(STAMPS)/place_gp.done
 ci: model-test function four-state ci-place early
 
 # The project's own checks run after signoff, whose parasitics the skew
-# check reads, and all of them run even when one fails.
+# check reads, and all of them run even when one fails. Revision B follows
+# the base, and its layout is built there, so that a failing ECO does not
+# stop the base's checks.
+SIGNOFF_REVB = signoff run signoff/mser_revb.toml
+
+.PHONY: signoff-revb
 signoff: $(STAMPS)/eco.done
 	status=0; \
 	$(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-revb || status=1; \
+	exit $$status
+
+signoff-revb: $(STAMPS)/revb.done
+	status=0; \
+	$(SIGNOFF_REVB) -j 8 || status=1; \
+	$(MAKE) -k own-checks-revb || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

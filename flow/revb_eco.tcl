@@ -25,6 +25,7 @@ read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(MSER_FLOW_SDC)
 source $script_dir/set_rc.tcl
+set_dont_use [list {*}$::env(DONT_USE_CELLS)]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -762,6 +763,25 @@ foreach kind {added resized moved removed} {
 foreach entry $scan_report {
   lassign $entry name clock leaf chain position neighbour next
   puts $report "register $name clock $clock leaf $leaf chain $chain position $position after $neighbour before $next"
+}
+
+# Fill that changed
+# The new fill takes the base's names where a gap is unchanged, so only the
+# gaps beside new and removed cells differ. signoff's frozen check counts a
+# base fill cell that is gone or has another master or place.
+dict for {name state} $before {
+  if { ![string match sky130_fd_sc_hd__fill_* [lindex $state 0]] } {
+    continue
+  }
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || [[$inst getMaster] getName] ne [lindex $state 0] || [$inst getLocation] ne [lindex $state 1] } {
+    puts $report "fill_changed $name"
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]] && ![dict exists $before [$inst getName]] } {
+    puts $report "fill_added [$inst getName]"
+  }
 }
 close $report
 set edited [expr { [llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]] }]
