@@ -24,15 +24,51 @@ file                   contents
 Applying the patches
 --------------------
 
-make copies the repository tree into ``build/revb`` and applies each patch
-there with ``patch -p1``, so ``rtl/`` and ``doc/`` of the checkout stay at
-the base. The revision B flow, bench and checks then run on that copy.
+make copies ``rtl/``, ``tb/`` and ``doc/`` into ``build/revb/src`` and
+applies each patch there with ``patch -p1``, so the checkout stays at the
+base. The revision B synthesis, bench and checks then run on that copy.
 By hand the same step is::
 
     mkdir -p build/revb
     git archive HEAD | tar -x -C build/revb
     patch -d build/revb -p1 < eco/revb_rtl.patch
     patch -d build/revb -p1 < eco/revb_doc.patch
+
+Make targets
+------------
+
+Revision B is built on the base's final database (``build/mser/final.odb``,
+after the base's own ECO stage) by these targets:
+
+======================  ===================================================================
+target                  what it does
+======================  ===================================================================
+``make revb-synth``     patched sources in ``build/revb/src`` and their synthesis
+                        (``build/revb/synth.v``)
+``make revb-patch``     ``eco_patch.py`` on the eco variant's ``6_final.v`` and
+                        ``build/revb/synth.v``, written to ``build/mser/revb_patch.json``
+``make revb``           signoff's parasitics of the base's final database, then
+                        ``revb_eco.tcl`` as the fill stage of the flow variant ``revb``,
+                        its final report and GDS, copied to ``build/mser/revb.odb`` and
+                        ``build/mser/revb.gds``
+``make signoff-revb``   ``signoff run signoff/mser_revb.toml`` and the own checks on the
+                        revision B database (``own-checks-revb``)
+``make signoff``        the base's signoff and own checks, then ``signoff-revb``
+======================  ===================================================================
+
+Each stage keeps a digest of what it reads in ``build/mser/stamps``: the
+scripts, the patched netlist, the base's final netlist and database, the
+patch and the base's parasitics. A stage runs again only when that content
+changes, so copying a newer base final database into the build folder
+redoes the patch and the layout even where the base's own stamps are left
+as they are. ``make signoff`` runs every step when an earlier one fails
+and returns one status at the end.
+
+The [frozen] exceptions of ``signoff/mser_revb.toml`` name the cells that
+the layout ECO removed and the fill cells that it changed, as listed in
+``build/mser/reports/sky130hd/mser/revb/revb_eco_cells.rpt`` (lines
+``removed`` and ``fill_changed``). Those names follow the base database, so
+after a run on another base the lists must be taken from that report again.
 
 RTL change
 ----------

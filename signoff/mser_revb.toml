@@ -14,8 +14,38 @@ gds = "build/mser/revb.gds"
 [frozen]
 start = "build/mser/final.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-except = ["revb_*"]
-reason = "the ECO's own cells: the revision B flops, the compare and read-mux gates of the patch, and buffers the ECO adds; every other cell keeps its place and the clock tree its cells and sinks but the new flops'"
+except = [
+  # New registers, each on an existing clock leaf and spliced into a scan chain
+  "u_flood.tie_birth$_DFFE_PP_",
+  "u_regs.cfg_tie_birth$_DFFE_PN0P_",
+  "u_regs.ctrl_tie_birth$_DFFE_PN0P_",
+  "u_regs.hold_tie_birth$_DFFE_PP_",
+  # Base cells of the old win and read-data logic that the patch left without loads
+  "_53434_",
+  "_53435_",
+  "_53443_",
+  "_53446_",
+  "_53447_",
+  "_53448_",
+  "_53449_",
+  "_53450_",
+  "_53455_",
+  "_53468_",
+  "_53469_",
+  "_53470_",
+  "_53472_",
+  "_53473_",
+  "_53474_",
+  "_53475_",
+  "_53476_",
+  "_53477_",
+  "_53478_",
+  "_53479_",
+  "place18613",
+  "place18614",
+  "place19233",
+]
+reason = "the four revision B registers join existing clock leaves, and the base cells of the old tie rule and read-data bits that the patch left without loads are removed; every other base cell keeps its place, and the clock tree its cells and sinks. Added cells and fill are no change to these items and are not listed"
 
 [[mode]]
 name = "func"
