@@ -16,6 +16,7 @@ full-4      bda7d6f  GDS, partial    -0.65    -43.8     +0.13  0         n/a    
 eco-4       43182e3  ECO, partial    -0.88    -52.6     n/a    n/a       n/a    on full-4
 full-5      1e82d85  routed,part.  -0.66    -71.8     +0.09  0         0      48 % (core 5.87 mm2)
 full-5 ECO  1e82d85  GDS, signoff    -1.77    -344.7    pass   0         0      48 % (core 5.87 mm2)
+revb-full6  95aae7d  GDS, signoff    -1.79    -372.9    pass   n/a       0      48 % (core 5.87 mm2)
 ==========  =======  ==============  =======  ========  =====  ========  =====  ======================
 
 From full-2 on the figures are signoff's (setup at ss, hold the worst of
@@ -29,6 +30,9 @@ Records: ``model-flood-schedule.rst`` (the flood schedule, model only),
 ``ci-place-1.rst``, ``full-1.rst``, ``full-2.rst``, ``cts-skew.rst`` (clock
 tree tries on full-2's placement), ``full-3.rst``, ``full-4.rst``, and
 ``own-checks.rst`` (each own check on a bad input), ``flow-gap.rst``
-(flow against signoff), ``eco-4.rst``, ``full-5.rst`` and
-``revb-eco-full4.rst`` (revision B as an ECO on full-4's routed database).
+(flow against signoff), ``eco-4.rst``, ``full-5.rst``,
+``revb-eco-full4.rst`` (revision B as an ECO on full-4's routed database)
+and ``revb-eco-full6.rst`` (revision B through make on full-6's final
+database, with a whole signoff run). Row revb-full6 is revision B on the
+base of run full-6, whose own ECO result reads -1.77 ns.
 ``signoff.csv`` holds the figures of full-3's whole signoff run.

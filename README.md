@@ -18,8 +18,9 @@ in the middle.
 
 **Nothing is signed off.** Only a whole `signoff run signoff/mser.toml`
 that ends in SIGNOFF PASS is, and every whole run so far ends in SIGNOFF
-FAIL with the misses listed in `signoff/pending`. Revision B exists only as an
-ECO on run full-4 without a signoff run, and release 1.0 is not made.
+FAIL with the misses listed in `signoff/pending`. Revision B is built by
+`make revb` on the base's final database, and its whole signoff run on
+run full-6 also ends in SIGNOFF FAIL. Release 1.0 is not made.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ the ECO stage, "final" the one after it; the ECO made setup worse
 | mutants | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | full-5 whole signoff run |
 | scan | eight chains, chain 7 on pclk | 6,711 flops on eight chains (128 on pclk) at placement; shift simulated on full-3 | floorplan check, `make scan-shift` |
 | four-state | no unknown control output after reset | none | `make four-state` |
-| revision B | tie to the older birth, CTRL bit 1 | patched RTL passes its bench (17 runs, by hand); ECO on full-4: 108 cells added, setup -1.00 ns (estimate), no signoff run | `eco/`, `runs/revb-eco-full4.rst` |
+| revision B | tie to the older birth, CTRL bit 1, at most 150 cells added, resized or moved | on full-6: 109 cells added, none resized or moved, 23 removed; equiv, rtl, frozen, bench (12 runs), DRC and LVS pass; setup -1.79 ns (base path), revision B's own worst -0.65 ns on 126 endpoints that pass in the base | `eco/`, `runs/revb-eco-full6.rst`, signoff `mser_revb` |
 
 The whole signoff run on full-5's final database (commit 1e82d85's
 configuration, 1,301 s at 6 cores) ended in SIGNOFF FAIL: 25 checks pass,
@@ -97,16 +98,16 @@ Open, each with its figure in `signoff/pending`:
 - clock skew: 1,032 ps at ss (SRAM pins at both ends) against the plan's
   300 ps; the ungated and gated flops alone span 754 ps (`runs/cts-skew.rst`,
   three tries);
-- revision B: its RTL, document and bench patches are in `eco/` and the
-  revision B bench passes 17 of 17 runs on the patched RTL (Verilator, run
-  by hand, not by signoff). The functional ECO (`scripts/eco_patch.py`,
-  `flow/revb_eco.tcl`) ran once on full-4's routed database: 108 cells
-  added, none resized or moved, 24 removed, the new flops on clock leaves
-  and scan chains 7, 2 and 3; setup at ss went from -0.65 to -1.00 ns
-  (estimated extraction), because the birth compare reaches the union's
-  win signal 0.75 ns later (`runs/revb-eco-full4.rst`). It is not wired into
-  `make`, and it has had no signoff run, no run on full-5, and no hand-off
-  views;
+- revision B: its RTL, document and bench patches are in `eco/`, and the
+  functional ECO (`scripts/eco_patch.py`, `flow/revb_eco.tcl`) runs as
+  make stages on the base's final database. On full-6 it added 109 cells
+  (signoff's count), moved or resized none and removed 23, with the new
+  flops on clock leaves and scan chains 7, 2 and 3. Its whole signoff run
+  passes equivalence, frozen and goals, and fails slack, clocks and
+  electrical with the base's misses. The birth compare reaches the
+  union's win signal about 1.15 ns later than the base's logic did, so
+  126 endpoints that pass in the base miss, the worst by 0.65 ns
+  (`runs/revb-eco-full6.rst`). Revision B has no hand-off views yet;
 - a difference from the specification in the frozen RTL, described below.
 
 The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
@@ -164,10 +165,12 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `make cycles` | the model's flood cycle counts on the standard tiles |
 | `make final` | the flow to GDS and the ECO stage on the routed database; every stage reruns when the content of its inputs changes |
 | `make revb-synth` | revision B's sources (the base with the `eco/` patches, in `build/revb`) and their synthesis |
+| `make revb` | revision B's patch and layout ECO on the base's final database, to `build/mser/revb.gds` |
+| `make signoff-revb` | a whole signoff run of revision B and its own checks |
 | `make views-check` | the hand-off LEF and Liberty against the port table and budgets |
 | `make unit-cells` | cells and flops of each unit from a hierarchical synthesis |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF and SDC |
-| `make signoff` | the flow to GDS, a whole signoff run, then the project's own checks (`make own-checks`: floorplan, four-state, clock skew, scan shift) |
+| `make signoff` | the flow to GDS, a whole signoff run, then the project's own checks (`make own-checks`: floorplan, four-state, clock skew, scan shift), then the same for revision B (`make signoff-revb`) |
 
 `build/` is the build folder. It may be a link to a cache folder.
 
