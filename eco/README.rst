@@ -64,11 +64,14 @@ redoes the patch and the layout even where the base's own stamps are left
 as they are. ``make signoff`` runs every step when an earlier one fails
 and returns one status at the end.
 
-The [frozen] exceptions of ``signoff/mser_revb.toml`` name the cells that
-the layout ECO removed and the fill cells that it changed, as listed in
+The [frozen] exceptions of ``signoff/mser_revb.toml`` name the four new
+registers (clock_tree) and the base cells that the layout ECO removed
+(placement), as listed in
 ``build/mser/reports/sky130hd/mser/revb/revb_eco_cells.rpt`` (lines
-``removed`` and ``fill_changed``). Those names follow the base database, so
-after a run on another base the lists must be taken from that report again.
+``register`` and ``removed``). Added cells and fill are no change to those
+items, and an exception that matches no change fails the check. The
+removed names follow the base database, so after a run on another base the
+list must be taken from that report again.
 
 RTL change
 ----------

@@ -767,8 +767,8 @@ foreach entry $scan_report {
 
 # Fill that changed
 # The new fill takes the base's names where a gap is unchanged, so only the
-# gaps beside new and removed cells differ. signoff's frozen check counts a
-# base fill cell that is gone or has another master or place.
+# gaps beside new and removed cells differ. signoff's frozen placement and
+# clock_tree items leave fill out, so these lines are for the run record.
 dict for {name state} $before {
   if { ![string match sky130_fd_sc_hd__fill_* [lindex $state 0]] } {
     continue
