@@ -258,16 +258,34 @@ revb: $(STAMPS)/revb.done
 # takes the slow clock-to-output delays.
 HANDOFF = $(FLOW_BUILD)/handoff
 
-$(STAMPS)/views.done: $(STAMPS)/eco.done
+$(STAMPS)/views.done: $(STAMPS)/eco.done $(STAMPS)/revb_parasitics.done
 	$(ORFS) FLOW_VARIANT=eco CORNERS=slow do-generate_abstract
 	$(ORFS) FLOW_VARIANT=eco CORNERS=fast do-generate_abstract
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.sdc $(HANDOFF)/
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/mser.lef $(ECO_RESULTS)/mser_slow.lib $(ECO_RESULTS)/mser_fast.lib $(HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(HANDOFF)/
+	cp $(ECO_RESULTS)/mser.lef $(ECO_RESULTS)/mser_slow.lib $(ECO_RESULTS)/mser_fast.lib $(HANDOFF)/
+	cp $(REVB_PARASITICS)/parasitics/*.spef $(MSER_FUNC_SDC) $(MSER_SHIFT_SDC) $(HANDOFF)/
 	touch $@
 
-.PHONY: synth floorplan place-gp place cts grt route finish eco final views
-views: $(STAMPS)/views.done
+# Revision B's views, with signoff's parasitics of its own database
+HANDOFF_REVB = $(FLOW_BUILD)/handoff_revb
+REVB_FINAL_PARASITICS = $(FLOW_BUILD)/revb_final_signoff
+
+$(STAMPS)/views_revb.done: $(STAMPS)/revb.done
+	$(SIGNOFF_REVB) --only parasitics -j 4 --out $(REVB_FINAL_PARASITICS)
+	$(ORFS) FLOW_VARIANT=revb CORNERS=slow do-generate_abstract
+	$(ORFS) FLOW_VARIANT=revb CORNERS=fast do-generate_abstract
+	rm -rf $(HANDOFF_REVB)
+	mkdir -p $(HANDOFF_REVB)
+	cp $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.v $(HANDOFF_REVB)/
+	cp $(REVB_RESULTS)/mser.lef $(REVB_RESULTS)/mser_slow.lib $(REVB_RESULTS)/mser_fast.lib $(HANDOFF_REVB)/
+	cp $(REVB_FINAL_PARASITICS)/parasitics/*.spef $(MSER_FUNC_SDC) $(MSER_SHIFT_SDC) $(HANDOFF_REVB)/
+	touch $@
+
+.PHONY: synth floorplan place-gp place cts grt route finish eco final views views-revb
+views: $(STAMPS)/views.done $(STAMPS)/views_revb.done
+views-revb: $(STAMPS)/views_revb.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place-gp: $(STAMPS)/place_gp.done
@@ -324,16 +342,17 @@ ci: model-test function four-state ci-place early
 SIGNOFF_REVB = signoff run signoff/mser_revb.toml
 
 .PHONY: signoff-revb
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff: $(STAMPS)/eco.done
 	status=0; \
-	$(SIGNOFF) -j 8 || status=1; \
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) signoff-revb || status=1; \
 	exit $$status
 
 signoff-revb: $(STAMPS)/revb.done
 	status=0; \
-	$(SIGNOFF_REVB) -j 8 || status=1; \
+	$(SIGNOFF_REVB) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks-revb || status=1; \
 	exit $$status
 
@@ -396,6 +415,10 @@ views-check:
 		done; \
 	done; \
 	exit $$status
+
+.PHONY: views-check-revb
+views-check-revb:
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(HANDOFF_REVB)
 
 # Cells by unit, from a hierarchical synthesis
 .PHONY: unit-cells
