@@ -1,0 +1,49 @@
+eco-7: sizing-only ECO in two rounds on full-6's routed database
+==================================================================
+
+Run eco-7 repeats the ECO stage of commit 76bd52e on run full-6's routed
+database (a copy of its build folder, in which only the ECO stage's
+digest changed, so make redid that stage alone). Full-6's own ECO had
+made setup worse: split-load buffers, placed on estimates, were routed
+long and ended at 2.65 ns of slew (-0.66 ns routed, -1.77 ns after).
+
+Changes against full-6's ECO
+----------------------------
+
+- Setup repair only sizes gates (no buffering, cloning, pin swaps or
+  buffer removal), so no new long net is made.
+- The one register that the clock tree had hung on a branch net, 550 um
+  from the branch's driver (``u_loader.beat_data[6]``, 205 ps of clock
+  slew at tt), joins the nearest leaf buffer on that branch, 144 um away:
+
+  ::
+
+      [INFO FLW-3605] u_loader.beat_data\[6\]$_DFFE_PP_ moves from
+      clknet_6_1__leaf_clk_root24101_regs to clknet_leaf_0_clk_root24101_regs, 143.82 um away.
+
+- After the reroute the stage extracts with signoff's rules and, when
+  setup still misses, runs a second sizing round on that extraction. The
+  extraction of full-6's routed database read -0.663 ns, as signoff did.
+
+Figures by step
+---------------
+
+================================  =========  ========  ==========  ===============
+step                              WNS ns     TNS ns    hold ns     slew/cap misses
+================================  =========  ========  ==========  ===============
+routed (signoff's parasitics)     -0.663     -71.77    +0.088      121
+round 1, repaired (old wires)     -0.048     -0.08     +0.088      13
+round 1, rerouted (extraction)    -2.430     -12.63    +0.043      51
+round 2, repaired (old wires)     +0.002     0.00      +0.051      26
+================================  =========  ========  ==========  ===============
+
+Round 1 resized 557 gates for setup and 206 for slew and added 3 buffers;
+with the neighbours that legalization shifted, 1,209 cells changed and
+2,635 nets were routed again. After that reroute 93 endpoints missed, by
+12.6 ns in all, against 285 before. One path lost 1.8 ns to its new
+wires. Round 2 resized 193 gates for setup and 52 for slew, added 2
+buffers and 1 hold buffer, and routed 960 nets again.
+
+Detailed routing is most of the time: round 1's first route took about
+1 h 45 min at 8 threads, with two antenna passes of about 45 and 30
+minutes (42 nets and 63 diodes, then 5 nets and 6 diodes).
