@@ -44,6 +44,7 @@ with the neighbours that legalization shifted, 1,209 cells changed and
 wires. Round 2 resized 193 gates for setup and 52 for slew, added 2
 buffers and 1 hold buffer, and routed 960 nets again.
 
-Detailed routing is most of the time: round 1's first route took about
-1 h 45 min at 8 threads, with two antenna passes of about 45 and 30
-minutes (42 nets and 63 diodes, then 5 nets and 6 diodes).
+Detailed routing is most of the time. Round 1's first route took about
+2 h at 8 threads (13:42 to 15:42 UTC), and two antenna passes followed
+(42 nets and 63 diodes, then 5 nets and 6 diodes) of about 45 and 25
+minutes.
