@@ -6,29 +6,34 @@ the scaler on its west edge, sends descriptors to the classifier's DMA on
 its east edge, and has its APB slave, clocks, resets and scan ports on the
 south edge. Its ports and registers are in ``doc/interface.rst``.
 
-The hand-off views were last written from run full-4, and the block is not
-signed off (``README.md``). The final run will move pins and change the
-timing figures below, so each figure names its run, and the views of the
-final run take precedence over them.
+The hand-off views were last written from run full-6 for the base and
+from run revb-full6 for revision B, and neither level is signed off
+(``README.md``). A later run can change the timing figures below, so each
+figure names its run, and the views of the final run take precedence over
+them.
 
 Hand-off views
 --------------
 
 ``make views`` writes these files into ``build/mser/handoff`` from the
-final database, each Liberty corner in its own session:
+base's final database, and into ``build/mser/handoff_revb`` from revision
+B's, each Liberty corner in its own session:
 
-=================  ================================================  ===============
-file               contents                                          checked by
-=================  ================================================  ===============
-``mser.lef``       abstract: outline, pins, supply straps,           check_views.tcl
-                   obstructions
-``mser_slow.lib``  timing model at ss, 1.60 V, 100 C                 check_views.tcl
-``mser_fast.lib``  timing model at ff, 1.95 V, -40 C                 check_views.tcl
-``6_final.v``      routed netlist with the stitched scan chains      not checked
-``6_final.spef``   parasitics of the routed database                 not checked
-``6_final.sdc``    the flow's constraints after routing              not checked
-``6_final.gds``    layout                                            not checked
-=================  ================================================  ===============
+=========================  ================================================  ===============
+file                       contents                                          checked by
+=========================  ================================================  ===============
+``mser.lef``               abstract: outline, pins, supply straps,           check_views.tcl
+                           obstructions
+``mser_slow.lib``          timing model at ss, 1.60 V, 100 C                 check_views.tcl
+``mser_fast.lib``          timing model at ff, 1.95 V, -40 C                 check_views.tcl
+``6_final.v``              routed netlist with the stitched scan chains      signoff (equiv, gatesim)
+``ss_100C_1v60.spef``      signoff's parasitics, one file per corner         not checked here
+``tt_025C_1v80.spef``
+``ff_n40C_1v95.spef``
+``mser_func.sdc``          constraints of the functional mode                check_views.tcl
+``mser_shift.sdc``         constraints of scan shift                         check_views.tcl
+``6_final.gds``            layout                                            signoff (DRC, LVS)
+=========================  ================================================  ===============
 
 ``scripts/check_views.tcl`` reads the abstract with the sky130hd
 technology LEF and one Liberty model into OpenROAD, as an integrator would,
@@ -38,38 +43,37 @@ direction, width and edge in both views. It looks for VPWR and VGND, with
 straps on met4 and met5 that reach all four edges, checks that every
 clocked port has timing arcs to its own clock only, and then times the
 model in a wrapper against the port budgets of one mode SDC. It
-runs once per corner and mode (``make views-check``), and it passed on the
-views of run full-4 at both corners in both modes. Its rule is set out
-under Port budgets.
+runs once per corner and mode (``make views-check``, ``make
+views-check-revb``), and it passed on the views of runs full-6 and
+revb-full6 at both corners in both modes. Its rule is set out under Port
+budgets.
 
-The script does not read the netlist, the SPEF, the GDS or
-``6_final.sdc``. On run full-4 the GDS has not been through DRC or LVS
-either, because that run had only a partial signoff run
-(``runs/full-4.rst``).
+The script does not read the netlist, the SPEF or the GDS. Signoff's whole
+runs on full-6 and revb-full6 passed DRC, LVS and equivalence on the same
+databases, which the views copy.
 
 Outline and pins
 ----------------
 
-The block is 2,812.44 x 2,167.84 um (run full-4, the trial outline). The
-core sits 11.04 um inside the west and east edges and 10.88 um inside the
-south and north edges. The next full run moves to the outline proposed at
-RTL freeze, a die of 2,784.38 x 2,146.08 um (``doc/plan.rst``).
+The block is 2,784.38 x 2,146.08 um, the outline fixed at RTL freeze
+(``doc/plan.rst``). The core sits 11.04 um inside the west and east edges
+and 10.88 um inside the south and north edges.
 
 Every signal pin is a single shape on the die edge. South pins are met2
 (0.14 x 0.485 um) and west and east pins are met3 (0.8 x 0.3 um). The
 flow holds each group to its edge, and the south group to the gap in the
 south row of macros, while the pin placer picks the positions, so they
-change from run to run. Run full-4 has them here (pin centres, measured
-from the south-west corner):
+change from run to run. Run full-6 has them here (pin centres, measured
+from the south-west corner, read from its abstract):
 
 ============================================  =====  ========================
 pins                                          edge   position (um)
 ============================================  =====  ========================
-pixel stream (``pix_*``)                      west   y 523.9 to 572.9
-descriptor stream (``desc_*``)                east   y 1,505.9 to 1,670.4
-``clk``                                       south  x 1,176.9
-``pclk``                                      south  x 1,285.5
-APB, ``rst_n``, ``presetn``, scan and test    south  x 1,020.5 to 1,337.0
+pixel stream (``pix_*``)                      west   y 523.9 to 578.3
+descriptor stream (``desc_*``)                east   y 1,477.3 to 1,643.2
+``clk``                                       south  x 1,163.1
+``pclk``                                      south  x 1,204.5
+APB, ``rst_n``, ``presetn``, scan and test    south  x 1,020.5 to 1,308.5
 ============================================  =====  ========================
 
 The south pins lie in the gap between the image and sorted-list macros of
@@ -196,21 +200,22 @@ outside the block. The mode SDCs (``constraints/mser_func.sdc`` and
 =================================  =====  ============  ============  =========  =========
 ports                              clock  input (ns)    output (ns)   setup ss   hold ff
 =================================  =====  ============  ============  =========  =========
-pixel stream inputs                clk    0 to 5.8                    +2.91      +0.46
-``pix_tready``                     clk                  0 to 5.8      +5.31      +0.40
-``desc_tready``                    clk    0 to 6.4                    +0.22      +0.48
-descriptor stream outputs          clk                  0 to 6.4      +4.00      +0.36
-APB inputs                         pclk   0 to 16                     +1.61      +0.44
-APB outputs                        pclk                 0 to 16       +1.61      +0.64
-tester ports in scan shift         both   0 to 10       0 to 10       +23.61     +0.16
+pixel stream inputs                clk    0 to 5.8                    +3.12      +0.50
+``pix_tready``                     clk                  0 to 5.8      +5.14      +0.42
+``desc_tready``                    clk    0 to 6.4                    +0.78      +0.68
+descriptor stream outputs          clk                  0 to 6.4      +4.55      +0.21
+APB inputs                         pclk   0 to 16                     +1.21      +0.68
+APB outputs                        pclk                 0 to 16       +1.21      +0.56
+tester ports in scan shift         both   0 to 10       0 to 10       +23.21     +0.21
 =================================  =====  ============  ============  =========  =========
 
 The last two columns are the worst slack in ns that ``check_views.tcl``
-found with run full-4's models, setup at ss and hold at ff, which is where
-each is worst. The tester ports are every port but the clocks, resets,
+found with run full-6's models, setup at ss and hold at ff, which is where
+each is worst. Revision B's models (revb-full6) read within 0.08 ns of
+these. The tester ports are every port but the clocks, resets,
 ``scan_en`` and ``test_mode``, with both clocks at 50 ns. In scan shift the
-worst paths are the APB read through the block (setup) and ``scan_out[5]``
-(hold). In functional mode the scan ports get a nominal 2 ns, which
+worst paths are the APB read through the block (setup) and
+``desc_tdata[61]`` (hold). In functional mode the scan ports get a nominal 2 ns, which
 nothing outside uses.
 
 The check takes the model's setup S and clock-to-output C, which count
@@ -219,8 +224,8 @@ register arrival L, the middle of the model's insertion range. For an
 input with budget B at period T and setup uncertainty U it then needs
 L + B + S + U <= T, and for an output C + B + U <= T + L. An APB read that
 passes straight through the block sees both budgets, and L cancels. For
-example, ``desc_tready`` at ss has L = 3.79 ns, B = 6.4 ns plus 0.17 ns of
-driver, S = 1.86 ns and U = 0.38 ns, which leaves 0.22 ns of 12.82 ns.
+example, ``desc_tready`` at ss in run full-4's model had L = 3.79 ns, B = 6.4 ns plus 0.17 ns of
+driver, S = 1.86 ns and U = 0.38 ns, which left 0.22 ns of 12.82 ns.
 
 Some paths go straight from input to output. The read data is a
 multiplexer on ``apb_paddr`` (5.6 ns at ss with 20 fF in run full-4's

@@ -16,49 +16,44 @@ north-west, the record cluster in the north-east with the merge channel
 between its rows, the parent-pointer island in the west, and flood's logic
 in the middle.
 
-**Nothing is signed off.** Only a whole `signoff run signoff/mser.toml`
-that ends in SIGNOFF PASS is, and every whole run so far ends in SIGNOFF
-FAIL with the misses listed in `signoff/pending`. Revision B is built by
-`make revb` on the base's final database, and its whole signoff run on
-run full-6 also ends in SIGNOFF FAIL. Release 1.0 is not made.
+**Nothing is signed off.** Only a whole `signoff run` that ends in SIGNOFF
+PASS is, and every whole run so far ends in SIGNOFF FAIL with the misses
+listed in `signoff/pending`. Release 1.0 is not made.
 
 ## Targets and results
 
-The figures below come from run `full-5` on the fixed outline (RTL frozen
-at commit 56a7a3e, flow of commits 43182e3 to 1e82d85, see
-`runs/full-5.rst`) and its whole signoff run with the configuration of
-commit 3ad7388, unless a row names another run. "Routed" is the database before
-the ECO stage, "final" the one after it; the ECO made setup worse
-(`runs/full-5.rst`), so the routed figures are the better ones.
+The base figures come from run `full-6`, the first `make signoff` from a
+clean clone (commit 1e82d85, RTL frozen at 56a7a3e, 4 h 04 min,
+`runs/full-6.rst`). Its figures equal run full-5's to the last digit, so
+the flow repeats exactly at its pinned thread count. "Routed" is the
+database before the ECO stage and "final" the one after it. Full-6's ECO
+stage made setup worse, and the ECO stage of commit 76bd52e (sizing only,
+two rounds, run `eco-7`) was still routing at landing. Revision B's
+figures come from `make revb` and its whole signoff run on full-6's final
+database (commit 2532431, `runs/revb-eco-full6.rst`).
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (after the ECO): -1.77 ns, 391 endpoints, -344.7 ns | full-5, signoff (partial run on routed, whole run on final) |
-| hold | met at every corner | +0.088 ns (routed), passes on final | full-5, signoff |
-| tile interval | at most 8,192 cycles sustained | 5,697 on the workload, on the RTL and on both netlists | full-5 whole signoff run (bench, gatesim) |
-| utilization | 48 % | 48 % routed (2,808,274 um2 of cells and macros on 5.868 mm2) | full-5, flow report |
-| outline | fixed at RTL freeze, die 5,975,000 to 5,976,000 um2 | die 2,784.38 x 2,146.08 um, 5,975,500 um2 (goal passes) | full-5 whole signoff run |
-| placed cells | estimate about 36,000 | 69,004 besides taps on full-3, synthesis 56,335; per unit in doc/plan.rst | full-3, `make unit-cells` |
-| routing | met1 to met5, no overflow | no overflow, no detailed-route violation; signoff routing passes | full-5 |
-| DRC, LVS | clean | DRC and LVS pass | full-5 whole signoff run |
-| antennas | none | routed: 1 SRAM clock net; final: none | full-5, signoff |
-| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns), none at tt or ff; final: 79 at ss (worst 3.43 ns) and 4 capacitance misses on ECO buffers | full-5, signoff |
-| clock slew, port skew | 150 ps at tt, port limits | 1 flop at 205 ps; port skew passes | full-5, signoff |
-| clock skew | plan: under 300 ps at ss | 1,032 ps at ss, 356 ps at ff (routed, signoff's parasitics) | `scripts/clock_skew.tcl`, full-5 |
-| static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate: SRAM views are typical only | full-5 whole signoff run |
-| power | | 141.8 mW at tt on the workload (estimate) | full-5 whole signoff run |
-| bench, coverage | all runs pass, 90 % | 15 of 15 runs; lines 99.8 %, branches 99.0 % | full-5 whole signoff run |
-| mutants | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | full-5 whole signoff run |
-| scan | eight chains, chain 7 on pclk | 6,711 flops on eight chains (128 on pclk) at placement; shift simulated on full-3 | floorplan check, `make scan-shift` |
-| four-state | no unknown control output after reset | none | `make four-state` |
-| revision B | tie to the older birth, CTRL bit 1, at most 150 cells added, resized or moved | on full-6: 109 cells added, none resized or moved, 23 removed; equiv, rtl, frozen, bench (12 runs), DRC and LVS pass; setup -1.79 ns (base path), revision B's own worst -0.65 ns on 126 endpoints that pass in the base | `eco/`, `runs/revb-eco-full6.rst`, signoff `mser_revb` |
-
-The whole signoff run on full-5's final database (commit 1e82d85's
-configuration, 1,301 s at 6 cores) ended in SIGNOFF FAIL: 25 checks pass,
-DRC, LVS, equivalence, gate simulation, crossings, IR drop and goals among
-them; slack, clocks and electrical are open; antenna failed only because
-its pending row had nothing left to cover, and record because
-`runs/signoff.csv` still holds run full-3's figures.
+| target | specification | base | revision B | source |
+|---|---|---|---|---|
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final: -1.77 ns, 391 endpoints, -344.7 ns | -1.79 ns, 517 endpoints, -372.9 ns; its own paths -0.65 ns | signoff, full-6 and revb-full6 |
+| hold | met at every corner | +0.088 ns | +0.088 ns | signoff |
+| tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | 5,697 | signoff bench and gatesim |
+| utilization | 48 % | 47.9 % | 47.9 % | signoff |
+| outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,500 um2 | same | signoff goals |
+| placed cells | estimate about 36,000 | 66,615 by signoff's count (final), synthesis 56,335; per unit in doc/plan.rst | 66,707, synthesis 55,625 | signoff, `make unit-cells` |
+| ECO size | at most 150 cells added, resized or moved | | 109 added, 0 resized, 0 moved, 23 removed | signoff frozen and goals |
+| routing, DRC, LVS | clean | pass | pass | signoff |
+| antennas | none | pass on the final database | pass | signoff |
+| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns); final: 79 at ss, 30 at tt, 24 at ff, 4 capacitance misses, on ECO buffers | 81 at ss, same cause | signoff |
+| clock slew, port skew | 150 ps at tt, port limits | 1 flop at 205 ps; port skew passes | same | signoff |
+| clock skew | plan: under 300 ps at ss | 1,033 ps at ss, 357 ps at ff | 1,034 ps at ss | `make clock-skew` |
+| static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | 0.05 % | signoff |
+| power | | 141.8 mW at tt on the workload (estimate) | 141.8 mW | signoff |
+| bench, coverage | all runs pass, 90 % | 15 of 15 runs; lines 99.8 %, branches 99.0 % | 12 of 12 runs; lines 99.9 %, branches 99.1 % | signoff |
+| mutants | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff |
+| equivalence | netlist against RTL | pass | ECO netlist against the patched RTL: pass | signoff equiv, rtl |
+| scan | eight chains, chain 7 on pclk | 6,711 flops, shift simulated, 957 bits a chain | 6,715 flops, 958 bits a chain | `make scan-shift` |
+| four-state | no unknown control output after reset | none | none | `make four-state` |
+| hand-off views | LEF, Liberty at ss and ff | checked on full-4's views | checked on revb-full6's views, both corners and modes | `make views-check`, `views-check-revb` |
 
 ## What is closed and what is open
 
@@ -73,41 +68,53 @@ Closed, with what shows it:
 - the fixed outline (die 2,784.38 x 2,146.08 um), now in the locked limits
   and in the flow, at 48 % routed;
 - the flow times what signoff times: on full-5's routed database both read
-  -0.66 ns and -71.77 ns of TNS (`runs/flow-gap.rst`);
+  -0.66 ns and -71.77 ns of TNS (`runs/flow-gap.rst`), and the ECO stage's
+  own extraction read -0.663 ns on full-6's;
+- one command from a clean clone: `make signoff` ran to the end on run
+  full-6 in 4 h 04 min, with the same figures as full-5;
+- antennas: signoff's antenna check passes on the final databases of both
+  levels;
 - the slew and antenna misses at the SRAM data pins, cured by a buffer in
   front of every far-driven SRAM input (full-5 routed: 121 slew misses at
   ss only, worst 1.04 ns, against 741 and 2.17 ns on full-3);
 - the planned size, corrected in `doc/plan.rst` with the cells of each unit
   (`make unit-cells`);
-- the project's floorplan, four-state, scan-shift and hand-off view checks.
+- the project's floorplan, four-state, scan-shift and hand-off view checks,
+  on both levels.
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at ss: -0.66 ns on 278 endpoints on full-5's routed database, in
-  flood's merge and find logic. Three attempts: more repair margin and
-  signoff's resistance in the flow (full-5), and two ECOs on the routed
-  database with signoff's parasitics (eco-4, full-5's ECO stage). Each ECO
-  reached about 0 ns on the old wires and lost it once the changed nets were
-  routed again (-0.88 ns and -1.77 ns), because its new and removed buffers
-  were judged on estimated wires. The ECO now only sizes gates; that version
-  has not been run;
-- slew: 121 pins over 0.75 ns at ss on the routed database (worst 1.04 ns);
-- clock slew at tt: one flop at 205 ps against 150 ps; port skew passes;
-- one antenna net, an SRAM clock net (`u_img0` `clk0`) on the routed
-  database;
-- clock skew: 1,032 ps at ss (SRAM pins at both ends) against the plan's
-  300 ps; the ungated and gated flops alone span 754 ps (`runs/cts-skew.rst`,
-  three tries);
+- setup at ss: -0.66 ns on 278 endpoints on the routed database, in
+  flood's merge and find logic. Attempts so far: more repair margin and
+  signoff's resistance in the flow (full-5), and two ECOs with buffering
+  on the routed database with signoff's parasitics (eco-4, the ECO stage
+  of full-5 and full-6). Each ECO reached about 0 ns on the old wires and
+  lost it once the changed nets were routed again (-0.88 ns and -1.77 ns),
+  because its new and removed buffers were judged on estimated wires. Run
+  eco-7 (sizing only, then a second round on an extraction with signoff's
+  rules) read -0.05 ns before its first reroute, -2.43 ns with 12.6 ns of
+  TNS after it, and +0.002 ns before its second reroute, which had not
+  ended at landing (`runs/eco-7.rst`);
+- slew: 121 pins over 0.75 ns at ss on the routed database (worst
+  1.04 ns), more after full-6's ECO;
+- clock slew at tt: one flop at 205 ps against 150 ps, on a 550 um branch
+  net; eco-7 moves it to a leaf;
+- clock skew: 1,033 ps at ss (SRAM pins at both ends) against the plan's
+  300 ps; the flops alone span 754 ps (`runs/cts-skew.rst`, three tries);
 - revision B: its RTL, document and bench patches are in `eco/`, and the
   functional ECO (`scripts/eco_patch.py`, `flow/revb_eco.tcl`) runs as
-  make stages on the base's final database. On full-6 it added 109 cells
-  (signoff's count), moved or resized none and removed 23, with the new
-  flops on clock leaves and scan chains 7, 2 and 3. Its whole signoff run
-  passes equivalence, frozen and goals, and fails slack, clocks and
-  electrical with the base's misses. The birth compare reaches the
-  union's win signal about 1.15 ns later than the base's logic did, so
-  126 endpoints that pass in the base miss, the worst by 0.65 ns
-  (`runs/revb-eco-full6.rst`). Revision B has no hand-off views yet;
+  make stages on the base's final database (`make revb`). On full-6 it
+  added 109 cells (signoff's count), moved or resized none and removed 23,
+  with the new flops on clock leaves and scan chains 7, 2 and 3. Its whole
+  signoff run passes equivalence, frozen, goals, DRC and LVS, and fails
+  slack, clocks and electrical with the base's misses and record for want
+  of a recorded row. The birth compare reaches the union's win signal
+  about 1.15 ns later than the base's logic did, so 126 endpoints that
+  pass in the base miss, the worst by 0.65 ns (`runs/revb-eco-full6.rst`).
+  Revision B has not been run on eco-7's database;
+- the record check: `runs/signoff.csv` holds run full-3's figures, and no
+  run has been made with `--record` (`make signoff SIGNOFF_FLAGS=--record`)
+  since;
 - a difference from the specification in the frozen RTL, described below.
 
 The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
