@@ -53,7 +53,7 @@ database (commit 2532431, `runs/revb-eco-full6.rst`).
 | equivalence | netlist against RTL | pass | ECO netlist against the patched RTL: pass | signoff equiv, rtl |
 | scan | eight chains, chain 7 on pclk | 6,711 flops, shift simulated, 957 bits a chain | 6,715 flops, 958 bits a chain | `make scan-shift` |
 | four-state | no unknown control output after reset | none | none | `make four-state` |
-| hand-off views | LEF, Liberty at ss and ff | checked on full-4's views | checked on revb-full6's views, both corners and modes | `make views-check`, `views-check-revb` |
+| hand-off views | LEF, Liberty at ss and ff | full-6's views pass views-check, both corners and modes | revb-full6's views pass, both corners and modes | `make views-check`, `views-check-revb` |
 
 ## What is closed and what is open
 
@@ -174,10 +174,10 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `make revb-synth` | revision B's sources (the base with the `eco/` patches, in `build/revb`) and their synthesis |
 | `make revb` | revision B's patch and layout ECO on the base's final database, to `build/mser/revb.gds` |
 | `make signoff-revb` | a whole signoff run of revision B and its own checks |
-| `make views-check` | the hand-off LEF and Liberty against the port table and budgets |
+| `make views-check`, `make views-check-revb` | each level's hand-off LEF and Liberty against the port table and budgets |
 | `make unit-cells` | cells and flops of each unit from a hierarchical synthesis |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF and SDC |
-| `make signoff` | the flow to GDS, a whole signoff run, then the project's own checks (`make own-checks`: floorplan, four-state, clock skew, scan shift), then the same for revision B (`make signoff-revb`) |
+| `make views` | the hand-off views of both levels: GDS, abstract LEF, Liberty at ss and ff, netlist, signoff's SPEF per corner and the SDC per mode |
+| `make signoff` | the flow to GDS, a whole signoff run, then the project's own checks (`make own-checks`: floorplan, four-state, clock skew, scan shift), then the same for revision B (`make signoff-revb`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` is the build folder. It may be a link to a cache folder.
 
