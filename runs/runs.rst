@@ -17,7 +17,7 @@ eco-4       43182e3  ECO, partial    -0.88    -52.6     n/a    n/a       n/a    
 full-5      1e82d85  routed,part.  -0.66    -71.8     +0.09  0         0      48 % (core 5.87 mm2)
 full-5 ECO  1e82d85  GDS, signoff    -1.77    -344.7    pass   0         0      48 % (core 5.87 mm2)
 full-6      1e82d85  GDS, signoff    -1.77    -344.7    pass   0         0      48 % (core 5.87 mm2)
-eco-7       76bd52e  ECO, running    -2.43    -12.6     +0.04  n/a       n/a    on full-6, round 1
+eco-7       76bd52e  GDS, partial    -0.22    -6.34     +0.07  n/a       n/a    on full-6, two rounds
 revb-full6  95aae7d  GDS, signoff    -1.79    -372.9    pass   n/a       0      48 % (core 5.87 mm2)
 ==========  =======  ==============  =======  ========  =====  ========  =====  ======================
 
@@ -34,8 +34,7 @@ tree tries on full-2's placement), ``full-3.rst``, ``full-4.rst``, and
 ``own-checks.rst`` (each own check on a bad input), ``flow-gap.rst``
 (flow against signoff), ``eco-4.rst``, ``full-5.rst``, ``full-6.rst``
 (the first ``make signoff`` from a clean clone), ``eco-7.rst`` (sizing-only
-ECO rounds on full-6's routed database, figures of its first reroute from
-its own extraction with signoff's rules),
+ECO rounds on full-6's routed database, with a partial signoff run),
 ``revb-eco-full4.rst`` (revision B as an ECO on full-4's routed database)
 and ``revb-eco-full6.rst`` (revision B through make on full-6's final
 database, with a whole signoff run). Row revb-full6 is revision B on the

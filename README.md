@@ -26,25 +26,27 @@ The base figures come from run `full-6`, the first `make signoff` from a
 clean clone (commit 1e82d85, RTL frozen at 56a7a3e, 4 h 04 min,
 `runs/full-6.rst`). Its figures equal run full-5's to the last digit, so
 the flow repeats exactly at its pinned thread count. "Routed" is the
-database before the ECO stage and "final" the one after it. Full-6's ECO
-stage made setup worse, and the ECO stage of commit 76bd52e (sizing only,
-two rounds, run `eco-7`) was still routing at landing. Revision B's
+database before the ECO stage. Full-6's own ECO stage made setup worse
+(-1.77 ns). The ECO stage of commit 76bd52e (sizing only, two rounds, run
+`eco-7`, `runs/eco-7.rst`) was then run on a copy of full-6's build, and
+its database, "final" below, had a partial signoff run only (slack,
+electrical, clocks, antenna); its other checks come from full-6. Revision B's
 figures come from `make revb` and its whole signoff run on full-6's final
 database (commit 2532431, `runs/revb-eco-full6.rst`).
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final: -1.77 ns, 391 endpoints, -344.7 ns | -1.79 ns, 517 endpoints, -372.9 ns; its own paths -0.65 ns | signoff, full-6 and revb-full6 |
-| hold | met at every corner | +0.088 ns | +0.088 ns | signoff |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (eco-7): -0.22 ns, 77 endpoints, -6.34 ns | -1.79 ns, 517 endpoints, -372.9 ns; its own paths -0.65 ns | signoff, full-6 and revb-full6 |
+| hold | met at every corner | +0.070 ns (eco-7) | +0.088 ns | signoff |
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | 5,697 | signoff bench and gatesim |
 | utilization | 48 % | 47.9 % | 47.9 % | signoff |
 | outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,500 um2 | same | signoff goals |
 | placed cells | estimate about 36,000 | 66,615 by signoff's count (final), synthesis 56,335; per unit in doc/plan.rst | 66,707, synthesis 55,625 | signoff, `make unit-cells` |
 | ECO size | at most 150 cells added, resized or moved | | 109 added, 0 resized, 0 moved, 23 removed | signoff frozen and goals |
 | routing, DRC, LVS | clean | pass | pass | signoff |
-| antennas | none | pass on the final database | pass | signoff |
-| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns); final: 79 at ss, 30 at tt, 24 at ff, 4 capacitance misses, on ECO buffers | 81 at ss, same cause | signoff |
-| clock slew, port skew | 150 ps at tt, port limits | 1 flop at 205 ps; port skew passes | same | signoff |
+| antennas | none | pass (full-6 and eco-7) | pass | signoff |
+| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns); final (eco-7): 33 at ss only (worst 1.03 ns), no capacitance miss | 81 at ss, 30 at tt, 24 at ff, on full-6's ECO buffers | signoff |
+| clock slew, port skew | 150 ps at tt, port limits | pass (eco-7); full-6 had 1 flop at 205 ps | 1 flop at 205 ps (full-6's base); port skew passes | signoff |
 | clock skew | plan: under 300 ps at ss | 1,033 ps at ss, 357 ps at ff | 1,034 ps at ss | `make clock-skew` |
 | static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | 0.05 % | signoff |
 | power | | 141.8 mW at tt on the workload (estimate) | 141.8 mW | signoff |
@@ -73,7 +75,10 @@ Closed, with what shows it:
 - one command from a clean clone: `make signoff` ran to the end on run
   full-6 in 4 h 04 min, with the same figures as full-5;
 - antennas: signoff's antenna check passes on the final databases of both
-  levels;
+  levels and on eco-7's;
+- clock slew: the one register that the tree hung on a 550 um branch net
+  now joins a leaf in the ECO stage, and eco-7's database passes signoff's
+  clock check;
 - the slew and antenna misses at the SRAM data pins, cured by a buffer in
   front of every far-driven SRAM input (full-5 routed: 121 slew misses at
   ss only, worst 1.04 ns, against 741 and 2.17 ns on full-3);
@@ -84,21 +89,20 @@ Closed, with what shows it:
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at ss: -0.66 ns on 278 endpoints on the routed database, in
-  flood's merge and find logic. Attempts so far: more repair margin and
-  signoff's resistance in the flow (full-5), and two ECOs with buffering
-  on the routed database with signoff's parasitics (eco-4, the ECO stage
-  of full-5 and full-6). Each ECO reached about 0 ns on the old wires and
-  lost it once the changed nets were routed again (-0.88 ns and -1.77 ns),
-  because its new and removed buffers were judged on estimated wires. Run
-  eco-7 (sizing only, then a second round on an extraction with signoff's
-  rules) read -0.05 ns before its first reroute, -2.43 ns with 12.6 ns of
-  TNS after it, and +0.002 ns before its second reroute, which had not
-  ended at landing (`runs/eco-7.rst`);
-- slew: 121 pins over 0.75 ns at ss on the routed database (worst
-  1.04 ns), more after full-6's ECO;
-- clock slew at tt: one flop at 205 ps against 150 ps, on a 550 um branch
-  net; eco-7 moves it to a leaf;
+- setup at ss: -0.22 ns on 77 endpoints (-6.34 ns in all) on eco-7's
+  database, in flood's merge logic, against -0.66 ns before the ECO.
+  Attempts: more repair margin and signoff's resistance in the flow
+  (full-5); two ECOs with buffering (eco-4, the ECO stage of full-5 and
+  full-6), which reached about 0 ns on the old wires and lost it once
+  routed (-0.88 ns, -1.77 ns); and eco-7, sizing only in two rounds, the
+  second on an extraction with signoff's rules. Each reroute took back
+  part of what sizing gained (round 1: -0.05 to -2.43 ns, round 2: +0.002
+  to -0.22 ns), and each round costs 1.5 to 2 h of detailed routing;
+- slew: 33 pins over 0.75 ns at ss on eco-7's database (worst 1.03 ns, an
+  SRAM input buffer and the diode beside it), none at tt or ff;
+- eco-7's database has had only a partial signoff run, so DRC, LVS,
+  equivalence and the rest stand from full-6, and revision B has not been
+  run on it;
 - clock skew: 1,033 ps at ss (SRAM pins at both ends) against the plan's
   300 ps; the flops alone span 754 ps (`runs/cts-skew.rst`, three tries);
 - revision B: its RTL, document and bench patches are in `eco/`, and the
