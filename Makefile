@@ -349,13 +349,15 @@ ci: model-test function four-state ci-place early
 # stop the base's checks.
 SIGNOFF_REVB = signoff run signoff/mser_revb.toml
 
-.PHONY: signoff-revb
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-signoff: $(STAMPS)/eco.done
+.PHONY: signoff-base signoff-revb
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. With make -j2
+# the base's signoff run overlaps revision B's ECO, at 6 and 8 threads.
+signoff: signoff-base signoff-revb
+
+signoff-base: $(STAMPS)/eco.done
 	status=0; \
-	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-revb || status=1; \
 	exit $$status
 
 signoff-revb: $(STAMPS)/revb.done

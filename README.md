@@ -181,7 +181,7 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `make views-check`, `make views-check-revb` | each level's hand-off LEF and Liberty against the port table and budgets |
 | `make unit-cells` | cells and flops of each unit from a hierarchical synthesis |
 | `make views` | the hand-off views of both levels: GDS, abstract LEF, Liberty at ss and ff, netlist, signoff's SPEF per corner and the SDC per mode |
-| `make signoff` | the flow to GDS, a whole signoff run, then the project's own checks (`make own-checks`: floorplan, four-state, clock skew, scan shift), then the same for revision B (`make signoff-revb`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make -j2 -k signoff` | the flow to GDS, then a whole signoff run and the project's own checks (`make signoff-base`; own checks: floorplan, four-state, clock skew, scan shift) beside revision B's ECO, then the same for revision B (`make signoff-revb`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` is the build folder. It may be a link to a cache folder.
 
