@@ -147,16 +147,14 @@ $(STAMPS)/eco_parasitics.done: $(STAMPS)/final.done
 	$(SIGNOFF) -D stage=routed --only parasitics -j 4 --out $(ECO_PARASITICS)
 	touch $@
 
-# One round of repair, each with up to three sizing passes on global routes
-# ahead of one detailed route. The router's results follow the thread count,
-# which is pinned.
+# Each round of repair costs a detailed route. The router's results follow
+# the thread count, which is pinned.
 ECO_ROUNDS = 1
-ECO_ESTIMATE_PASSES = 3
 ECO_THREADS = 14
-ECO_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_ESTIMATE_PASSES=$(ECO_ESTIMATE_PASSES) NUM_CORES=$(ECO_THREADS)
+ECO_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) NUM_CORES=$(ECO_THREADS)
 
 $(STAMPS)/eco.digest: FORCE $(STAMPS)/final.digest
-	$(call write_digest,flow/eco.tcl flow/tie_padding.tcl scripts/spef_drop_nets.py,cat $(STAMPS)/final.digest; echo $(ECO_SETTINGS))
+	$(call write_digest,flow/eco.tcl flow/tie_padding.tcl,cat $(STAMPS)/final.digest; echo $(ECO_SETTINGS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.digest $(STAMPS)/eco_parasitics.done
 	mkdir -p $(ECO_RESULTS)

@@ -4,7 +4,7 @@
 # mended on the routed layout: only new and resized cells are placed, the
 # nets they touch are routed again, and every other wire stays.
 
-foreach name {ECO_IN ECO_OUT ECO_ROUNDS ECO_ESTIMATE_PASSES ECO_SPEF_DIR ECO_REPORTS ECO_RCX_RULES SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC} {
+foreach name {ECO_IN ECO_OUT ECO_ROUNDS ECO_SPEF_DIR ECO_REPORTS ECO_RCX_RULES SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC} {
   if { ![info exists ::env($name)] } {
     utl::error FLW 3601 "$name is not set."
   }
@@ -125,7 +125,7 @@ proc move_branch_registers {} {
 # again (a nor2_8 left to drive 172 fF alone), and on run full-5 a
 # split-load buf_1 drove 150 fF at 2.65 ns of slew once routed.
 proc repair_and_unroute { setup_margin move_registers } {
-  global block rerouted eco_dir
+  global block eco_dir
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -141,10 +141,29 @@ proc repair_and_unroute { setup_margin move_registers } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
   repair_timing -hold -hold_margin 0.05
 
-  # Resized cells rarely fit between locked neighbours (full-4: cells moved
-  # up to 216 um), so the legalizer may shift neighbours too.
+  # Only new and resized cells are legalized: every other cell is locked, so
+  # that no neighbour moves and no net of a neighbour is routed again. On
+  # run eco-7, shifted neighbours added 443 cells and about a third of the
+  # rerouted nets to round 1. Should the locked rows leave no room, the
+  # legalizer may move every cell, as it did there.
   source [file join $eco_dir tie_padding.tcl]
-  detailed_placement
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set status [catch { detailed_placement } message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { $status } {
+    utl::warn FLW 3607 "Legalization with locked neighbours failed ($message), so every cell may move."
+    detailed_placement
+  }
   check_placement -verbose
 
   set changed {}
@@ -173,38 +192,10 @@ proc repair_and_unroute { setup_margin move_registers } {
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
     }
-    dict set rerouted $name 1
   }
   utl::info FLW 3603 "[llength $changed] cells added, resized or moved, [dict size $nets] nets to route again."
   global_connect
   global_route -end_incremental
-}
-
-# Timing before detailed routing
-# Nets that lost their wires are timed on their global routes, all others on
-# signoff's extraction. On run eco-7 the first reroute took the old wires'
-# -0.05 ns to -2.43 ns, so sizing is repeated on the new routes before the
-# detailed router runs once. Repair then estimates the nets that it changes
-# from placement, since the global router holds no whole route for a net
-# that kept its wires (RSZ-0074).
-set spef_files [dict create slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef]
-
-proc read_estimates { stage } {
-  global reports rerouted spef_files eco_dir
-  set names $reports/eco_rerouted_nets.txt
-  set file [open $names w]
-  puts $file [join [dict keys $rerouted] "\n"]
-  close $file
-  estimate_parasitics -global_routing -spef_file $reports/eco_global.spef
-  estimate_parasitics -placement
-  set filter [file join $eco_dir .. scripts spef_drop_nets.py]
-  dict for {corner spef} $spef_files {
-    utl::info FLW 3606 [exec python3 -B $filter $spef $reports/eco_kept_$corner.spef $names]
-    utl::info FLW 3606 [exec python3 -B $filter --keep $reports/eco_global_$corner.spef $reports/eco_new_$corner.spef $names]
-    read_spef -corner $corner $reports/eco_kept_$corner.spef
-    read_spef -corner $corner $reports/eco_new_$corner.spef
-  }
-  report_state $stage
 }
 
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
@@ -213,23 +204,11 @@ if { [info exists ::env(OR_SEED)] } {
 }
 
 proc eco_round { round } {
-  global block reports route_args rerouted
+  global block reports route_args
 
-  set rerouted [dict create]
   remove_fillers
   repair_and_unroute 0.05 [expr { $round == 1 }]
   report_state "repaired_$round"
-
-  for { set pass 1 } { $pass <= $::env(ECO_ESTIMATE_PASSES) } { incr pass } {
-    read_estimates "estimated_${round}_$pass"
-    if { [sta::worst_slack_cmd max] >= 0.05 } {
-      break
-    }
-    repair_and_unroute 0.1 0
-  }
-  if { $pass > $::env(ECO_ESTIMATE_PASSES) } {
-    read_estimates "estimated_${round}_final"
-  }
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route {*}$route_args
@@ -242,10 +221,9 @@ proc eco_round { round } {
 # Extraction with signoff's rules at ss
 # It read within 5 ps of signoff's setup on run full-4 (revision B record).
 proc read_extraction { round } {
-  global reports spef_files
+  global reports
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $reports/eco_routed_$round.spef
-  set spef_files [dict create slow $reports/eco_routed_$round.spef fast $reports/eco_routed_$round.spef]
   read_spef -corner slow $reports/eco_routed_$round.spef
   read_spef -corner fast $reports/eco_routed_$round.spef
   report_state "routed_$round"
