@@ -27,5 +27,6 @@ for layer in view.each_layer():
         layer.frame_color = 0x2060C0
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.zoom_fit()
 view.save_image(os.environ["PNG_OUT"], 700, 550)
