@@ -55,3 +55,9 @@ routed (signoff's parasitics)          -0.663     -71.77    +0.088    121
 eco-7 round 1, rerouted                -2.430     -12.63    +0.043    51
 eco-8b repaired (old wires)            -0.048     -0.08     +0.088    13
 =====================================  =========  ========  ========  ===============
+
+The detailed route began with 35,203 violations, against a few thousand
+in the flow's own route, and took about 6 minutes an iteration at 14
+threads (35,203, 19,197, 16,929, 10,345, 7,377, 5,801, 4,456, 3,463,
+2,631, 2,069, 1,288, 874, 799 and 626 violations after iterations 0 to
+13, the last at 00:08 UTC).

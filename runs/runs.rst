@@ -19,6 +19,9 @@ full-5 ECO  1e82d85  GDS, signoff    -1.77    -344.7    pass   0         0      
 full-6      1e82d85  GDS, signoff    -1.77    -344.7    pass   0         0      48 % (core 5.87 mm2)
 eco-7       76bd52e  GDS, partial    -0.22    -6.34     +0.07  n/a       n/a    on full-6, two rounds
 revb-full6  95aae7d  GDS, signoff    -1.79    -372.9    pass   n/a       0      48 % (core 5.87 mm2)
+full-7      c00e784  routed, GDS     -0.66    -71.8     +0.09  0         0      48 % (core 5.87 mm2)
+eco-8a     5f100f8  ECO, stopped    n/a      n/a       n/a    n/a       n/a    on full-7
+eco-8b     c9b2756  ECO, routing    n/a      n/a       n/a    n/a       n/a    on full-7, one round
 ==========  =======  ==============  =======  ========  =====  ========  =====  ======================
 
 From full-2 on the figures are signoff's (setup at ss, hold the worst of
@@ -36,7 +39,9 @@ tree tries on full-2's placement), ``full-3.rst``, ``full-4.rst``, and
 (the first ``make signoff`` from a clean clone), ``eco-7.rst`` (sizing-only
 ECO rounds on full-6's routed database, with a partial signoff run),
 ``revb-eco-full4.rst`` (revision B as an ECO on full-4's routed database)
-and ``revb-eco-full6.rst`` (revision B through make on full-6's final
-database, with a whole signoff run). Row revb-full6 is revision B on the
-base of run full-6, whose own ECO result reads -1.77 ns.
+``revb-eco-full6.rst`` (revision B through make on full-6's final
+database, with a whole signoff run), ``full-7.rst`` (the flow again from
+a clean clone) and ``eco-8.rst`` (single-round ECO stages on full-7).
+Row revb-full6 is revision B on the base of run full-6, whose own ECO
+result reads -1.77 ns.
 ``signoff.csv`` holds the figures of full-3's whole signoff run.

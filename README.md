@@ -33,6 +33,10 @@ its database, "final" below, had a partial signoff run only (slack,
 electrical, clocks, antenna); its other checks come from full-6. Revision B's
 figures come from `make revb` and its whole signoff run on full-6's final
 database (commit 2532431, `runs/revb-eco-full6.rst`).
+Run `full-7` (commit c00e784, `runs/full-7.rst`) built the routed
+database again from a clean clone and read the same figures as full-6 at
+the ECO stage's start. The ECO stages tried on it in run `eco-8`
+(`runs/eco-8.rst`) have not yet given a better database than eco-7's.
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
@@ -102,7 +106,15 @@ Open, each with its figure in `signoff/pending`:
   SRAM input buffer and the diode beside it), none at tt or ff;
 - eco-7's database has had only a partial signoff run, so DRC, LVS,
   equivalence and the rest stand from full-6, and revision B has not been
-  run on it;
+  run on it. Eco-7's stage takes about 5 h 20 min, which no session here
+  has had room for after the flow's 2 h 23 min, so the database is not
+  rebuilt by `make` as it stands;
+- a single ECO round that keeps eco-7's result: on run eco-8a, repair
+  ignored the signoff SPEF once parasitics had been estimated, so sizing
+  on global routes before detailed routing could not act; run eco-8b locks
+  every unchanged cell during legalization (711 cells and 1,682 nets
+  routed again, against 1,209 and 2,635), and its detailed route started
+  with 35,203 violations and needed about 1.5 h at 14 threads;
 - clock skew: 1,033 ps at ss (SRAM pins at both ends) against the plan's
   300 ps; the flops alone span 754 ps (`runs/cts-skew.rst`, three tries);
 - revision B: its RTL, document and bench patches are in `eco/`, and the
