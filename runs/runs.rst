@@ -38,7 +38,7 @@ tree tries on full-2's placement), ``full-3.rst``, ``full-4.rst``, and
 (flow against signoff), ``eco-4.rst``, ``full-5.rst``, ``full-6.rst``
 (the first ``make signoff`` from a clean clone), ``eco-7.rst`` (sizing-only
 ECO rounds on full-6's routed database, with a partial signoff run),
-``revb-eco-full4.rst`` (revision B as an ECO on full-4's routed database)
+``revb-eco-full4.rst`` (revision B as an ECO on full-4's routed database),
 ``revb-eco-full6.rst`` (revision B through make on full-6's final
 database, with a whole signoff run), ``full-7.rst`` (the flow again from
 a clean clone) and ``eco-8.rst`` (single-round ECO stages on full-7).
