@@ -147,19 +147,13 @@ $(STAMPS)/eco_parasitics.done: $(STAMPS)/final.done
 	$(SIGNOFF) -D stage=routed --only parasitics -j 4 --out $(ECO_PARASITICS)
 	touch $@
 
-# Each round of repair costs a detailed route. The router's results follow
-# the thread count, which is pinned.
-ECO_ROUNDS = 1
-ECO_THREADS = 14
-ECO_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) NUM_CORES=$(ECO_THREADS)
-
 $(STAMPS)/eco.digest: FORCE $(STAMPS)/final.digest
-	$(call write_digest,flow/eco.tcl flow/tie_padding.tcl,cat $(STAMPS)/final.digest; echo $(ECO_SETTINGS))
+	$(call write_digest,flow/eco.tcl flow/tie_padding.tcl,cat $(STAMPS)/final.digest)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.digest $(STAMPS)/eco_parasitics.done
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_IN=$(FLOW_BUILD)/routed.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 		ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/mser/eco \
 		ECO_RCX_RULES=$(FINAL_RCX_RULES) SRAM_VIEWS=$(FLOW_BUILD)/views run

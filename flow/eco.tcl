@@ -4,7 +4,7 @@
 # mended on the routed layout: only new and resized cells are placed, the
 # nets they touch are routed again, and every other wire stays.
 
-foreach name {ECO_IN ECO_OUT ECO_ROUNDS ECO_SPEF_DIR ECO_REPORTS ECO_RCX_RULES SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC} {
+foreach name {ECO_IN ECO_OUT ECO_SPEF_DIR ECO_REPORTS ECO_RCX_RULES SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC} {
   if { ![info exists ::env($name)] } {
     utl::error FLW 3601 "$name is not set."
   }
@@ -119,51 +119,40 @@ proc move_branch_registers {} {
   return $clock_moves
 }
 
-# Repair, legalize, and drop the wires of what changed
+# One round: repair, legalize, reroute what changed
 # Setup repair only sizes gates. On run full-4 an ECO that could also remove
 # and clone buffers read -0.09 ns on the old wires and -0.88 ns once routed
 # again (a nor2_8 left to drive 172 fF alone), and on run full-5 a
 # split-load buf_1 drove 150 fF at 2.65 ns of slew once routed.
-proc repair_and_unroute { setup_margin move_registers } {
-  global block eco_dir
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+
+proc eco_round { round } {
+  global block reports route_args eco_dir
 
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  remove_fillers
   global_route -start_incremental
   set moved_nets {}
-  if { $move_registers } {
+  if { $round == 1 } {
     set moved_nets [move_branch_registers]
   }
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
-  repair_timing -hold -hold_margin 0.05
 
-  # Only new and resized cells are legalized: every other cell is locked, so
-  # that no neighbour moves and no net of a neighbour is routed again. On
-  # run eco-7, shifted neighbours added 443 cells and about a third of the
-  # rerouted nets to round 1. Should the locked rows leave no room, the
-  # legalizer may move every cell, as it did there.
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  repair_timing -hold -hold_margin 0.05
+  report_state "repaired_$round"
+
+  # Resized cells rarely fit between locked neighbours (full-4: cells moved
+  # up to 216 um), so the legalizer may shift neighbours too.
   source [file join $eco_dir tie_padding.tcl]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set status [catch { detailed_placement } message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if { $status } {
-    utl::warn FLW 3607 "Legalization with locked neighbours failed ($message), so every cell may move."
-    detailed_placement
-  }
+  detailed_placement
   check_placement -verbose
 
   set changed {}
@@ -193,22 +182,9 @@ proc repair_and_unroute { setup_margin move_registers } {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 3603 "[llength $changed] cells added, resized or moved, [dict size $nets] nets to route again."
+  utl::info FLW 3603 "round $round: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again."
   global_connect
   global_route -end_incremental
-}
-
-set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
-if { [info exists ::env(OR_SEED)] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-
-proc eco_round { round } {
-  global block reports route_args
-
-  remove_fillers
-  repair_and_unroute 0.05 [expr { $round == 1 }]
-  report_state "repaired_$round"
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route {*}$route_args
@@ -233,12 +209,12 @@ define_process_corner -ext_model_index 0 X
 eco_round 1
 read_extraction 1
 
-# Each further round costs a detailed route (1.5 to 2 h at 8 threads on run
-# eco-7), so ECO_ROUNDS limits them. The fast corner then times on the
-# maximum extraction, which only adds margin to hold repair.
-for { set round 2 } { $round <= $::env(ECO_ROUNDS) && [sta::worst_slack_cmd max] < 0 } { incr round } {
-  eco_round $round
-  read_extraction $round
+# A second round when the first leaves misses on its new wires. The fast
+# corner then times on the maximum extraction, which only adds margin to
+# hold repair.
+if { [sta::worst_slack_cmd max] < 0 } {
+  eco_round 2
+  read_extraction 2
 }
 check_antennas -report_file $reports/eco_antennas.log
 

@@ -56,8 +56,38 @@ eco-7 round 1, rerouted                -2.430     -12.63    +0.043    51
 eco-8b repaired (old wires)            -0.048     -0.08     +0.088    13
 =====================================  =========  ========  ========  ===============
 
-The detailed route began with 35,203 violations, against a few thousand
-in the flow's own route, and took about 6 minutes an iteration at 14
-threads (35,203, 19,197, 16,929, 10,345, 7,377, 5,801, 4,456, 3,463,
-2,631, 2,069, 1,288, 874, 799 and 626 violations after iterations 0 to
-13, the last at 00:08 UTC).
+The detailed route began with 35,203 violations, against 46,753 in the
+flow's own route of the whole design, so the router reworked most of the
+block even though 1,682 nets had lost their wires. It took 6 to 10
+minutes an iteration at 14 threads:
+
+==========  ======================================================
+iterations  violations at the end of each
+==========  ======================================================
+0 to 6      35,203, 19,197, 16,929, 10,345, 7,377, 5,801, 4,456
+7 to 13     3,463, 2,631, 2,069, 1,288, 874, 799, 626
+14 to 20    595, 591, 481, 1,012, 328, 267, 205
+21 to 25    164, 162, 162, 150, 150
+==========  ======================================================
+
+After 2 h 35 min (at 01:13 UTC) 150 violations were left, 110 of them
+shorts and 13 spacing errors on met1, the rest on met2 and met3, and the
+count had stopped falling, so the run was stopped in iteration 26. The
+flow's route of the whole design had reached 0 by iteration 14. The DRC
+report is written only at the end of a route, so the places of the last
+violations were not read. A likely cause is pin access for resized cells
+that the legalizer put against locked neighbours whose wires stayed, but
+this was not shown.
+
+Outcome
+-------
+
+Neither single-round stage gave a database. The ECO stage goes back to
+eco-7's script (commit 76bd52e: unlocked legalization, a second round on
+the stage's own extraction, 8 threads), whose result is still the best
+(-0.22 ns, ``runs/eco-7.rst``), so ``make`` rebuilds that database again.
+A clean run of it takes about 2 h 23 min of flow and 5 h 20 min of ECO,
+which did not fit in this session. Still to try: detailed routing of an
+ECO limited to its own nets, which the router's options here do not
+offer, and repair on signoff's parasitics that keeps the SPEF for the
+nets it changes.

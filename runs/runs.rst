@@ -21,10 +21,11 @@ eco-7       76bd52e  GDS, partial    -0.22    -6.34     +0.07  n/a       n/a    
 revb-full6  95aae7d  GDS, signoff    -1.79    -372.9    pass   n/a       0      48 % (core 5.87 mm2)
 full-7      c00e784  routed, GDS     -0.66    -71.8     +0.09  0         0      48 % (core 5.87 mm2)
 eco-8a     5f100f8  ECO, stopped    n/a      n/a       n/a    n/a       n/a    on full-7
-eco-8b     c9b2756  ECO, routing    n/a      n/a       n/a    n/a       n/a    on full-7, one round
+eco-8b     c9b2756  ECO, stopped    -0.05*   -0.08*    +0.09  n/a       150    on full-7, one round
 ==========  =======  ==============  =======  ========  =====  ========  =====  ======================
 
-From full-2 on the figures are signoff's (setup at ss, hold the worst of
+Figures marked * are on the old wires, before the reroute. From full-2 on
+the figures are signoff's (setup at ss, hold the worst of
 ss, tt and ff, TNS the sum over failing endpoints); full-4 had a partial
 signoff run only. Full-2 ran the RTL of commit 428af0b with the flow of
 dd4ac5f, full-3 placed twice (commits dd4ac5f and 56a7a3e, see its record)

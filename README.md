@@ -9,12 +9,11 @@ macros, configured over APB on its own 25 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run `full-3` after detailed routing, before fill (the
-floorplan of run `full-5` is the same on a slightly smaller core): the
-image and list banks along the south edge, the histogram in the
-north-west, the record cluster in the north-east with the merge channel
-between its rows, the parent-pointer island in the west, and flood's logic
-in the middle.
+The picture is run `full-7`'s routed database with its fill (`make
+picture`, which leaves filler, decap and tap cells out): the image and
+list banks along the south edge, the histogram in the north-west, the
+record cluster in the north-east with the merge channel between its rows,
+the parent-pointer island in the west, and flood's logic in the middle.
 
 **Nothing is signed off.** Only a whole `signoff run` that ends in SIGNOFF
 PASS is, and every whole run so far ends in SIGNOFF FAIL with the misses
@@ -33,10 +32,12 @@ its database, "final" below, had a partial signoff run only (slack,
 electrical, clocks, antenna); its other checks come from full-6. Revision B's
 figures come from `make revb` and its whole signoff run on full-6's final
 database (commit 2532431, `runs/revb-eco-full6.rst`).
+
 Run `full-7` (commit c00e784, `runs/full-7.rst`) built the routed
 database again from a clean clone and read the same figures as full-6 at
-the ECO stage's start. The ECO stages tried on it in run `eco-8`
-(`runs/eco-8.rst`) have not yet given a better database than eco-7's.
+the ECO stage's start. The two single-round ECO stages tried on it (run
+`eco-8`, `runs/eco-8.rst`) gave no database, so the ECO stage in `make`
+is eco-7's again.
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
@@ -106,15 +107,15 @@ Open, each with its figure in `signoff/pending`:
   SRAM input buffer and the diode beside it), none at tt or ff;
 - eco-7's database has had only a partial signoff run, so DRC, LVS,
   equivalence and the rest stand from full-6, and revision B has not been
-  run on it. Eco-7's stage takes about 5 h 20 min, which no session here
-  has had room for after the flow's 2 h 23 min, so the database is not
-  rebuilt by `make` as it stands;
-- a single ECO round that keeps eco-7's result: on run eco-8a, repair
-  ignored the signoff SPEF once parasitics had been estimated, so sizing
-  on global routes before detailed routing could not act; run eco-8b locks
-  every unchanged cell during legalization (711 cells and 1,682 nets
-  routed again, against 1,209 and 2,635), and its detailed route started
-  with 35,203 violations and needed about 1.5 h at 14 threads;
+  run on it. A clean run of the flow and eco-7's ECO stage takes about
+  2 h 23 min and 5 h 20 min, which has not fitted in one session here;
+- a single ECO round with eco-7's result: on run eco-8a, repair ignored
+  the signoff SPEF once parasitics had been estimated, so sizing on
+  global routes before the detailed route could not act; on run eco-8b,
+  with every unchanged cell locked during legalization (711 cells and
+  1,682 nets routed again, against 1,209 and 2,635), the detailed route
+  stopped falling at 150 violations after 25 iterations (2 h 35 min at
+  14 threads) and was stopped;
 - clock skew: 1,033 ps at ss (SRAM pins at both ends) against the plan's
   300 ps; the flops alone span 754 ps (`runs/cts-skew.rst`, three tries);
 - revision B: its RTL, document and bench patches are in `eco/`, and the
