@@ -51,6 +51,12 @@ y = 600 to 1,800 um, 5,014 of them in the 200 um square at (1,200, 1,400).
 That region was already the most crowded of the die, and every ECO round
 resizes gates there, since the worst paths run through it.
 
+The ECO script sets no layer adjustments before its incremental global
+route, where the flow's global route sets 0.45, 0.25 and 0.1 and keeps the
+clock on met3 to met5. With the flow's settings the same round left
+exactly the same 60,383 nets with wires (and reported no overflow at the
+end of its rip-up rounds), so the settings are not the cause.
+
 eco-10: the incremental global route allowed to end with overflow
 -----------------------------------------------------------------
 

@@ -37,7 +37,9 @@ Run `full-7` (commit c00e784, `runs/full-7.rst`) built the routed
 database again from a clean clone and read the same figures as full-6 at
 the ECO stage's start. The two single-round ECO stages tried on it (run
 `eco-8`, `runs/eco-8.rst`) gave no database, so the ECO stage in `make`
-is eco-7's again.
+is eco-7's again. Run `eco-9` runs that stage on full-7's routed database
+(commit eab0ca0) and found why its detailed route takes as long as a full
+route (`runs/eco-9.rst`).
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
@@ -116,6 +118,14 @@ Open, each with its figure in `signoff/pending`:
   1,682 nets routed again, against 1,209 and 2,635), the detailed route
   stopped falling at 150 violations after 25 iterations (2 h 35 min at
   14 threads) and was stopped;
+- the ECO's route time: each round's detailed route takes 2 to 2.5 h
+  because the incremental global route, finding overflow in flood's
+  crowded rows, rips up about 1,460 nets beyond the 2,635 that the round
+  changed, and the detailed router then starts at 29,835 violations. Run
+  eco-10 let the global route end with that overflow: the route took
+  21 min, but its detours read -4.57 ns and 405 slew misses after round 1
+  (eco-7: -2.43 ns and 51), so it was stopped. A shorter ECO needs more
+  room in those rows, which is a change to the flow's placement;
 - clock skew: 1,033 ps at ss (SRAM pins at both ends) against the plan's
   300 ps; the flops alone span 754 ps (`runs/cts-skew.rst`, three tries);
 - revision B: its RTL, document and bench patches are in `eco/`, and the
