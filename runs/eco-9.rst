@@ -87,3 +87,24 @@ The ECO's slow route is therefore the price of rerouting the crowded flood
 rows properly. A shorter ECO needs either fewer changes in those rows or
 more room in them, which is a change to the floorplan or placement of the
 flow and costs a full run.
+
+eco-9 so far
+------------
+
+Run eco-9 started at 02:12 UTC at 8 threads and repeats eco-7 exactly so
+far. Round 1 changed 1,209 cells and 2,635 nets, its detailed route took
+2 h 20 min and its two antenna passes 40 and 25 minutes, and its
+extraction read the same figures as eco-7's::
+
+    [INFO FLW-3602] routed_1
+    worst slack max -2.430
+    worst slack min 0.043
+    tns max -12.627
+    [INFO FLW-3604] routed_1: 51 slew, capacitance and fanout misses
+    [INFO FLW-3602] repaired_2
+    worst slack max 0.002
+    [INFO FLW-3603] round 2: 415 cells added, resized or moved, 960 nets to route again.
+
+Round 2's detailed route began at 11,070 violations at 06:05 UTC and was
+at 3 after an hour and 10 minutes. This record is written while the run
+goes on, and nothing after that point has been read yet.
