@@ -93,7 +93,7 @@ eco-9 so far
 
 Run eco-9 started at 02:12 UTC at 8 threads and repeats eco-7 exactly so
 far. Round 1 changed 1,209 cells and 2,635 nets, its detailed route took
-2 h 20 min and its two antenna passes 40 and 25 minutes, and its
+2 h 20 min and its two antenna passes about 40 and 20 minutes, and its
 extraction read the same figures as eco-7's::
 
     [INFO FLW-3602] routed_1
