@@ -148,7 +148,7 @@ $(STAMPS)/eco_parasitics.done: $(STAMPS)/final.done
 	touch $@
 
 $(STAMPS)/eco.digest: FORCE $(STAMPS)/final.digest
-	$(call write_digest,flow/eco.tcl flow/tie_padding.tcl,cat $(STAMPS)/final.digest)
+	$(call write_digest,flow/eco.tcl flow/tie_padding.tcl flow/extract_copy.tcl flow/extract_run.tcl,cat $(STAMPS)/final.digest)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.digest $(STAMPS)/eco_parasitics.done
 	mkdir -p $(ECO_RESULTS)
@@ -229,7 +229,7 @@ REVB_RESULTS = $(FLOW_BUILD)/results/sky130hd/mser/revb
 REVB_REPORTS = $(FLOW_BUILD)/reports/sky130hd/mser/revb
 
 $(STAMPS)/revb.digest: FORCE $(STAMPS)/revb_patch.done $(STAMPS)/revb_parasitics.done
-	$(call write_digest,flow/revb_eco.tcl flow/tie_padding.tcl flow/scan_common.tcl flow/set_rc.tcl \
+	$(call write_digest,flow/revb_eco.tcl flow/extract_copy.tcl flow/extract_run.tcl flow/tie_padding.tcl flow/scan_common.tcl flow/set_rc.tcl \
 		flow/mser_flow.sdc $(MSER_FUNC_SDC) $(FINAL_RCX_RULES) $(PATCH_MACRO_LIBERTY) \
 		$(FLOW_BUILD)/final.odb $(ECO_RESULTS)/6_final.sdc $(REVB_PATCH) \
 		$(REVB_PARASITICS)/parasitics/ss_100C_1v60.spef $(REVB_PARASITICS)/parasitics/ff_n40C_1v95.spef,\

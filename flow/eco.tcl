@@ -196,16 +196,16 @@ proc eco_round { round } {
 
 # Extraction with signoff's rules at ss
 # It read within 5 ps of signoff's setup on run full-4 (revision B record).
+source [file join $eco_dir extract_copy.tcl]
+
 proc read_extraction { round } {
   global reports
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-  write_spef $reports/eco_routed_$round.spef
+  extract_on_copy $reports/eco_routed_$round.spef
   read_spef -corner slow $reports/eco_routed_$round.spef
   read_spef -corner fast $reports/eco_routed_$round.spef
   report_state "routed_$round"
 }
 
-define_process_corner -ext_model_index 0 X
 eco_round 1
 read_extraction 1
 

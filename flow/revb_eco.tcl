@@ -702,9 +702,8 @@ proc route { stage } {
 route first
 
 # Second round on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-write_spef $reports/revb_routed.spef
+source [file join [file dirname [info script]] extract_copy.tcl]
+extract_on_copy $reports/revb_routed.spef
 read_spef -corner slow $reports/revb_routed.spef
 report_merge_loop routed
 set placed [dict create]
@@ -809,6 +808,7 @@ if { [info exists ::env(ECO_VERILOG)] } {
 }
 
 # Merge loop after the change, extracted with the rules that signoff uses at ss
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 write_spef $reports/revb_eco.spef
 read_spef -corner slow $reports/revb_eco.spef

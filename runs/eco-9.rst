@@ -88,23 +88,56 @@ rows properly. A shorter ECO needs either fewer changes in those rows or
 more room in them, which is a change to the floorplan or placement of the
 flow and costs a full run.
 
-eco-9 so far
-------------
+eco-9: result and signoff
+-------------------------
 
-Run eco-9 started at 02:12 UTC at 8 threads and repeats eco-7 exactly so
-far. Round 1 changed 1,209 cells and 2,635 nets, its detailed route took
-2 h 20 min and its two antenna passes about 40 and 20 minutes, and its
-extraction read the same figures as eco-7's::
+Run eco-9 ran from 02:12 to 08:08 UTC (5 h 56 min at 8 threads) and
+repeats eco-7 exactly. Round 1 changed 1,209 cells and 2,635 nets, its
+detailed route took 2 h 20 min and its two antenna passes about 40 and 20
+minutes. Round 2 changed 415 cells and 960 nets, and its route began at
+11,070 violations and took about 1 h 50 min with its antenna passes. The
+stage's own extractions read::
 
     [INFO FLW-3602] routed_1
     worst slack max -2.430
-    worst slack min 0.043
     tns max -12.627
     [INFO FLW-3604] routed_1: 51 slew, capacitance and fanout misses
     [INFO FLW-3602] repaired_2
     worst slack max 0.002
-    [INFO FLW-3603] round 2: 415 cells added, resized or moved, 960 nets to route again.
+    [INFO FLW-3602] routed_2
+    worst slack max -0.222
+    worst slack min 0.050
+    tns max -6.343
+    [INFO FLW-3604] routed_2: 33 slew, capacitance and fanout misses
 
-Round 2's detailed route began at 11,070 violations at 06:05 UTC and was
-at 3 after an hour and 10 minutes. This record is written while the run
-goes on, and nothing after that point has been read yet.
+The base's whole signoff run on this database (``make signoff-base
+SIGNOFF_FLAGS=--record``, started at 08:09 UTC) is the first whole run of
+an ECO'd database of this stage, since eco-7 had a partial run only. It
+reads signoff's setup of -0.2216 ns on 77 endpoints and 33 slew pins at
+ss, as eco-7 did, and it fails the routing check, which no partial run
+had included::
+
+    FAIL  routing      4 of 6 items passed, 666 s
+        fail rules/Metal_Spacing/met1: 3 ... _14194_ at 1161.660 695.085 um ...
+        fail rules/Min_Area/met3: 1560 ... _00348_ at 2428.238 1574.540 um ...
+        note: no wire has a patch: extract_parasitics drops them, so write
+        the database and the DEF before it
+
+The ECO extracts in its own session after each round and writes the
+database at the end, so the router's min-area patches were lost. Written
+as DEF, full-7's routed database holds 5,390 patch rectangles, the same
+database after an ``extract_parasitics`` 4, and eco-9's final database 4.
+Revision B's ECO, started on eco-9's database beside the signoff run,
+stopped in its first detailed route on wires that it read from that
+database::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2419.83, 1470.5)
+    end=(2420.06, 1471.18), layer met4 on net rec0_wdata\[40\]
+
+The fix (``flow/extract_copy.tcl``) writes the database to a copy and
+extracts that copy in an OpenROAD process of its own, so the session's
+wires stay as routed. Both ECO stages use it. On full-7's routed database
+the copy's SPEF held all 64,473 routed nets and the session's DEF kept
+its 5,390 patches, and a wrong rules file stopped the stage with an
+error. The ECO stage has not been run with the fix, which needs the
+5 h 56 min again.

@@ -1,0 +1,5 @@
+# Extraction of a database copy, for extract_copy.tcl
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)
