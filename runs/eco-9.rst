@@ -141,3 +141,23 @@ the copy's SPEF held all 64,473 routed nets and the session's DEF kept
 its 5,390 patches, and a wrong rules file stopped the stage with an
 error. The ECO stage has not been run with the fix, which needs the
 5 h 56 min again.
+
+The whole signoff run ended at 08:32 UTC (22 min at ``-j 6``)::
+
+    OPEN  electrical   17 of 19 items passed, 269 s
+    OPEN  slack        44 of 45 items passed, 269 s
+    FAIL  routing      4 of 6 items passed, 666 s
+    FAIL  drc          3 of 5 items passed, 1362 s
+        fail rule/m3.6: 1560 of 'm3.6 : min. m3 area : 0.240um²' ...
+    FAIL  record       0 of 1 items passed, 0 s
+        fail pending/*: nothing fails under the pending row mser:record: remove the row
+    SIGNOFF FAIL mser (not signed off): 25 passed; failed: routing, drc, record;
+    open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+LVS, equivalence, gate simulation, clocks, antenna and the rest passed.
+The record check failed only because the pending row for the missing
+record was still listed, and the run wrote its 14 figures to
+``runs/signoff.csv``, which the row therefore leaves. Among the project's
+own checks, floorplan, four-state and scan shift passed, and the clock
+skew script read 1,137 ps at ss (full-6: 1,033 ps), against the plan's
+300 ps.

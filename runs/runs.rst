@@ -5,25 +5,26 @@ One row per flow run of the full design. Slack is setup at the slow corner
 (ss, 100 C, 1.60 V) and hold at the fast corner, as the flow's own report
 gives them, except where a run has a whole signoff run.
 
-==========  =======  =============  ======  ======  =====  ========  ===  =======================
-run         commit   stage reached  WNS ns  TNS ns  hold   overflow  DRC  area
-==========  =======  =============  ======  ======  =====  ========  ===  =======================
-ci-place-1  43fbeba  global place   -5.85   -3,770  n/a    n/a       n/a  51.0 % (core 5.51 mm2)
-full-1      5125043  global route   -1.34   -633    +0.05  6         n/a  47.9 % (core 5.99 mm2)
-full-2      dd4ac5f  GDS, signoff   -1.70   -1,130  -0.17  0         0    47.6 % (core 5.99 mm2)
-full-3      56a7a3e  GDS, signoff   -0.66   -56.2   +0.02  0         0    47.0 % (core 5.99 mm2)
-full-4      bda7d6f  GDS, partial   -0.65   -43.8   +0.13  0         n/a  47.2 % (core 5.99 mm2)
-eco-4       43182e3  ECO, partial   -0.88   -52.6   n/a    n/a       n/a  on full-4
-full-5      1e82d85  routed,part.   -0.66   -71.8   +0.09  0         0    48 % (core 5.87 mm2)
-full-5 ECO  1e82d85  GDS, signoff   -1.77   -344.7  pass   0         0    48 % (core 5.87 mm2)
-full-6      1e82d85  GDS, signoff   -1.77   -344.7  pass   0         0    48 % (core 5.87 mm2)
-eco-7       76bd52e  GDS, partial   -0.22   -6.34   +0.07  n/a       n/a  on full-6, two rounds
-revb-full6  95aae7d  GDS, signoff   -1.79   -372.9  pass   n/a       0    48 % (core 5.87 mm2)
-full-7      c00e784  routed, GDS    -0.66   -71.8   +0.09  0         0    48 % (core 5.87 mm2)
-eco-8a      5f100f8  ECO, stopped   n/a     n/a     n/a    n/a       n/a  on full-7
-eco-8b      c9b2756  ECO, stopped   -0.05*  -0.08*  +0.09  n/a       150  on full-7, one round
-eco-10      eab0ca0  ECO, stopped   -4.57   -475.0  +0.06  876       0    on full-7, round 1 only
-==========  =======  =============  ======  ======  =====  ========  ===  =======================
+==========  =======  =============  ======  ======  =====  ========  =====  =======================
+run         commit   stage reached  WNS ns  TNS ns  hold   overflow  DRC    area
+==========  =======  =============  ======  ======  =====  ========  =====  =======================
+ci-place-1  43fbeba  global place   -5.85   -3,770  n/a    n/a       n/a    51.0 % (core 5.51 mm2)
+full-1      5125043  global route   -1.34   -633    +0.05  6         n/a    47.9 % (core 5.99 mm2)
+full-2      dd4ac5f  GDS, signoff   -1.70   -1,130  -0.17  0         0      47.6 % (core 5.99 mm2)
+full-3      56a7a3e  GDS, signoff   -0.66   -56.2   +0.02  0         0      47.0 % (core 5.99 mm2)
+full-4      bda7d6f  GDS, partial   -0.65   -43.8   +0.13  0         n/a    47.2 % (core 5.99 mm2)
+eco-4       43182e3  ECO, partial   -0.88   -52.6   n/a    n/a       n/a    on full-4
+full-5      1e82d85  routed,part.   -0.66   -71.8   +0.09  0         0      48 % (core 5.87 mm2)
+full-5 ECO  1e82d85  GDS, signoff   -1.77   -344.7  pass   0         0      48 % (core 5.87 mm2)
+full-6      1e82d85  GDS, signoff   -1.77   -344.7  pass   0         0      48 % (core 5.87 mm2)
+eco-7       76bd52e  GDS, partial   -0.22   -6.34   +0.07  n/a       n/a    on full-6, two rounds
+revb-full6  95aae7d  GDS, signoff   -1.79   -372.9  pass   n/a       0      48 % (core 5.87 mm2)
+full-7      c00e784  routed, GDS    -0.66   -71.8   +0.09  0         0      48 % (core 5.87 mm2)
+eco-8a      5f100f8  ECO, stopped   n/a     n/a     n/a    n/a       n/a    on full-7
+eco-8b      c9b2756  ECO, stopped   -0.05*  -0.08*  +0.09  n/a       150    on full-7, one round
+eco-9       eab0ca0  GDS, signoff   -0.22   -6.34   +0.07  n/a       1,561  on full-7, two rounds
+eco-10      eab0ca0  ECO, stopped   -4.57   -475.0  +0.06  876       0      on full-7, round 1 only
+==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
 the figures are signoff's (setup at ss, hold the worst of
@@ -51,4 +52,6 @@ overflow). Row eco-10 ran commit eab0ca0 with one change to
 extraction after round 1, and its overflow is the global route's.
 Row revb-full6 is revision B on the base of run full-6, whose own ECO
 result reads -1.77 ns.
-``signoff.csv`` holds the figures of full-3's whole signoff run.
+``signoff.csv`` holds the figures of eco-9's whole signoff run (its
+``--record`` run). Row eco-9's DRC is signoff's count (1,560 met3
+min-area and one met1 spacing miss).

@@ -37,24 +37,30 @@ Run `full-7` (commit c00e784, `runs/full-7.rst`) built the routed
 database again from a clean clone and read the same figures as full-6 at
 the ECO stage's start. The two single-round ECO stages tried on it (run
 `eco-8`, `runs/eco-8.rst`) gave no database, so the ECO stage in `make`
-is eco-7's again. Run `eco-9` runs that stage on full-7's routed database
-(commit eab0ca0) and found why its detailed route takes as long as a full
-route (`runs/eco-9.rst`).
+is eco-7's again. Run `eco-9` ran that stage on full-7's routed database
+(commit eab0ca0, 5 h 56 min) with eco-7's figures, found why its detailed
+route takes as long as a full route, and gave the ECO'd database its
+first whole signoff run (`runs/eco-9.rst`, recorded in
+`runs/signoff.csv`). That run failed routing and DRC on 1,560 met3
+min-area misses, because the ECO's extraction in its own session had
+dropped the router's patches. The ECO stages now extract a written copy
+in a process of their own (commit 8db6812), which has not yet been run
+through the whole stage.
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (eco-7): -0.22 ns, 77 endpoints, -6.34 ns | -1.79 ns, 517 endpoints, -372.9 ns; its own paths -0.65 ns | signoff, full-6 and revb-full6 |
-| hold | met at every corner | +0.070 ns (eco-7) | +0.088 ns | signoff |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (eco-7 and eco-9): -0.22 ns, 77 endpoints, -6.34 ns | -1.79 ns, 517 endpoints, -372.9 ns; its own paths -0.65 ns | signoff, full-6 and revb-full6 |
+| hold | met at every corner | +0.070 ns (eco-7, eco-9) | +0.088 ns | signoff |
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | 5,697 | signoff bench and gatesim |
 | utilization | 48 % | 47.9 % | 47.9 % | signoff |
 | outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,500 um2 | same | signoff goals |
 | placed cells | estimate about 36,000 | 66,615 by signoff's count (final), synthesis 56,335; per unit in doc/plan.rst | 66,707, synthesis 55,625 | signoff, `make unit-cells` |
 | ECO size | at most 150 cells added, resized or moved | | 109 added, 0 resized, 0 moved, 23 removed | signoff frozen and goals |
-| routing, DRC, LVS | clean | pass | pass | signoff |
+| routing, DRC, LVS | clean | full-6: pass; eco-9: routing and DRC fail (1,560 met3 min-area, 1 met1 spacing, patches lost in the ECO's extraction), LVS passes | pass (full-6's base) | signoff |
 | antennas | none | pass (full-6 and eco-7) | pass | signoff |
 | slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns); final (eco-7): 33 at ss only (worst 1.03 ns), no capacitance miss | 81 at ss, 30 at tt, 24 at ff, on full-6's ECO buffers | signoff |
 | clock slew, port skew | 150 ps at tt, port limits | pass (eco-7); full-6 had 1 flop at 205 ps | 1 flop at 205 ps (full-6's base); port skew passes | signoff |
-| clock skew | plan: under 300 ps at ss | 1,033 ps at ss, 357 ps at ff | 1,034 ps at ss | `make clock-skew` |
+| clock skew | plan: under 300 ps at ss | 1,137 ps at ss (eco-9; full-6: 1,033 ps), passes at ff | 1,034 ps at ss | `make clock-skew` |
 | static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | 0.05 % | signoff |
 | power | | 141.8 mW at tt on the workload (estimate) | 141.8 mW | signoff |
 | bench, coverage | all runs pass, 90 % | 15 of 15 runs; lines 99.8 %, branches 99.0 % | 12 of 12 runs; lines 99.9 %, branches 99.1 % | signoff |
@@ -82,7 +88,7 @@ Closed, with what shows it:
 - one command from a clean clone: `make signoff` ran to the end on run
   full-6 in 4 h 04 min, with the same figures as full-5;
 - antennas: signoff's antenna check passes on the final databases of both
-  levels and on eco-7's;
+  levels and on eco-7's and eco-9's;
 - clock slew: the one register that the tree hung on a 550 um branch net
   now joins a leaf in the ECO stage, and eco-7's database passes signoff's
   clock check;
@@ -107,10 +113,17 @@ Open, each with its figure in `signoff/pending`:
   to -0.22 ns), and each round costs 1.5 to 2 h of detailed routing;
 - slew: 33 pins over 0.75 ns at ss on eco-7's database (worst 1.03 ns, an
   SRAM input buffer and the diode beside it), none at tt or ff;
-- eco-7's database has had only a partial signoff run, so DRC, LVS,
-  equivalence and the rest stand from full-6, and revision B has not been
-  run on it. A clean run of the flow and eco-7's ECO stage takes about
-  2 h 23 min and 5 h 20 min, which has not fitted in one session here;
+- routing and DRC of the ECO'd database: eco-9's whole signoff run
+  (SIGNOFF FAIL: routing, drc, record; open: slack, electrical) found
+  1,560 met3 min-area misses and one met1 spacing miss. The ECO stage
+  extracted in its own session, and `extract_parasitics` drops the
+  router's min-area patches (5,390 in full-7's routed database, 4 after).
+  The fix extracts a written copy in its own process and was checked on
+  full-7's routed database only. Revision B's ECO on eco-9's database
+  stopped on wires that it read there (DRT-1010), so revision B has not
+  been run on an ECO'd base with eco-7's figures. A clean run of the flow
+  and the ECO stage takes about 2 h 23 min and 5 h 56 min, which has not
+  fitted in one session here;
 - a single ECO round with eco-7's result: on run eco-8a, repair ignored
   the signoff SPEF once parasitics had been estimated, so sizing on
   global routes before the detailed route could not act; on run eco-8b,
@@ -139,9 +152,8 @@ Open, each with its figure in `signoff/pending`:
   about 1.15 ns later than the base's logic did, so 126 endpoints that
   pass in the base miss, the worst by 0.65 ns (`runs/revb-eco-full6.rst`).
   Revision B has not been run on eco-7's database;
-- the record check: `runs/signoff.csv` holds run full-3's figures, and no
-  run has been made with `--record` (`make signoff SIGNOFF_FLAGS=--record`)
-  since;
+- the record check: `runs/signoff.csv` now holds eco-9's figures from
+  its `--record` run, so the check compares the next run with them;
 - a difference from the specification in the frozen RTL, described below.
 
 The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
