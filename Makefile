@@ -369,12 +369,13 @@ FINAL_DB ?= $(FLOW_BUILD)/final.odb
 FOUR_STATE_RTL ?= rtl
 FOUR_STATE_BUILD ?= build/four_state
 
-.PHONY: own-checks own-checks-revb floorplan-final four-state clock-skew scan-shift
-own-checks: floorplan-final four-state clock-skew scan-shift
+.PHONY: own-checks own-checks-revb floorplan-final four-state status-reset clock-skew scan-shift
+own-checks: floorplan-final four-state status-reset clock-skew scan-shift
 
 own-checks-revb: $(STAMPS)/revb.done
 	$(MAKE) --no-print-directory -k own-checks FINAL_STAMP=$(STAMPS)/revb.done FINAL_DB=$(FLOW_BUILD)/revb.odb \
 		FOUR_STATE_RTL=$(REVB_SRC)/rtl FOUR_STATE_BUILD=build/four_state_revb \
+		STATUS_RESET_BUILD=build/status_reset_revb \
 		SKEW_PARASITICS=build/signoff/mser_revb/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_revb
 
 floorplan-final: $(FINAL_STAMP)
@@ -382,6 +383,13 @@ floorplan-final: $(FINAL_STAMP)
 
 four-state:
 	FOUR_STATE_BUILD=$(FOUR_STATE_BUILD) scripts/four_state.sh $(FOUR_STATE_RTL)
+
+# A status event sent just before a core reset must still reach STATUS. The
+# frozen RTL loses it (signoff/pending), so this check fails for now.
+STATUS_RESET_BUILD ?= build/status_reset
+
+status-reset:
+	STATUS_RESET_BUILD=$(STATUS_RESET_BUILD) scripts/status_reset.sh $(FOUR_STATE_RTL)
 
 # Skew and insertion delay at each corner, with the parasitics that signoff
 # extracted

@@ -159,3 +159,34 @@ copy                                           result
 On the good copy it found a patch of 76 gates and 4 registers that equals
 revision B at all 8,625 compare points on three sets of 8,192 patterns.
 The simulation is no proof, which is left to signoff's ``equiv``.
+
+Status events across a core reset
+---------------------------------
+
+``make status-reset`` (``tb/status_reset_tb.v`` in Icarus, 0.9 s) sends a
+framing error into the block, waits for the status word that carries it,
+pulls ``rst_n`` low for 240 ns at a set delay after that send, and reads
+STATUS over APB 2 us later. The bench was written from the interface and
+clocking documents. It reads two internal signals to find the send
+(``u_regs.status_request`` and ``u_regs.message_framing``) and drives
+none. On the frozen RTL both controls pass and every short delay fails,
+as the difference from the specification in the README predicts::
+
+    PASS no_reset
+    FAIL reset_20ns: STATUS reads 00000000, framing bit clear, core reset 20 ns after the send
+    FAIL reset_40ns: STATUS reads 00000000, framing bit clear, core reset 40 ns after the send
+    FAIL reset_60ns: STATUS reads 00000000, framing bit clear, core reset 60 ns after the send
+    FAIL reset_80ns: STATUS reads 00000000, framing bit clear, core reset 80 ns after the send
+    PASS reset_400ns
+    status_reset: 2 passed, 4 failed, 6 cases
+    STATUS-RESET FAIL
+
+The failing cases stay in, and the row ``status_reset`` in
+``signoff/pending`` lists them. Revision B's RTL gives the same result.
+On scratch copies of the bench, the check also failed when the final read
+went to address 0x018 instead of STATUS (all six cases fail, the controls
+included), when ``rst_n`` was never released (time-out at the first case)
+and with no ``iverilog`` on the path. With only the two controls it
+passed. A sweep of the delay from 84 to 200 ns in 4 ns steps failed up to
+112 ns, passed at 116, failed at 120 and 124 ns and passed from 128 ns on,
+as the ``pclk`` phase of each case moves.

@@ -68,6 +68,7 @@ through the whole stage.
 | equivalence | netlist against RTL | pass | ECO netlist against the patched RTL: pass | signoff equiv, rtl |
 | scan | eight chains, chain 7 on pclk | 6,711 flops, shift simulated, 957 bits a chain | 6,715 flops, 958 bits a chain | `make scan-shift` |
 | four-state | no unknown control output after reset | none | none | `make four-state` |
+| status events | an event reaches STATUS across a core reset | lost when the reset starts 20 to 80 ns after the send (4 of 6 cases) | same | `make status-reset` |
 | hand-off views | LEF, Liberty at ss and ff | full-6's views pass views-check, both corners and modes | revb-full6's views pass, both corners and modes | `make views-check`, `views-check-revb` |
 
 ## What is closed and what is open
@@ -194,9 +195,13 @@ A reset that starts less than 115 to 128 ns after a send, depending on the
 ``pclk`` phase, replaces the word before the APB side copies it, and the
 overflow or framing event in it never reaches STATUS. In silicon the word
 can also change on the copy edge itself. ``doc/clocking.rst`` and the
-comment in ``mser_regs.v`` say that the word holds through a core reset. We
-found this in a simulation of ``mser_regs`` alone with 240 ns resets, which
-is not in the repository, and the bench does not test the case.
+comment in ``mser_regs.v`` say that the word holds through a core reset.
+`make status-reset` shows the loss at the top level: a framing event whose
+status word was sent 20, 40, 60 or 80 ns before a 240 ns core reset never
+reaches STATUS, while the same event with no reset or a reset 400 ns later
+does (`runs/own-checks.rst`). The check fails on the frozen RTL and on
+revision B, and stays in `make signoff`'s own checks as the pending row
+`status_reset`. The top-level testbench does not test the case.
 
 ## Building and testing
 
@@ -216,7 +221,7 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `make views-check`, `make views-check-revb` | each level's hand-off LEF and Liberty against the port table and budgets |
 | `make unit-cells` | cells and flops of each unit from a hierarchical synthesis |
 | `make views` | the hand-off views of both levels: GDS, abstract LEF, Liberty at ss and ff, netlist, signoff's SPEF per corner and the SDC per mode |
-| `make -j2 -k signoff` | the flow to GDS, then a whole signoff run and the project's own checks (`make signoff-base`; own checks: floorplan, four-state, clock skew, scan shift) beside revision B's ECO, then the same for revision B (`make signoff-revb`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make -j2 -k signoff` | the flow to GDS, then a whole signoff run and the project's own checks (`make signoff-base`; own checks: floorplan, four-state, status events across a core reset, clock skew, scan shift) beside revision B's ECO, then the same for revision B (`make signoff-revb`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` is the build folder. It may be a link to a cache folder.
 
@@ -227,7 +232,7 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), clocks and resets (`clocking.rst`), integration notes (`integration.rst`), review table (`design_review.rst`) |
 | `model/` | the Python reference model, its tests and the synthetic tiles |
 | `rtl/` | the Verilog of `mser`, one module per file |
-| `tb/` | the top-level testbench, the four-state and scan-shift benches, and behavioural models of the SRAM macros |
+| `tb/` | the top-level testbench, the four-state, status-reset and scan-shift benches, and behavioural models of the SRAM macros |
 | `tests/` | the case generator and the generated cases |
 | `eco/` | revision B as patches to the frozen RTL, documents and bench |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
