@@ -24,6 +24,7 @@ eco-8a      5f100f8  ECO, stopped   n/a     n/a     n/a    n/a       n/a    on f
 eco-8b      c9b2756  ECO, stopped   -0.05*  -0.08*  +0.09  n/a       150    on full-7, one round
 eco-9       eab0ca0  GDS, signoff   -0.22   -6.34   +0.07  n/a       1,561  on full-7, two rounds
 eco-10      eab0ca0  ECO, stopped   -4.57   -475.0  +0.06  876       0      on full-7, round 1 only
+eco-11      6e06bc5  GDS, signoff   -0.08   -0.64   +0.07  n/a       0      on full-7, two rounds
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -44,14 +45,16 @@ ECO rounds on full-6's routed database, with a partial signoff run),
 ``revb-eco-full4.rst`` (revision B as an ECO on full-4's routed database),
 ``revb-eco-full6.rst`` (revision B through make on full-6's final
 database, with a whole signoff run), ``full-7.rst`` (the flow again from
-a clean clone), ``eco-8.rst`` (single-round ECO stages on full-7) and
+a clean clone), ``eco-8.rst`` (single-round ECO stages on full-7),
 ``eco-9.rst`` (why the ECO's detailed route is as slow as a full route,
 and run eco-10, whose ECO stage let the incremental global route end with
-overflow). Row eco-10 ran commit eab0ca0 with one change to
+overflow) and ``eco-11.rst`` (the ECO stage with extraction on a written
+copy, and a detailed route from scratch after an ECO round's global
+route). Row eco-10 ran commit eab0ca0 with one change to
 ``flow/eco.tcl``, which is not committed; its figures are the stage's own
 extraction after round 1, and its overflow is the global route's.
 Row revb-full6 is revision B on the base of run full-6, whose own ECO
 result reads -1.77 ns.
-``signoff.csv`` holds the figures of eco-9's whole signoff run (its
+``signoff.csv`` holds the figures of eco-11's whole signoff run (its
 ``--record`` run). Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).

@@ -9,8 +9,8 @@ macros, configured over APB on its own 25 MHz clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run `full-7`'s routed database with its fill (`make
-picture`, which leaves filler, decap and tap cells out): the image and
+The picture is run `eco-11`'s final database, the base after its ECO
+stage (`make picture`, which leaves filler, decap and tap cells out): the image and
 list banks along the south edge, the histogram in the north-west, the
 record cluster in the north-east with the merge channel between its rows,
 the parent-pointer island in the west, and flood's logic in the middle.
@@ -44,23 +44,26 @@ first whole signoff run (`runs/eco-9.rst`, recorded in
 `runs/signoff.csv`). That run failed routing and DRC on 1,560 met3
 min-area misses, because the ECO's extraction in its own session had
 dropped the router's patches. The ECO stages now extract a written copy
-in a process of their own (commit 8db6812), which has not yet been run
-through the whole stage.
+in a process of their own (commit 8db6812). Run `eco-11` ran that stage
+on full-7's routed database (commit 6e06bc5, 4 h 28 min) and gave its
+database a whole signoff run (`runs/eco-11.rst`, recorded in
+`runs/signoff.csv`): routing and DRC pass, and setup misses by 0.076 ns.
+"Final" below is eco-11's database.
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (eco-7 and eco-9): -0.22 ns, 77 endpoints, -6.34 ns | -1.79 ns, 517 endpoints, -372.9 ns; its own paths -0.65 ns | signoff, full-6 and revb-full6 |
-| hold | met at every corner | +0.070 ns (eco-7, eco-9) | +0.088 ns | signoff |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (eco-11): -0.076 ns, 22 endpoints, -0.64 ns (eco-9: -0.22 ns) | -1.79 ns, 517 endpoints, -372.9 ns; its own paths -0.65 ns | signoff, full-6, eco-11 and revb-full6 |
+| hold | met at every corner | +0.070 ns (eco-11) | +0.088 ns | signoff |
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | 5,697 | signoff bench and gatesim |
 | utilization | 48 % | 47.9 % | 47.9 % | signoff |
 | outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,500 um2 | same | signoff goals |
 | placed cells | estimate about 36,000 | 66,615 by signoff's count (final), synthesis 56,335; per unit in doc/plan.rst | 66,707, synthesis 55,625 | signoff, `make unit-cells` |
 | ECO size | at most 150 cells added, resized or moved | | 109 added, 0 resized, 0 moved, 23 removed | signoff frozen and goals |
-| routing, DRC, LVS | clean | full-6: pass; eco-9: routing and DRC fail (1,560 met3 min-area, 1 met1 spacing, patches lost in the ECO's extraction), LVS passes | pass (full-6's base) | signoff |
-| antennas | none | pass (full-6 and eco-7) | pass | signoff |
-| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns); final (eco-7): 33 at ss only (worst 1.03 ns), no capacitance miss | 81 at ss, 30 at tt, 24 at ff, on full-6's ECO buffers | signoff |
-| clock slew, port skew | 150 ps at tt, port limits | pass (eco-7); full-6 had 1 flop at 205 ps | 1 flop at 205 ps (full-6's base); port skew passes | signoff |
-| clock skew | plan: under 300 ps at ss | 1,137 ps at ss (eco-9; full-6: 1,033 ps), passes at ff | 1,034 ps at ss | `make clock-skew` |
+| routing, DRC, LVS | clean | eco-11: pass (eco-9 failed on patches lost in the ECO's extraction) | pass (full-6's base) | signoff |
+| antennas | none | pass (full-6, eco-7, eco-11) | pass | signoff |
+| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns); final (eco-11): 33 at ss only (worst 1.03 ns), no capacitance miss | 81 at ss, 30 at tt, 24 at ff, on full-6's ECO buffers | signoff |
+| clock slew, port skew | 150 ps at tt, port limits | pass (eco-7, eco-11); full-6 had 1 flop at 205 ps | 1 flop at 205 ps (full-6's base); port skew passes | signoff |
+| clock skew | plan: under 300 ps at ss | 1,137 ps at ss (eco-11; full-6: 1,033 ps), passes at ff | 1,034 ps at ss | `make clock-skew` |
 | static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | 0.05 % | signoff |
 | power | | 141.8 mW at tt on the workload (estimate) | 141.8 mW | signoff |
 | bench, coverage | all runs pass, 90 % | 15 of 15 runs; lines 99.8 %, branches 99.0 % | 12 of 12 runs; lines 99.9 %, branches 99.1 % | signoff |
@@ -88,8 +91,11 @@ Closed, with what shows it:
   own extraction read -0.663 ns on full-6's;
 - one command from a clean clone: `make signoff` ran to the end on run
   full-6 in 4 h 04 min, with the same figures as full-5;
+- routing and DRC of the ECO'd database: the ECO stages extract a written
+  copy in a process of their own, so the router's min-area patches stay,
+  and eco-11's database passes signoff's routing, DRC and LVS checks;
 - antennas: signoff's antenna check passes on the final databases of both
-  levels and on eco-7's and eco-9's;
+  levels and on eco-7's, eco-9's and eco-11's;
 - clock slew: the one register that the tree hung on a 550 um branch net
   now joins a leaf in the ECO stage, and eco-7's database passes signoff's
   clock check;
@@ -103,28 +109,22 @@ Closed, with what shows it:
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at ss: -0.22 ns on 77 endpoints (-6.34 ns in all) on eco-7's
-  database, in flood's merge logic, against -0.66 ns before the ECO.
+- setup at ss: -0.076 ns on 22 endpoints (-0.64 ns in all) on eco-11's
+  database, from flood's stability flops to the write enable of `u_rec3`,
+  against -0.66 ns before the ECO (eco-7 and eco-9: -0.22 ns).
   Attempts: more repair margin and signoff's resistance in the flow
   (full-5); two ECOs with buffering (eco-4, the ECO stage of full-5 and
   full-6), which reached about 0 ns on the old wires and lost it once
   routed (-0.88 ns, -1.77 ns); and eco-7, sizing only in two rounds, the
   second on an extraction with signoff's rules. Each reroute took back
   part of what sizing gained (round 1: -0.05 to -2.43 ns, round 2: +0.002
-  to -0.22 ns), and each round costs 1.5 to 2 h of detailed routing;
-- slew: 33 pins over 0.75 ns at ss on eco-7's database (worst 1.03 ns, an
+  to -0.076 ns), and each round costs 1 to 3 h of detailed routing;
+- slew: 33 pins over 0.75 ns at ss on eco-11's database (worst 1.03 ns, an
   SRAM input buffer and the diode beside it), none at tt or ff;
-- routing and DRC of the ECO'd database: eco-9's whole signoff run
-  (SIGNOFF FAIL: routing, drc, record; open: slack, electrical) found
-  1,560 met3 min-area misses and one met1 spacing miss. The ECO stage
-  extracted in its own session, and `extract_parasitics` drops the
-  router's min-area patches (5,390 in full-7's routed database, 4 after).
-  The fix extracts a written copy in its own process and was checked on
-  full-7's routed database only. Revision B's ECO on eco-9's database
-  stopped on wires that it read there (DRT-1010), so revision B has not
-  been run on an ECO'd base with eco-7's figures. A clean run of the flow
-  and the ECO stage takes about 2 h 23 min and 5 h 56 min, which has not
-  fitted in one session here;
+- revision B on an ECO'd base: its ECO on eco-9's database stopped on
+  wires that it read there (DRT-1010), since that database had lost its
+  patches. A clean run of the flow and the ECO stage takes about 2 h
+  23 min and 4 h 28 min, which has not fitted in one session here;
 - a single ECO round with eco-7's result: on run eco-8a, repair ignored
   the signoff SPEF once parasitics had been estimated, so sizing on
   global routes before the detailed route could not act; on run eco-8b,
@@ -132,16 +132,18 @@ Open, each with its figure in `signoff/pending`:
   1,682 nets routed again, against 1,209 and 2,635), the detailed route
   stopped falling at 150 violations after 25 iterations (2 h 35 min at
   14 threads) and was stopped;
-- the ECO's route time: each round's detailed route takes 2 to 2.5 h
+- the ECO's route time: round 1's detailed route takes 2 h 20 min
   because the incremental global route, finding overflow in flood's
   crowded rows, rips up about 1,460 nets beyond the 2,635 that the round
   changed, and the detailed router then starts at 29,835 violations. Run
   eco-10 let the global route end with that overflow: the route took
   21 min, but its detours read -4.57 ns and 405 slew misses after round 1
-  (eco-7: -2.43 ns and 51), so it was stopped. A shorter ECO needs more
-  room in those rows, which is a change to the flow's placement;
-- clock skew: 1,033 ps at ss (SRAM pins at both ends) against the plan's
-  300 ps; the flops alone span 754 ps (`runs/cts-skew.rst`, three tries);
+  (eco-7: -2.43 ns and 51), so it was stopped. A detailed route from
+  scratch after the ECO's global route took the same CPU time (7 h) and
+  gave the same timing (`runs/eco-11.rst`). A shorter ECO needs more room
+  in those rows, which is a change to the flow's placement;
+- clock skew: 1,137 ps at ss on eco-11's database (full-6: 1,033 ps, SRAM
+  pins at both ends) against the plan's 300 ps; the flops alone span 754 ps (`runs/cts-skew.rst`, three tries);
 - revision B: its RTL, document and bench patches are in `eco/`, and the
   functional ECO (`scripts/eco_patch.py`, `flow/revb_eco.tcl`) runs as
   make stages on the base's final database (`make revb`). On full-6 it
@@ -153,8 +155,9 @@ Open, each with its figure in `signoff/pending`:
   about 1.15 ns later than the base's logic did, so 126 endpoints that
   pass in the base miss, the worst by 0.65 ns (`runs/revb-eco-full6.rst`).
   Revision B has not been run on eco-7's database;
-- the record check: `runs/signoff.csv` now holds eco-9's figures from
-  its `--record` run, so the check compares the next run with them;
+- the record check: `runs/signoff.csv` holds eco-11's figures from its
+  `--record` run, and the run that compares with them was not finished
+  at this commit;
 - a difference from the specification in the frozen RTL, described below.
 
 The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
