@@ -18,7 +18,9 @@ MSER_RTL ?= $(sort $(wildcard rtl/*.v))
 MSER_FUNC_SDC ?= constraints/mser_func.sdc
 MSER_SHIFT_SDC ?= constraints/mser_shift.sdc
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's goals assume one job at a time: under make -j2, do-6_report and
+# do-gds of revision B ran together, and the GDS step found no DEF.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
 	VERILOG_FILES="$(MSER_RTL)" MSER_FUNC_SDC=$(MSER_FUNC_SDC)
 ORFS_RESULTS = $(FLOW_BUILD)/results/sky130hd/mser/base
