@@ -103,7 +103,20 @@ With the pending list corrected, the whole run was made again on the same
 database without ``--record``, so that the record check compares it with
 the figures just written.
 
-That run started at 15:04 UTC; its result is not yet in this record.
+That run (``signoff run signoff/mser.toml -j 6``, 15:03 to 15:32 UTC,
+beside revision B's ECO) ended::
+
+    PASS  routing      5 of 5 items passed, 635 s
+    PASS  drc          3 of 3 items passed, 1718 s
+    PASS  record       16 of 16 items passed, 0 s
+    OPEN  slack        44 of 45 items passed, 290 s
+    OPEN  electrical   17 of 19 items passed, 286 s
+    SIGNOFF OPEN mser (not signed off): 28 passed; open: slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+This is the base's first whole run in which nothing fails outside the
+pending list. Setup and slew stay open with the figures above, and the
+own check for clock skew and the new status-reset check still fail.
 
 A full detailed route after the ECO's global route
 ---------------------------------------------------

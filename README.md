@@ -16,8 +16,10 @@ record cluster in the north-east with the merge channel between its rows,
 the parent-pointer island in the west, and flood's logic in the middle.
 
 **Nothing is signed off.** Only a whole `signoff run` that ends in SIGNOFF
-PASS is, and every whole run so far ends in SIGNOFF FAIL with the misses
-listed in `signoff/pending`. Release 1.0 is not made.
+PASS is. The base's latest whole run, on run eco-11's database, ends in
+SIGNOFF OPEN: setup (-0.076 ns) and slew (33 pins at ss) miss and are
+listed in `signoff/pending`, and every other check passes. Revision B's
+runs so far end in SIGNOFF FAIL. Release 1.0 is not made.
 
 ## Targets and results
 
@@ -48,6 +50,8 @@ in a process of their own (commit 8db6812). Run `eco-11` ran that stage
 on full-7's routed database (commit 6e06bc5, 4 h 28 min) and gave its
 database a whole signoff run (`runs/eco-11.rst`, recorded in
 `runs/signoff.csv`): routing and DRC pass, and setup misses by 0.076 ns.
+A second whole run on that database, which compares its figures with
+the record, ended in SIGNOFF OPEN with only slack and electrical open.
 "Final" below is eco-11's database.
 
 | target | specification | base | revision B | source |
@@ -155,9 +159,6 @@ Open, each with its figure in `signoff/pending`:
   about 1.15 ns later than the base's logic did, so 126 endpoints that
   pass in the base miss, the worst by 0.65 ns (`runs/revb-eco-full6.rst`).
   Revision B has not been run on eco-7's database;
-- the record check: `runs/signoff.csv` holds eco-11's figures from its
-  `--record` run, and the run that compares with them was not finished
-  at this commit;
 - a difference from the specification in the frozen RTL, described below.
 
 The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
