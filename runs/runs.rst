@@ -25,6 +25,7 @@ eco-8b      c9b2756  ECO, stopped   -0.05*  -0.08*  +0.09  n/a       150    on f
 eco-9       eab0ca0  GDS, signoff   -0.22   -6.34   +0.07  n/a       1,561  on full-7, two rounds
 eco-10      eab0ca0  ECO, stopped   -4.57   -475.0  +0.06  876       0      on full-7, round 1 only
 eco-11      6e06bc5  GDS, signoff   -0.08   -0.64   +0.07  n/a       0      on full-7, two rounds
+revb-eco11  1fc25ea  GDS, signoff   -1.11   -210.7  pass   n/a       0      on eco-11
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -54,7 +55,8 @@ route). Row eco-10 ran commit eab0ca0 with one change to
 ``flow/eco.tcl``, which is not committed; its figures are the stage's own
 extraction after round 1, and its overflow is the global route's.
 Row revb-full6 is revision B on the base of run full-6, whose own ECO
-result reads -1.77 ns.
-``signoff.csv`` holds the figures of eco-11's whole signoff run (its
-``--record`` run). Row eco-9's DRC is signoff's count (1,560 met3
+result reads -1.77 ns. Row revb-eco11 is revision B on eco-11's database
+(``revb-eco-eco11.rst``).
+``signoff.csv`` holds the figures of eco-11's and revb-eco11's whole
+signoff runs (their ``--record`` runs). Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).

@@ -19,7 +19,8 @@ the parent-pointer island in the west, and flood's logic in the middle.
 PASS is. The base's latest whole run, on run eco-11's database, ends in
 SIGNOFF OPEN: setup (-0.076 ns) and slew (33 pins at ss) miss and are
 listed in `signoff/pending`, and every other check passes. Revision B's
-runs so far end in SIGNOFF FAIL. Release 1.0 is not made.
+whole run on that base ends in SIGNOFF FAIL, only because a pending row
+(clocks) had nothing left to cover, with setup (-1.11 ns) and slew open. Release 1.0 is not made.
 
 ## Targets and results
 
@@ -32,8 +33,9 @@ database before the ECO stage. Full-6's own ECO stage made setup worse
 `eco-7`, `runs/eco-7.rst`) was then run on a copy of full-6's build, and
 its database, "final" below, had a partial signoff run only (slack,
 electrical, clocks, antenna); its other checks come from full-6. Revision B's
-figures come from `make revb` and its whole signoff run on full-6's final
-database (commit 2532431, `runs/revb-eco-full6.rst`).
+figures come from `make revb` and its whole signoff run on eco-11's final
+database (commit 1fc25ea, run `revb-eco11`, `runs/revb-eco-eco11.rst`),
+except the hand-off views, which come from full-6's (`runs/revb-eco-full6.rst`).
 
 Run `full-7` (commit c00e784, `runs/full-7.rst`) built the routed
 database again from a clean clone and read the same figures as full-6 at
@@ -56,20 +58,20 @@ the record, ended in SIGNOFF OPEN with only slack and electrical open.
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (eco-11): -0.076 ns, 22 endpoints, -0.64 ns (eco-9: -0.22 ns) | -1.79 ns, 517 endpoints, -372.9 ns; its own paths -0.65 ns | signoff, full-6, eco-11 and revb-full6 |
-| hold | met at every corner | +0.070 ns (eco-11) | +0.088 ns | signoff |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | routed: -0.66 ns, 278 of 13,868 endpoints, -71.8 ns in all; final (eco-11): -0.076 ns, 22 endpoints, -0.64 ns (eco-9: -0.22 ns) | -1.11 ns, 390 endpoints, -210.7 ns, on its own paths through the patch | signoff, full-6, eco-11 and revb-eco11 |
+| hold | met at every corner | +0.070 ns (eco-11) | +0.070 ns | signoff |
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | 5,697 | signoff bench and gatesim |
 | utilization | 48 % | 47.9 % | 47.9 % | signoff |
 | outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,500 um2 | same | signoff goals |
-| placed cells | estimate about 36,000 | 66,615 by signoff's count (final), synthesis 56,335; per unit in doc/plan.rst | 66,707, synthesis 55,625 | signoff, `make unit-cells` |
-| ECO size | at most 150 cells added, resized or moved | | 109 added, 0 resized, 0 moved, 23 removed | signoff frozen and goals |
-| routing, DRC, LVS | clean | eco-11: pass (eco-9 failed on patches lost in the ECO's extraction) | pass (full-6's base) | signoff |
+| placed cells | estimate about 36,000 | 66,623 by signoff's count (eco-11), synthesis 56,335; per unit in doc/plan.rst | 66,718, synthesis 55,625 | signoff, `make unit-cells` |
+| ECO size | at most 150 cells added, resized or moved | | 111 added by signoff's count (118 by the stage's), 0 resized, 0 moved, 23 removed | signoff frozen and goals |
+| routing, DRC, LVS | clean | eco-11: pass (eco-9 failed on patches lost in the ECO's extraction) | pass | signoff |
 | antennas | none | pass (full-6, eco-7, eco-11) | pass | signoff |
-| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns); final (eco-11): 33 at ss only (worst 1.03 ns), no capacitance miss | 81 at ss, 30 at tt, 24 at ff, on full-6's ECO buffers | signoff |
-| clock slew, port skew | 150 ps at tt, port limits | pass (eco-7, eco-11); full-6 had 1 flop at 205 ps | 1 flop at 205 ps (full-6's base); port skew passes | signoff |
-| clock skew | plan: under 300 ps at ss | 1,137 ps at ss (eco-11; full-6: 1,033 ps), passes at ff | 1,034 ps at ss | `make clock-skew` |
+| slew, capacitance | kit limits, 0.75 ns | routed: 121 slew pins at ss (worst 1.04 ns); final (eco-11): 33 at ss only (worst 1.03 ns), no capacitance miss | 37 at ss only (worst 1.03 ns, the base's pin) | signoff |
+| clock slew, port skew | 150 ps at tt, port limits | pass (eco-7, eco-11); full-6 had 1 flop at 205 ps | pass | signoff |
+| clock skew | plan: under 300 ps at ss | 1,137 ps at ss (eco-11; full-6: 1,033 ps), passes at ff | 1,136 ps at ss | `make clock-skew` |
 | static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | 0.05 % | signoff |
-| power | | 141.8 mW at tt on the workload (estimate) | 141.8 mW | signoff |
+| power | | 141.8 mW at tt on the workload (estimate) | 141.9 mW | signoff |
 | bench, coverage | all runs pass, 90 % | 15 of 15 runs; lines 99.8 %, branches 99.0 % | 12 of 12 runs; lines 99.9 %, branches 99.1 % | signoff |
 | mutants | 85 % of 30, 70 % of 20 | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff |
 | equivalence | netlist against RTL | pass | ECO netlist against the patched RTL: pass | signoff equiv, rtl |
@@ -125,10 +127,11 @@ Open, each with its figure in `signoff/pending`:
   to -0.076 ns), and each round costs 1 to 3 h of detailed routing;
 - slew: 33 pins over 0.75 ns at ss on eco-11's database (worst 1.03 ns, an
   SRAM input buffer and the diode beside it), none at tt or ff;
-- revision B on an ECO'd base: its ECO on eco-9's database stopped on
-  wires that it read there (DRT-1010), since that database had lost its
-  patches. A clean run of the flow and the ECO stage takes about 2 h
-  23 min and 4 h 28 min, which has not fitted in one session here;
+- the whole chain from a clean clone: the flow (2 h 23 min), the ECO
+  stage (4 h 28 min), the base's signoff run (30 min) and revision B (about
+  1 h 20 min with its signoff run) have not fitted in one session here, so
+  the one `make signoff` from a clean clone that both issues ask for is not
+  made;
 - a single ECO round with eco-7's result: on run eco-8a, repair ignored
   the signoff SPEF once parasitics had been estimated, so sizing on
   global routes before the detailed route could not act; on run eco-8b,
@@ -150,15 +153,15 @@ Open, each with its figure in `signoff/pending`:
   pins at both ends) against the plan's 300 ps; the flops alone span 754 ps (`runs/cts-skew.rst`, three tries);
 - revision B: its RTL, document and bench patches are in `eco/`, and the
   functional ECO (`scripts/eco_patch.py`, `flow/revb_eco.tcl`) runs as
-  make stages on the base's final database (`make revb`). On full-6 it
-  added 109 cells (signoff's count), moved or resized none and removed 23,
-  with the new flops on clock leaves and scan chains 7, 2 and 3. Its whole
-  signoff run passes equivalence, frozen, goals, DRC and LVS, and fails
-  slack, clocks and electrical with the base's misses and record for want
-  of a recorded row. The birth compare reaches the union's win signal
-  about 1.15 ns later than the base's logic did, so 126 endpoints that
-  pass in the base miss, the worst by 0.65 ns (`runs/revb-eco-full6.rst`).
-  Revision B has not been run on eco-7's database;
+  make stages on the base's final database (`make revb`). On eco-11's
+  base it added 111 cells (signoff's count, goal 150), moved or resized
+  none and removed 23, with the new flops on clock leaves and scan chains
+  7, 2 and 3. Its whole signoff run passes equivalence against the
+  patched RTL, frozen, goals, routing, DRC, LVS and clocks, and misses
+  setup by 1.11 ns on 390 endpoints: the birth compare and its long nets
+  take about 5 ns from the record's birth flops to the win signal
+  (`runs/revb-eco-eco11.rst`). No fix of that path was tried. Its
+  hand-off views were built on full-6's base only;
 - a difference from the specification in the frozen RTL, described below.
 
 The mutant check's full draw needs 26 of 30. It got 26 in full-3's whole
