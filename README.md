@@ -20,19 +20,20 @@ PASS is. The base's latest whole run, on run eco-11's database, ends in
 SIGNOFF OPEN: setup (-0.076 ns) and slew (33 pins at ss) miss and are
 listed in `signoff/pending`, and every other check passes. Revision B's
 whole run on that base ends in SIGNOFF FAIL, only because a pending row
-(clocks) had nothing left to cover, with setup (-1.11 ns) and slew open. Release 1.0 is not made.
+(clocks) had nothing left to cover, with setup (-1.11 ns) and slew open.
+Release 1.0 is not made.
 
 ## Targets and results
 
-The base figures come from run `full-6`, the first `make signoff` from a
-clean clone (commit 1e82d85, RTL frozen at 56a7a3e, 4 h 04 min,
+The base's final figures come from run `eco-11` (below), and its routed
+figures from run `full-6`, the first `make signoff` from a clean clone (commit 1e82d85, RTL frozen at 56a7a3e, 4 h 04 min,
 `runs/full-6.rst`). Its figures equal run full-5's to the last digit, so
 the flow repeats exactly at its pinned thread count. "Routed" is the
 database before the ECO stage. Full-6's own ECO stage made setup worse
 (-1.77 ns). The ECO stage of commit 76bd52e (sizing only, two rounds, run
 `eco-7`, `runs/eco-7.rst`) was then run on a copy of full-6's build, and
-its database, "final" below, had a partial signoff run only (slack,
-electrical, clocks, antenna); its other checks come from full-6. Revision B's
+its database had a partial signoff run only (slack, electrical, clocks,
+antenna). Revision B's
 figures come from `make revb` and its whole signoff run on eco-11's final
 database (commit 1fc25ea, run `revb-eco11`, `runs/revb-eco-eco11.rst`),
 except the hand-off views, which come from full-6's (`runs/revb-eco-full6.rst`).
