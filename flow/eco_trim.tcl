@@ -185,6 +185,35 @@ proc mend_slew { misses } {
   }
 }
 
+# Parent RAM clock offset
+# The parent hop (flood's find logic into u_parent's address and select
+# pins) is the worst path of the base, while the RAM's read data reaches
+# its registers with over 3 ns to spare at ss. A delay cell ahead of each
+# of the RAM's two clock buffers clocks it about 0.8 ns later at ss and
+# 0.35 ns at ff, where its input pins keep over 0.3 ns of hold
+# (runs/full-8.rst). The skew check reports these pins as scheduled.
+proc delay_parent_clock {} {
+  global block trim_log
+  set ram [$block findInst u_parent.u_sram]
+  foreach pin_name {clk0 clk1} {
+    set buffer [[[[$ram findITerm $pin_name] getNet] getFirstOutput] getInst]
+    if { ![string match sram_clock_buffer_* [$buffer getName]] } {
+      utl::error FLW 3809 "u_parent.u_sram/$pin_name is driven by [$buffer getName], not by an SRAM clock buffer."
+    }
+    set input [$buffer findITerm A]
+    if { [string match parent_clock_delay_* [[[[$input getNet] getFirstOutput] getInst] getName]] } {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins [list [$input getName /]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name parent_clock_delay_$pin_name -net_name parent_clock_delay_net_$pin_name
+    set net [$input getNet]
+    $net setSigType CLOCK
+    lappend trim_log "u_parent.u_sram/$pin_name: [[[$net getFirstOutput] getInst] getName] ahead of [$buffer getName]"
+  }
+}
+
 # One round: mend slew, size for setup and hold, legalize, route what changed
 set route_args [list -output_drc $reports/trim_route_drc.rpt -verbose 1]
 proc trim_round { round misses } {
@@ -197,6 +226,9 @@ proc trim_round { round misses } {
 
   remove_fillers
   global_route -start_incremental
+  if { $round == 1 } {
+    delay_parent_clock
+  }
   mend_slew $misses
   # Sizing only: buffers added by setup repair have come out worse once
   # routed (runs/eco-7.rst). Round 2 of the ECO stage ended 0.08 ns short

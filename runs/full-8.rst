@@ -115,3 +115,39 @@ route's wire length was 3.39 m. Whether the
 ECO's reroute is shorter on this placement, the point of the change, has
 not been measured: the ECO, trim and revision B stages did not run on
 full-8 in this session.
+
+Parent RAM clock offset
+-----------------------
+
+The parent hop misses where the parent RAM's read data has time to spare.
+On the routed database with signoff's parasitics, the worst slack at the
+RAM's pins read:
+
+========  ==============  ===========
+pins      setup at ss ns  hold at ff ns
+========  ==============  ===========
+addr1     -0.799          0.861
+addr0     -0.444          0.837
+csb1      -0.350          1.334
+csb0      0.348           1.301
+din0      2.567           0.736
+wmask0    6.986           0.653
+dout0     3.347           (7.27 at ss)
+dout1     4.257           (6.77 at ss)
+========  ==============  ===========
+
+The record RAMs have no such room. Their write data would lose its hold at
+ff (``din0`` has 0.19 to 0.35 ns there), so they keep their clock.
+
+In a scratch session on the same database and parasitics, a
+``clkdlybuf4s50_1`` ahead of each of ``u_parent``'s two SRAM clock buffers
+(``sram_clock_buffer_7`` and ``_8``) moved the RAM's clock 0.85 ns later at
+ss and 0.30 ns at ff, with the new nets not yet routed. Setup at ``addr1``
+went to -0.034 ns, ``addr0`` to +0.326 and ``csb1`` to +0.415, the read
+data kept 2.59 ns (``dout0``), and the least hold at the RAM's inputs at ff
+was 0.320 ns (``wmask0``). The worst path of the design became
+``u_flood.read1_node[4]`` at -0.656 ns. The trim stage now inserts these
+two cells in its first round, ahead of its repair, and the skew check
+holds the two pins to a window of 0.4 to 1.5 ns from the mean of ``clk``
+(``flow/clock_offsets.txt``). Two cells in series gave 1.67 ns at ss but
+left ``wmask0`` at -0.004 ns of hold at ff.

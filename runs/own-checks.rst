@@ -71,6 +71,15 @@ whose leaf buffer ``clkbuf_leaf_376_clk_regs`` was made a ``clkbuf_1``
 from another database (2,531 clock nets without parasitics), and on a
 missing database, SPEF, corner or view.
 
+Scheduled clock pins are listed in ``flow/clock_offsets.txt`` with a
+window for their offset from the mean of their clock's other registers.
+On the routed database of run full-8, which has no offset yet, both
+``u_parent.u_sram`` pins fell outside the window of 0.4 to 1.5 ns and the
+check failed on them::
+
+    FAIL: scheduled pin u_parent.u_sram/clk0 is 0.173 ns from the mean of clk, outside 0.4 to 1.5 ns
+    FAIL: scheduled pin u_parent.u_sram/clk1 is -0.235 ns from the mean of clk, outside 0.4 to 1.5 ns
+
 Floorplan check
 ---------------
 

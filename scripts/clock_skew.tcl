@@ -31,6 +31,10 @@ if { [info exists ::env(SKEW_LIMIT_PS)] } {
 if { ![string is double -strict $limit_ps] || $limit_ps <= 0 } {
   give_up "SKEW_LIMIT_PS is '$limit_ps', not a positive number"
 }
+set schedule_file flow/clock_offsets.txt
+if { [info exists ::env(CHECK_SCHEDULE)] } {
+  set schedule_file $::env(CHECK_SCHEDULE)
+}
 set sdc_file constraints/mser_func.sdc
 if { [info exists ::env(CHECK_SDC)] } {
   set sdc_file $::env(CHECK_SDC)
@@ -48,7 +52,7 @@ set sram_libs [lsort [glob -nocomplain -directory $::env(SRAM_VIEWS) *.lib]]
 if { [llength $sram_libs] == 0 } {
   give_up "no SRAM Liberty in $::env(SRAM_VIEWS)"
 }
-foreach file [concat [list $db_file $cell_lib $sdc_file] $sram_libs] {
+foreach file [concat [list $db_file $cell_lib $sdc_file $schedule_file] $sram_libs] {
   if { ![file readable $file] } {
     give_up "cannot read $file"
   }
@@ -173,6 +177,39 @@ foreach {group pins} [list register $register_pins gate $gate_pins] {
 
 puts "Database $db_file, corner $corner, parasitics $parasitics"
 
+# Scheduled pins
+# A clock pin that the flow offsets on purpose is taken out of the skew and
+# held to its own window, counted from the mean of its clock's other
+# registers, at the slow corner.
+set schedule {}
+set handle [open $schedule_file]
+set line_number 0
+foreach line [split [read $handle] "\n"] {
+  incr line_number
+  if { [regexp {^\s*(#|$)} $line] } {
+    continue
+  }
+  if { ![regexp {^\s*(\S+)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\S.*)$} $line -> pin clock low high reason]
+       || ![string is double -strict $low] || ![string is double -strict $high] || $low > $high } {
+    give_up "$schedule_file line $line_number is not 'pin clock min_ns max_ns reason': $line"
+  }
+  dict set schedule $pin [list $clock $low $high $reason]
+}
+close $handle
+
+set scheduled {}
+dict for {pin entry} $schedule {
+  lassign $entry clock low high reason
+  set key [list $clock register]
+  set found [lsearch -exact -index 1 [expr { [dict exists $arrivals $key] ? [dict get $arrivals $key] : {} }] $pin]
+  if { $found < 0 } {
+    fail "scheduled pin $pin is not a register clock pin of $clock"
+    continue
+  }
+  lappend scheduled [list $pin $clock [lindex [dict get $arrivals $key] $found 0] $low $high $reason]
+  dict set arrivals $key [lreplace [dict get $arrivals $key] $found $found]
+}
+
 # Parasitics on the tree
 # Nets without parasitics are timed as ideal wires, which would hide skew.
 # Unannotated drivers off the tree (tie cells, unused SRAM outputs) and the
@@ -245,6 +282,24 @@ foreach name {clk pclk} {
 }
 foreach name $over_limit {
   fail "clock $name skew is over [format %.0f $limit_ps] ps at $corner"
+}
+
+if { [llength $scheduled] > 0 } {
+  puts [format "%-6s %-5s %-28s %8s %8s %8s  %-6s %s" corner clock "scheduled pin" "offset" "min ns" "max ns" result reason]
+}
+foreach entry $scheduled {
+  lassign $entry pin clock latency low high reason
+  set others [lmap item [dict get $arrivals [list $clock register]] { lindex $item 0 }]
+  set offset [expr { $latency - [tcl::mathop::+ {*}$others] / [llength $others] }]
+  set result report
+  if { $corner == "slow" } {
+    set result pass
+    if { $offset < $low || $offset > $high } {
+      set result FAIL
+      fail "scheduled pin $pin is [format %.3f $offset] ns from the mean of $clock, outside $low to $high ns"
+    }
+  }
+  puts [format "%-6s %-5s %-28s %8.3f %8s %8s  %-6s %s" $corner $clock $pin $offset $low $high $result $reason]
 }
 
 # Clock gates
