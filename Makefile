@@ -361,6 +361,15 @@ cycles:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mser_function
 
+# Stand-in for the two proofs that the mutant check leaves undecided. Each
+# hand-made mutant in tests/cases/mutants runs beside the real mser through
+# every run of the signoff bench, and the control must show a difference.
+MUTANT_TWINS ?= tests/cases/mutants/twins.txt
+
+.PHONY: mutant-twins
+mutant-twins:
+	python3 -B scripts/mutant_twins.py --list $(MUTANT_TWINS) --build build/mutant_twins -j 4
+
 early: $(STAMPS)/place_gp.done
 	$(SIGNOFF) --early $(FLOW_BUILD)/placed.odb -j 4 --out build/signoff/mser_early
 
