@@ -104,8 +104,10 @@ and review runs, four resets each with ``read_prev_valid`` at 1 and flood
 running, and four each with ``read0_valid`` not 00. The bench's own
 checks fail in those runs, because it does not expect the resets, but
 both copies get the same inputs.
-The twin and the scratch copies are not kept in the repository, so this
-simulation cannot be repeated from committed files.
+This scratch twin and its copies are not kept in the repository. Its part
+for mutants 1 and 30 and the control is now committed as
+``make mutant-twins`` (next section). The rest, including the forced resets
+and mutants 29, 7 and 4, cannot be repeated from committed files.
 
 The hand mutants cover each drawn one. Mutant 30 was made at all eight
 positions of the issue loop and the ``older`` inversion at all four
@@ -136,6 +138,73 @@ copy, and keeps it in the other 18. The drawn mutant on the overflow bit
 gives the base design's result in every framing case. So the mutant
 differs from the base design exactly where the base design misses the
 specification, as the README says.
+
+The committed twin
+------------------
+
+``make mutant-twins`` stands in for the two proofs that signoff's prover
+leaves undecided. Its bench ``tb/mser_twin_tb.v`` instantiates
+``tb/mser_tb.v`` unchanged, so the bench's ``dut`` is the real ``mser``, and
+puts a copy named ``twin_mser`` beside it on the dut's own input nets. The
+copy is built from ``rtl/`` and one patch from ``tests/cases/mutants``, and
+it loses its immediate assertions, as signoff's mutants do. Every output of
+the top is compared 1 ps after each edge of ``clk`` and ``pclk``, from the end
+of the power-on reset. A probe counts the ``clk`` cycles in which the mutated
+signal differs between the two copies, and an argued mutant whose probe never
+differs fails the check. Each mutant goes through the 11 plusargs runs of the
+signoff bench, with both copies started from all ones. The two runs that ask
+for a random start therefore run from all ones as well.
+
+The patches follow signoff's mutated netlist. In mutant 1 the reset pin of
+``read_prev_valid`` is held inactive, so the register keeps its clocked
+logic while ``rst_n`` is low. For mutant 30 signoff names only the line. Its
+netlist gates the term whose result selects ``node_free`` against 0, which
+is the first position of the issue loop, so the patch sticks that position
+alone and only in ``u_replace_issue``. The control is the ``older``
+inversion at ``blocked[lane]`` at the four positions of the older slot in
+``u_keep_issue``, as in the scratch twin.
+
+On commit 78f296e the check passed in 117 s on the shared machine, and in
+101 s when held to four cores with ``taskset -c 0-3``. Every run compared
+the same edges in the three builds. The table gives the differing compares
+of each run, with the ``clk`` cycles of a changed probe in brackets. The
+probe is ``read_prev_valid`` for mutant 1 and ``issued`` of the mutated issue
+instance for the other two.
+
+=============================================  =========  ===========  ===========  =====================
+run                                            compares   mutant 1     mutant 30    control
+                                                          (probe)      (probe)      (probe)
+=============================================  =========  ===========  ===========  =====================
+``workload``                                   408,535    0 (2,575)    0 (5,450)    349,333 (115,837)
+``backpressure +seed=2``                       207,879    0 (2,601)    0 (2,977)    149,124 (53,566)
+``config +pclk_phase_ps=7130``                 350,891    0 (2,710)    0 (3,454)    110,158 (30,699)
+``config +seed=5 +pclk_phase_ps=26410``        350,894    0 (2,707)    0 (3,454)    110,149 (30,699)
+``overflow``                                   418,651    0 (2,575)    0 (1,434)    39,581 (15,092)
+``overflow +seed=7``, random start             418,651    0 (2,575)    0 (1,434)    39,581 (15,092)
+``burst``                                      253,224    0 (2,575)    0 (3,094)    0 (28)
+``review``                                     219,847    0 (2,575)    0 (3,760)    154,366 (43,638)
+``reset_core +seed=3``                         152,764    0 (2,575)    0 (1,542)    46,523 (21,388)
+``reset_apb +seed=4 +pclk_phase_ps=31170``     188,399    0 (2,575)    0 (1,812)    83,557 (22,612)
+``reset_both``, random start                   140,301    0 (2,575)    0 (1,133)    36,992 (23,454)
+all 11 runs                                    3,110,036  0 (28,618)   0 (29,544)   1,119,364 (372,105)
+=============================================  =========  ===========  ===========  =====================
+
+The control differs in 10 of the 11 runs, all but burst, as in the scratch
+twin. The same stuck term in all three issue instances, which is a
+different mutant, differs in all 11 runs (Own checks: seen to fail, section
+Mutant twins).
+
+A simulation is no proof. The check shows that no output changes in these 11
+runs from an all-ones start. It says nothing about random starts or about
+inputs that the bench does not make. In mutant 1 the register differs only
+from the end of the power-on reset until the first tile start clears it,
+2,575 to 2,710 cycles a run with flood in IDLE throughout (a scratch print of
+the probe in three runs). No run resets the core while it holds 1, so the
+committed check does not repeat the eight forced resets of the scratch twin. For mutant 30 the
+mutated instance's ``issued`` differs in 1,133 to 5,450 cycles a run, but the
+check does not count the cycles of ``replace`` with a parent write, on which
+the argument rests. The check does not change signoff's count, which still
+reads 25 of 30 when both proofs run out.
 
 Mutants that the twin does show
 -------------------------------

@@ -205,3 +205,58 @@ inversion at ``blocked[lane]`` in ``u_keep_issue``, a mutant that does
 reach the outputs, it failed as it should in 10 of the 11 runs (39,597 to
 349,466 differing compares a run, none in burst). No directed test was
 added to the bench, so there is no new bench test to see fail.
+
+Mutant twins
+------------
+
+``make mutant-twins`` (``scripts/mutant_twins.py`` with
+``tb/mser_twin_tb.v``) passes on commit 78f296e in 117 s. Mutants 1 and 30
+show no output difference in any of the 11 runs, and the control differs in
+10 of them::
+
+    mutant_1  same    all 11 runs      3110036            0    28618  0 runs differ
+    mutant_30 same    all 11 runs      3110036            0    29544  0 runs differ
+    control   differ  all 11 runs      3110036      1119364   372105  10 runs differ
+    MUTANT TWINS PASS
+
+To see it fail we added the same stuck term in all three instances of
+``mser_flood_issue`` to a scratch copy of the list, declared as ``same``,
+beside the three committed mutants, and ran
+``make mutant-twins MUTANT_TWINS=build/scratch/bad/twins.txt``. It failed
+with make's exit 2 in 178 s. Every run of the scratch mutant differs, the
+first time at ``pix_tready`` 108,053 ns into the workload run::
+
+    mutant_30_all same    +test=workload                                 408535       363552   122734  FAIL outputs differ
+    mutant_30_all same    all 11 runs                                   3110036      2088271   525262  11 runs differ
+      mutant_30_all: outputs differ in 11 runs, 2088271 compares
+    MUTANT TWINS FAIL: 1 problem
+
+Other scratch inputs made it fail as well, each with exit 1:
+
+=============================================  ==================================================
+input                                          result
+=============================================  ==================================================
+the committed list with the control declared   ``no control``, before any build
+``same``
+mutant 30's patch with a context line changed  ``does not apply``, 1 of 2 hunks failed
+``--timeout 2`` on mutant 1 and the control    ``time-out after 2 s`` in 20 of 22 runs
+an unmutated copy (a comment changed),         no output difference in 11 runs, but the probe
+declared ``same``, beside the control          ``never differs``
+no ``verilator`` on the path                   ``missing tool verilator``
+only ``/usr/bin`` on the path, which has       ``Verilator build failed``, because 5.032 does
+Verilator 5.032                                not support the UDP table of the kit's clock gate
+=============================================  ==================================================
+
+The first version of the check found two faults of its own. It compared at
+the edge itself, and mutants 1 and 30 both showed 7 to 55 differences a run,
+all on ``apb_prdata`` at ``pclk`` rising edges and equal in the two mutants.
+At the edge Verilator can run the compare after one copy's read data has
+followed a register write and before the other's has, so the compare now
+waits 1 ps after the edge. That
+version also kept the copy's assertions, and every control run stopped on
+the parent RAM's assertion with exit 1 (in workload at 44.6 us), which the
+check reported as a failure of each run. With the unmutated copy above and
+the random start of ``reset_both`` left to each copy, the final version
+finds 22,679 differences, the first on ``desc_tdata`` at the end of the
+power-on reset, which is why both copies start from all ones. The check runs in Verilator
+only, and no four-state run of the twin was made.

@@ -71,7 +71,8 @@ Row revb-full6 is revision B on the base of run full-6, whose own ECO
 result reads -1.77 ns. Row revb-eco11 is revision B on eco-11's database
 (``revb-eco-eco11.rst``).
 ``mutant-survivors.rst`` records no flow run. It gives the survivors of the
-mutant check and why no test can catch them.
+mutant check, why no test can catch them, and the figures of
+``make mutant-twins``.
 ``signoff.csv`` holds the figures of eco-11's and revb-eco11's whole
 signoff runs (their ``--record`` runs). Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).
