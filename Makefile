@@ -373,7 +373,7 @@ mutant-twins:
 early: $(STAMPS)/place_gp.done
 	$(SIGNOFF) --early $(FLOW_BUILD)/placed.odb -j 4 --out build/signoff/mser_early
 
-ci: model-test function four-state ci-place early
+ci: model-test function mutant-twins four-state ci-place early
 
 # The project's own checks run after signoff, whose parasitics the skew
 # check reads, and all of them run even when one fails. Revision B follows
