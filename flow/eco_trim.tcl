@@ -214,10 +214,140 @@ proc delay_parent_clock {} {
   }
 }
 
+# Port registers behind clock gates
+# signoff holds every register on a port path within 0.5 ns of the mean
+# clock arrival at ss. On full-8's ECO'd database the 64 descriptor output
+# registers sit behind u_desc_queue's output gate and the three levels of
+# tree below it, 0.57 to 0.60 ns after the mean (runs/eco-13.rst). A gate
+# whose port registers come more than 0.3 ns late takes its clock from one
+# level higher in the tree.
+proc is_register { inst } {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  expr { $pin != "NULL" && [get_property $pin is_register_clock] }
+}
+
+proc port_registers {} {
+  global block
+  set found [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net != "NULL" && [$net getSigType] eq "SIGNAL"
+         && ![regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode|scan_in.*)$} [$bterm getName]] } {
+      lappend queue [list $net [$bterm getIoType] 0]
+    }
+  }
+  while { [llength $queue] > 0 } {
+    lassign [lindex $queue 0] net direction depth
+    set queue [lrange $queue 1 end]
+    if { $direction eq "OUTPUT" } {
+      set driver [$net getFirstOutput]
+      set insts [expr { $driver == "NULL" ? {} : [list [$driver getInst]] }]
+    } else {
+      set insts {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock] } {
+          continue
+        }
+        if { [is_register $inst] } {
+          if { [[$iterm getMTerm] getName] eq "D" } {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        lappend insts $inst
+      }
+    }
+    foreach inst $insts {
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { [is_register $inst] } {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      if { $depth >= 6 } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set next [$iterm getNet]
+        if { $next == "NULL" || [$next getSigType] ne "SIGNAL" } {
+          continue
+        }
+        if { ($direction eq "OUTPUT" && [$iterm isInputSignal]) || ($direction ne "OUTPUT" && [$iterm isOutputSignal]) } {
+          lappend queue [list $next $direction [expr { $depth + 1 }]]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# With both corners loaded the early arrival is the fast corner's, so the
+# late arrival (ss) alone is compared.
+proc clock_pin_arrival { inst } {
+  get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise
+}
+
+set raised_nets {}
+proc raise_port_gates {} {
+  global block trim_log raised_nets
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] || [get_name [lindex [get_property $pin clocks] 0]] ne "clk" } {
+      continue
+    }
+    set total [expr { $total + [clock_pin_arrival $inst] }]
+    incr count
+  }
+  set mean [expr { $total / $count }]
+
+  # Gate of each port register, through clock buffers
+  set late [dict create]
+  foreach inst [port_registers] {
+    set net [[$inst findITerm CLK] getNet]
+    while { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
+      set source [[$net getFirstOutput] getInst]
+      set master [[$source getMaster] getName]
+      if { [string match *__sdlclkp_* $master] || [string match *__dlclkp_* $master] } {
+        dict lappend late [$source getName] [expr { [clock_pin_arrival $inst] - $mean }]
+        break
+      }
+      if { ![regexp {__clkbuf_|__buf_} $master] } {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+
+  dict for {name offsets} $late {
+    set offset [expr { [tcl::mathop::+ {*}$offsets] / [llength $offsets] }]
+    if { $offset <= 0.3 } {
+      continue
+    }
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set driver [[$old_net getFirstOutput] getInst]
+    if { ![regexp {__clkbuf_} [[$driver getMaster] getName]] } {
+      continue
+    }
+    set new_net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $new_net
+    lappend raised_nets $old_net $new_net
+    lappend trim_log "$name: [llength $offsets] port registers [format %.3f $offset] ns after the mean,\
+      clock from [$new_net getName] in place of [$old_net getName]"
+  }
+}
+
 # One round: mend slew, size for setup and hold, legalize, route what changed
 set route_args [list -output_drc $reports/trim_route_drc.rpt -verbose 1]
 proc trim_round { round misses } {
-  global block reports route_args trim_dir trim_log
+  global block reports route_args trim_dir trim_log raised_nets
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -228,6 +358,7 @@ proc trim_round { round misses } {
   global_route -start_incremental
   if { $round == 1 } {
     delay_parent_clock
+    raise_port_gates
   }
   mend_slew $misses
   # Sizing only: buffers added by setup repair have come out worse once
@@ -256,6 +387,10 @@ proc trim_round { round misses } {
       }
     }
   }
+  foreach net $raised_nets {
+    dict set nets [$net getName] $net
+  }
+  set raised_nets {}
   dict for {name net} $nets {
     set wire [$net getWire]
     if { $wire != "NULL" } {
