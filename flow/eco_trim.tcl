@@ -214,13 +214,16 @@ proc delay_parent_clock {} {
   }
 }
 
-# Port registers behind clock gates
+# Late port registers
 # signoff holds every register on a port path within 0.5 ns of the mean
 # clock arrival at ss. On full-8's ECO'd database the 64 descriptor output
 # registers sit behind u_desc_queue's output gate and the three levels of
 # tree below it, 0.57 to 0.60 ns after the mean (runs/eco-13.rst). A gate
 # whose port registers come more than 0.3 ns late takes its clock from one
-# level higher in the tree.
+# level higher in the tree, and so does an ungated port register more than
+# 0.4 ns late, from its leaf buffer's input net. Run trim-13b moved the
+# gate alone, and the load that it added to the higher net made the
+# queue's pointer registers 0.11 ns later, over the limit.
 proc is_register { inst } {
   set pin [sta::find_pin "[$inst getName]/CLK"]
   expr { $pin != "NULL" && [get_property $pin is_register_clock] }
@@ -237,9 +240,14 @@ proc port_registers {} {
       lappend queue [list $net [$bterm getIoType] 0]
     }
   }
+  set seen [dict create]
   while { [llength $queue] > 0 } {
     lassign [lindex $queue 0] net direction depth
     set queue [lrange $queue 1 end]
+    if { [dict exists $seen $direction [$net getName]] } {
+      continue
+    }
+    dict set seen $direction [$net getName] 1
     if { $direction eq "OUTPUT" } {
       set driver [$net getFirstOutput]
       set insts [expr { $driver == "NULL" ? {} : [list [$driver getInst]] }]
@@ -267,7 +275,7 @@ proc port_registers {} {
         dict set found [$inst getName] $inst
         continue
       }
-      if { $depth >= 6 } {
+      if { $depth >= 16 } {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -290,9 +298,8 @@ proc clock_pin_arrival { inst } {
   get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise
 }
 
-set raised_nets {}
-proc raise_port_gates {} {
-  global block trim_log raised_nets
+proc late_port_clock_pins {} {
+  global block
   set total 0.0
   set count 0
   foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
@@ -307,13 +314,17 @@ proc raise_port_gates {} {
 
   # Gate of each port register, through clock buffers
   set late [dict create]
+  set found {}
   foreach inst [port_registers] {
+    set offset [expr { [clock_pin_arrival $inst] - $mean }]
     set net [[$inst findITerm CLK] getNet]
+    set gated 0
     while { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
       set source [[$net getFirstOutput] getInst]
       set master [[$source getMaster] getName]
       if { [string match *__sdlclkp_* $master] || [string match *__dlclkp_* $master] } {
-        dict lappend late [$source getName] [expr { [clock_pin_arrival $inst] - $mean }]
+        dict lappend late [$source getName] $offset
+        set gated 1
         break
       }
       if { ![regexp {__clkbuf_|__buf_} $master] } {
@@ -321,15 +332,25 @@ proc raise_port_gates {} {
       }
       set net [[$source findITerm A] getNet]
     }
+    if { !$gated && $offset > 0.4 } {
+      lappend found [list [$inst findITerm CLK] "port register [format %.3f $offset] ns after the mean"]
+    }
   }
-
   dict for {name offsets} $late {
     set offset [expr { [tcl::mathop::+ {*}$offsets] / [llength $offsets] }]
-    if { $offset <= 0.3 } {
-      continue
+    if { $offset > 0.3 } {
+      lappend found [list [[$block findInst $name] findITerm CLK] \
+        "[llength $offsets] port registers [format %.3f $offset] ns after the mean"]
     }
-    set gate [$block findInst $name]
-    set clock_pin [$gate findITerm CLK]
+  }
+  return $found
+}
+
+set raised_nets {}
+proc raise_port_clocks {} {
+  global trim_log raised_nets
+  foreach entry [late_port_clock_pins] {
+    lassign $entry clock_pin reason
     set old_net [$clock_pin getNet]
     set driver [[$old_net getFirstOutput] getInst]
     if { ![regexp {__clkbuf_} [[$driver getMaster] getName]] } {
@@ -339,8 +360,7 @@ proc raise_port_gates {} {
     $clock_pin disconnect
     $clock_pin connect $new_net
     lappend raised_nets $old_net $new_net
-    lappend trim_log "$name: [llength $offsets] port registers [format %.3f $offset] ns after the mean,\
-      clock from [$new_net getName] in place of [$old_net getName]"
+    lappend trim_log "[[$clock_pin getInst] getName]: $reason, clock from [$new_net getName] in place of [$old_net getName]"
   }
 }
 
@@ -358,8 +378,8 @@ proc trim_round { round misses } {
   global_route -start_incremental
   if { $round == 1 } {
     delay_parent_clock
-    raise_port_gates
   }
+  raise_port_clocks
   mend_slew $misses
   # Sizing only: buffers added by setup repair have come out worse once
   # routed (runs/eco-7.rst). Round 2 of the ECO stage ended 0.08 ns short
@@ -430,7 +450,7 @@ set misses [read_extraction 1]
 # A second round when the first leaves misses on its new wires. The fast
 # corner then times on the maximum extraction, which only adds margin to
 # hold repair.
-if { [sta::worst_slack_cmd max] < 0 || [llength $misses] > 0 } {
+if { [sta::worst_slack_cmd max] < 0 || [llength $misses] > 0 || [llength [late_port_clock_pins]] > 0 } {
   trim_round 2 $misses
   read_extraction 2
 }
