@@ -220,10 +220,12 @@ proc delay_parent_clock {} {
 # registers sit behind u_desc_queue's output gate and the three levels of
 # tree below it, 0.57 to 0.60 ns after the mean (runs/eco-13.rst). A gate
 # whose port registers come more than 0.3 ns late takes its clock from one
-# level higher in the tree, and so does an ungated port register more than
-# 0.4 ns late, from its leaf buffer's input net. Run trim-13b moved the
-# gate alone, and the load that it added to the higher net made the
-# queue's pointer registers 0.11 ns later, over the limit.
+# level higher in the tree. That loads the higher net, which made the
+# queue's own pointer and flag registers 0.11 ns later in run trim-13b, so
+# ungated port registers more than 0.4 ns late get a leaf buffer of their
+# own, fed from two levels above their leaf. Hung straight on the net one
+# level up (trim-13c), they met the port limit but saw 369 ps of clock
+# slew at tt, against 150.
 proc is_register { inst } {
   set pin [sta::find_pin "[$inst getName]/CLK"]
   expr { $pin != "NULL" && [get_property $pin is_register_clock] }
@@ -333,34 +335,80 @@ proc late_port_clock_pins {} {
       set net [[$source findITerm A] getNet]
     }
     if { !$gated && $offset > 0.4 } {
-      lappend found [list [$inst findITerm CLK] "port register [format %.3f $offset] ns after the mean"]
+      lappend found [list [$inst findITerm CLK] "port register [format %.3f $offset] ns after the mean" register]
     }
   }
   dict for {name offsets} $late {
     set offset [expr { [tcl::mathop::+ {*}$offsets] / [llength $offsets] }]
     if { $offset > 0.3 } {
       lappend found [list [[$block findInst $name] findITerm CLK] \
-        "[llength $offsets] port registers [format %.3f $offset] ns after the mean"]
+        "[llength $offsets] port registers [format %.3f $offset] ns after the mean" gate]
     }
   }
   return $found
 }
 
+proc upper_net { net } {
+  set driver [[$net getFirstOutput] getInst]
+  if { ![regexp {__clkbuf_} [[$driver getMaster] getName]] } {
+    return NULL
+  }
+  return [[$driver findITerm A] getNet]
+}
+
 set raised_nets {}
+set port_buffer_count 0
 proc raise_port_clocks {} {
-  global trim_log raised_nets
+  global block trim_log raised_nets port_buffer_count
+  set groups [dict create]
   foreach entry [late_port_clock_pins] {
-    lassign $entry clock_pin reason
+    lassign $entry clock_pin reason kind
     set old_net [$clock_pin getNet]
-    set driver [[$old_net getFirstOutput] getInst]
-    if { ![regexp {__clkbuf_} [[$driver getMaster] getName]] } {
+    set name [[$clock_pin getInst] getName]
+    if { $kind eq "register" } {
+      dict lappend groups [$old_net getName] $clock_pin
+      lappend trim_log "$name: $reason"
       continue
     }
-    set new_net [[$driver findITerm A] getNet]
+    set new_net [upper_net $old_net]
+    if { $new_net == "NULL" } {
+      continue
+    }
     $clock_pin disconnect
     $clock_pin connect $new_net
     lappend raised_nets $old_net $new_net
-    lappend trim_log "[[$clock_pin getInst] getName]: $reason, clock from [$new_net getName] in place of [$old_net getName]"
+    lappend trim_log "$name: $reason, clock from [$new_net getName] in place of [$old_net getName]"
+  }
+
+  # One new leaf buffer for the late registers of each leaf
+  dict for {leaf_name pins} $groups {
+    set leaf [$block findNet $leaf_name]
+    set upper [upper_net $leaf]
+    set source [expr { $upper == "NULL" ? "NULL" : [upper_net $upper] }]
+    if { $source == "NULL" } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name trim_port_clock_buffer_[incr port_buffer_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation [expr { $sum_x / [llength $pins] }] [expr { $sum_y / [llength $pins] }]
+    $buffer setPlacementStatus PLACED
+    lappend raised_nets $leaf $source
+    lappend trim_log "$leaf_name: $name from [$source getName] takes [llength $pins] late port registers"
   }
 }
 

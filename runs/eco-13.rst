@@ -87,19 +87,33 @@ repair:
 The slew rules put a ``clkbuf_8`` repeater half way on each of the two
 SRAM clock nets.
 
-Trim-13a ran the stage of commit c41c298, without the gate move, from
-04:04 to 04:27 UTC. Trim-13b ran the stage of commit 4678cfd on the same
-ECO database.
+Trim-13a ran the stage of commit c41c298, without the port register
+rules, from 04:04 to 04:27 UTC. Trim-13b (commit 4678cfd) moved the output
+gate one level up, to ``clknet_3_7_0``. The gate and its 430 um of new
+wire loaded that net, so the queue's own pointer and flag registers on
+the leaves below it came 0.11 ns later, and 12 of them crossed the limit
+(0.563 ns, ``u_desc_queue.ring_count[0]``), as the first checks of a
+whole signoff run showed before the run was stopped by mistake. Trim-13c
+(commit 95a0a83) also moves ungated port registers more than 0.4 ns late
+from their leaf to the leaf buffer's input net. In its first round that
+rule moved exactly those 12 registers to ``clknet_6_58__leaf``, together
+with the gate, and no port register was left late after the route, so no
+second round ran. Trim-13c ran from 05:33 to 06:11 UTC and gave the final
+database.
 
-=====================  ==============  ==============
-                       trim-13a        trim-13b
-=====================  ==============  ==============
-cells changed, nets    192, 466        252, 606
-repaired (own)         +0.175 ns       +0.175 ns
-routed (own)           +0.157 ns
-slew pins (own)        0
-signoff setup, ss      +0.157 ns
-signoff hold           +0.118 ns
-signoff slew           none
-port skew              0.595 ns
-=====================  ==============  ==============
+The figures are the stage's own extraction with signoff's rules, and
+signoff's partial runs where marked.
+
+=====================  ==============  ==============  ==============
+                       trim-13a        trim-13b        trim-13c
+=====================  ==============  ==============  ==============
+cells changed, nets    192, 466        252, 606        252, 610
+repaired               +0.175 ns       +0.175 ns       +0.175 ns
+routed, setup          +0.157 ns       +0.159 ns       +0.155 ns
+routed, hold           +0.115 ns       +0.101 ns       +0.074 ns
+slew pins              0               0               0
+antenna passes         0               1               1
+signoff setup, ss      +0.157 ns       n/a             see below
+signoff slew           none            n/a             see below
+signoff port skew      0.595 ns        0.563 ns        see below
+=====================  ==============  ==============  ==============
