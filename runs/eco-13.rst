@@ -92,28 +92,98 @@ rules, from 04:04 to 04:27 UTC. Trim-13b (commit 4678cfd) moved the output
 gate one level up, to ``clknet_3_7_0``. The gate and its 430 um of new
 wire loaded that net, so the queue's own pointer and flag registers on
 the leaves below it came 0.11 ns later, and 12 of them crossed the limit
-(0.563 ns, ``u_desc_queue.ring_count[0]``), as the first checks of a
-whole signoff run showed before the run was stopped by mistake. Trim-13c
-(commit 95a0a83) also moves ungated port registers more than 0.4 ns late
-from their leaf to the leaf buffer's input net. In its first round that
-rule moved exactly those 12 registers to ``clknet_6_58__leaf``, together
-with the gate, and no port register was left late after the route, so no
-second round ran. Trim-13c ran from 05:33 to 06:11 UTC and gave the final
-database.
+(0.563 ns, ``u_desc_queue.ring_count[0]``), as the clock check of a whole
+signoff run showed before that run was stopped by mistake. Trim-13c
+(commit 95a0a83) also moved ungated port registers more than 0.4 ns late
+from their leaf to the leaf buffer's input net, ``clknet_6_58__leaf``.
+That met the port limit, but the net drives 13 leaf buffers over a long
+wire, and its whole signoff run failed the clock slew limit on exactly
+those 12 registers::
+
+    fail slew/func/tt_025C_1v80: 369.2 ps (at most 150),
+    u_desc_queue.read_pointer[0]$_DFFE_PN0P_/CLK; 12 of 6711 pins over
+
+The net's slew is 0.58 ns at ss, and any leaf below it comes about
+0.5 ns after it, so a new buffer there would have been as late as the old
+leaves. Trim-13d (commit 29ea442) gives the late registers of each leaf a
+``clkbuf_4`` of their own, fed from two levels above the leaf
+(``clknet_5_29_0``), which a scratch session put 0.36 to 0.39 ns before
+the mean with 0.08 to 0.11 ns of slew at ss. Three buffers took 4, 7 and 1
+registers. No port register was left late after the route, so no second
+round ran in 13c or 13d. Trim-13d ran in a copy of the build folder, from
+06:38 to 07:18 UTC, and gave the final database.
 
 The figures are the stage's own extraction with signoff's rules, and
-signoff's partial runs where marked.
+signoff's where marked.
 
-=====================  ==============  ==============  ==============
-                       trim-13a        trim-13b        trim-13c
-=====================  ==============  ==============  ==============
-cells changed, nets    192, 466        252, 606        252, 610
-repaired               +0.175 ns       +0.175 ns       +0.175 ns
-routed, setup          +0.157 ns       +0.159 ns       +0.155 ns
-routed, hold           +0.115 ns       +0.101 ns       +0.074 ns
-slew pins              0               0               0
-antenna passes         0               1               1
-signoff setup, ss      +0.157 ns       n/a             see below
-signoff slew           none            n/a             see below
-signoff port skew      0.595 ns        0.563 ns        see below
-=====================  ==============  ==============  ==============
+=====================  ===========  ===========  ===========  ===========
+                       trim-13a     trim-13b     trim-13c     trim-13d
+=====================  ===========  ===========  ===========  ===========
+cells changed, nets    192, 466     252, 606     252, 610     275, 655
+repaired               +0.175 ns    +0.175 ns    +0.175 ns    +0.175 ns
+routed, setup          +0.157 ns    +0.159 ns    +0.155 ns    +0.158 ns
+routed, hold           +0.115 ns    +0.101 ns    +0.074 ns    +0.095 ns
+slew pins              0            0            0            0
+antenna passes         0            1            1            1
+signoff setup, ss      +0.157 ns    n/a          pass         +0.158 ns
+signoff slew           none         n/a          none         none
+signoff port skew      0.595 ns     0.563 ns     pass         0.297 ns
+signoff clock slew     131.8 ps     n/a          369.2 ps     131.8 ps
+=====================  ===========  ===========  ===========  ===========
+
+Trim-13a had a partial signoff run (slack, electrical, clocks), trim-13b
+the first checks of a whole run, and trim-13c a whole run that was stopped
+during DRC once its clock result was known.
+
+Signoff of the final database
+-----------------------------
+
+``make -k signoff-base SIGNOFF_FLAGS=--record`` ran on trim-13d's
+database from 07:19 to 08:05 UTC (signoff 1.6d, ``-j 6``, beside revision
+B's signoff run and CI) and renewed the base's rows of
+``runs/signoff.csv``::
+
+    PASS  electrical   19 of 19 items passed, 668 s
+    PASS  slack        45 of 45 items passed, 709 s
+    PASS  clocks       16 of 16 items passed, 860 s
+    PASS  mutants      2 of 2 items passed, 1390 s
+    PASS  lvs          12 of 12 items passed, 1618 s
+    PASS  drc          3 of 3 items passed, 2752 s
+    SIGNOFF PASS mser: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================  ===========================================
+figure                 value
+=====================  ===========================================
+setup, ss / tt / ff    +0.158 / +3.123 / +4.208 ns (func)
+hold, ff / tt / ss     +0.096 / +0.177 / +0.457 ns
+clock slew, tt         131.8 ps
+port skew              0.297 ns
+clock skew (signoff)   1,354 ps, not judged by signoff
+utilization            48.2 %
+placed cells           68,189
+DRC, router            0, 0
+IR drop                0.92 mV (0.05 %)
+power, tt, workload    142.9 mW
+mutants                26 of 30, 20 of 20
+=====================  ===========================================
+
+In this run the proof of mutant 30 finished within signoff's 20 s and the
+draw read 26, as it did in trim-13c's run. ``make function`` in CI read 25
+on the same commit, so the pending row ``mser:mutants`` stays, and signoff
+only notes that nothing fails under it.
+
+The project's own checks then ran in the same command. The floorplan,
+four-state and scan-shift checks passed. The clock skew check failed at ss
+(1,354 ps against 300, from ``u_desc_queue.slot[3].word[24]`` at 3.315 ns
+to ``slot[0].word[55]`` at 4.669 ns) and held the two scheduled parent RAM
+pins in their window (+0.976 and +0.575 ns). The status-reset check
+failed as before (4 of 6 cases).
+
+What was not run
+----------------
+
+The chain was not run as one ``make signoff`` from an empty build folder.
+Full-8's flow stages and the ECO ran in one clone, and trim-13d and the
+signoff run in a copy of its build folder, where make's digests found
+every earlier stage current. The hand-off views of this database were
+started but are not part of this record.

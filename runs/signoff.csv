@@ -1,18 +1,18 @@
 name,figure,value
 mser,bench_tile_cycles,5697
-mser,cell_area_um2,537609
+mser,cell_area_um2,551305
 mser,core_area_um2,5.86801e+06
 mser,die_area_um2,5.9755e+06
-mser,excepted_endpoints,2776
+mser,excepted_endpoints,2772
 mser,exceptions,16
-mser,hold_slack_ns,0.070007
+mser,hold_slack_ns,0.095542
 mser,max_delays_ns,12.8
 mser,period_ns,12.82
-mser,power_mw,141.85
-mser,setup_slack_ns,-0.076387
+mser,power_mw,142.89
+mser,setup_slack_ns,0.157698
 mser,synth_cells,56335
-mser,timed_endpoints,30385
-mser,wire_length_um,3.18589e+06
+mser,timed_endpoints,30383
+mser,wire_length_um,3.3872e+06
 mser_revb,bench_tile_cycles,5697
 mser_revb,cell_area_um2,538433
 mser_revb,core_area_um2,5.86801e+06

@@ -41,9 +41,10 @@ except = [
   "_53477_",
   "_53478_",
   "_53479_",
-  "place18613",
-  "place18614",
-  "place19233",
+  # Placement buffers of the base, named by the base's own placement
+  "place19623",
+  "place19624",
+  "place20356",
 ]
 reason = "the four revision B registers join existing clock leaves, and the base cells of the old tie rule and read-data bits that the patch left without loads are removed; every other base cell keeps its place, and the clock tree its cells and sinks. Added cells and fill are no change to these items and are not listed"
 
