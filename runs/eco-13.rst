@@ -17,17 +17,17 @@ The stage of commit 694df53 (the same ``flow/eco.tcl`` as eco-11) ran
 from 03:19 to 03:56 UTC, 37 min in all, against 4 h 28 min for eco-11
 on full-7. One round was enough.
 
-==============================  ==============  ==============
-step                            eco-11 (full-7) eco-13 (full-8)
-==============================  ==============  ==============
-cells added, resized or moved   1,209           399
-nets routed again               2,635           997
-first detailed route iteration  29,835 viol.    5,505 viol.
-round 1, detailed route         2 h 18 min      11 min
-round 1, antenna passes         31 and 18 min   one pass, 6 min
-rounds                          2               1
-whole stage                     4 h 28 min      37 min
-==============================  ==============  ==============
+==============================  ================  ================
+step                            eco-11 (full-7)   eco-13 (full-8)
+==============================  ================  ================
+cells added, resized or moved   1,209             399
+nets routed again               2,635             997
+first detailed route iteration  29,835 viol.      5,505 viol.
+round 1, detailed route         2 h 18 min        11 min
+round 1, antenna passes         31 and 18 min     one pass, 6 min
+rounds                          2                 1
+whole stage                     4 h 28 min        37 min
+==============================  ================  ================
 
 The stage's own extraction (signoff's rules) read::
 

@@ -37,10 +37,10 @@ global-route wire length         4.22 m         4.45 m           4.86 m
 overflow                         none           none             none
 antenna diodes                   1,479          1,497            1,389
 flood window, cells / free area  0.40           0.36             0.29
-flood window, met1 / met2 / met3 12.9 / 9.1 /   12.5 / 8.6 /     10.9 / 7.7 /
+flood window, met1, met2, met3   12.9, 9.1,     12.5, 8.6,       10.9, 7.7,
                                  5.0            4.8              3.2
-ten fullest tiles, met1 / met2   18.5 / 14.3 /  15.9 / 11.3 /    13.5 / 10.1 /
-/ met3                           9.4            7.9              6.7
+ten fullest tiles, met1, met2,   18.5, 14.3,    15.9, 11.3,      13.5, 10.1,
+met3                             9.4            7.9              6.7
 ===============================  =============  ===============  ============
 
 The flood window is x = 1,000 to 1,600 um, y = 600 to 1,800 um. The

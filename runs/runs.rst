@@ -32,6 +32,12 @@ revby       7079f3e  revb, crashed  -1.61   n/a     n/a    n/a       n/a    on e
 place-8a    066c310  global route   -0.36   -3.06   +0.15  0         n/a    48 %, flow as before
 place-8c    066c310  global route   -0.76   -78.4   +0.15  0         n/a    48 %, density 0.3
 full-8      14a4655  routed, part.  -0.80   -16.6   pass   0         0      48 %, routability
+eco-13      694df53  ECO, partial   +0.006  0       +0.12  n/a       n/a    on full-8, one round
+trim-13a    c41c298  trim, partial  +0.157  0       +0.12  n/a       n/a    on eco-13
+trim-13b    4678cfd  trim, stopped  +0.16*  0*      0.10*  n/a       n/a    on eco-13
+trim-13c    95a0a83  GDS, stopped   pass    0       pass   n/a       n/a    on eco-13, clock slew
+trim-13d    29ea442  GDS, signoff   +0.158  0       +0.10  n/a       0      48.2 %, SIGNOFF PASS
+revb-13     95a0a83  GDS, signoff   -0.97   -214.4  +0.10  n/a       0      on trim-13c
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -73,6 +79,12 @@ result reads -1.77 ns. Row revb-eco11 is revision B on eco-11's database
 ``mutant-survivors.rst`` records no flow run. It gives the survivors of the
 mutant check, why no test can catch them, and the figures of
 ``make mutant-twins``.
-``signoff.csv`` holds the figures of eco-11's and revb-eco11's whole
-signoff runs (their ``--record`` runs). Row eco-9's DRC is signoff's count (1,560 met3
+Rows eco-13 to trim-13d are ``eco-13.rst``: the ECO stage on full-8's
+routed database and four tries of the trim stage on its result, the last
+of which gives the final database and the first SIGNOFF PASS of the base.
+Trim-13b's figures are the stage's own, since its signoff run was stopped
+after the clock check, and trim-13c's whole run was stopped during DRC.
+Row revb-13 (``revb-13.rst``) is revision B on trim-13c's database.
+``signoff.csv`` holds the figures of the whole signoff runs of trim-13d
+(base) and revb-13 (revision B), their ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).
