@@ -85,9 +85,12 @@ capacitance or fanout miss. The clock slew miss is trim-13c's (its
 equivalence check proves the ECO netlist against the patched RTL, and the
 mutant check read 26 of 30 and 20 of 20.
 
-The project's own checks on revision B were still running at landing,
-after the status-reset check had failed as on the base (4 of 6 cases).
-Their clock skew and scan-shift results are not part of this record.
+The project's own checks on revision B then ran in the same command. The
+floorplan, four-state and scan-shift checks passed (6,715 flops on eight
+chains, 940 to 942 on ``clk`` and 130 on ``pclk``, 958 bits shifted into
+each). Clock skew failed at ss as on the base (1,355 ps), with the two
+scheduled parent RAM pins in their window (+0.972 and +0.571 ns), and the
+status-reset check failed as on the base (4 of 6 cases).
 
 Next, revision B on trim-13d's base: the same stage, with no change
 expected to its own paths, which miss by 0.965 ns. Its miss needs the

@@ -25,8 +25,9 @@ The base's figures come from run `eco-13` (`runs/eco-13.rst`): the flow of
 run `full-8` (routability-driven placement, `runs/full-8.rst`), then the
 ECO and trim stages of commit 29ea442, and the whole signoff run of
 `make signoff-base` on that database. Revision B's come from run
-`revb-13` (`runs/revb-13.rst`), `make revb` on that base and its whole
-signoff run. The figures are signoff's unless the source says otherwise,
+`revb-13` (`runs/revb-13.rst`): `make revb` with the flow of commit
+95a0a83 on trim-13c's database, one trim try before the final base, and
+its whole signoff run. The figures are signoff's unless the source says otherwise,
 and `runs/signoff.csv` holds both runs' figures.
 
 | target | specification | base | revision B | source |
@@ -42,13 +43,13 @@ and `runs/signoff.csv` holds both runs' figures.
 | antennas | none | pass | pass | signoff |
 | slew, capacitance | kit limits, 0.75 ns | none (routed full-8: 72 slew pins at ss) | none | signoff |
 | clock slew, port skew | 150 ps at tt, port limits | pass: 131.8 ps of clock slew, 0.297 ns of port skew (limit 0.5) | port skew pass (0.298 ns); clock slew 369.2 ps at tt on 12 queue registers, from trim-13c's base (pending) | signoff |
-| clock skew | plan: under 300 ps at ss | 1,354 ps at ss (routed full-8: 1,227 ps); 512 ps at ff, reported only; the two scheduled parent RAM pins at +0.98 and +0.58 ns, within their window | 1,355 ps at ss by signoff; the own check had not finished at landing | `make clock-skew` |
+| clock skew | plan: under 300 ps at ss | 1,354 ps at ss (routed full-8: 1,227 ps); 512 ps at ff, reported only; the two scheduled parent RAM pins at +0.98 and +0.58 ns, within their window | 1,355 ps at ss; parent RAM pins +0.97 and +0.57 ns, within their window | `make clock-skew` |
 | static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | 0.05 % | signoff |
 | power | | 142.9 mW at tt on the workload (estimate) | 142.9 mW | signoff |
 | bench, coverage | all runs pass, 90 % | 15 of 15 runs; lines 99.8 %, branches 99.0 % | 16 of 16 runs; lines 99.9 %, branches 99.1 % | signoff |
 | mutants | 85 % of 30, 70 % of 20 | 26 of 30 in the whole run, 25 in `make function` (pending, tool:); 20 of 20 | 26 of 30, 20 of 20 | signoff, `make mutant-twins` |
 | equivalence | netlist against RTL | pass | ECO netlist against the patched RTL: pass | signoff equiv, rtl |
-| scan | eight chains, chain 7 on pclk | 6,711 flops, shift simulated, 940 or 941 bits a chain on clk, 128 on pclk | 6,715 flops; the shift simulation had not finished at landing | `make scan-shift` |
+| scan | eight chains, chain 7 on pclk | 6,711 flops, shift simulated, 940 or 941 bits a chain on clk, 128 on pclk | 6,715 flops, shift simulated, 940 to 942 bits a chain on clk, 130 on pclk | `make scan-shift` |
 | four-state | no unknown control output after reset | none | none | `make four-state` |
 | status events | an event reaches STATUS across a core reset | lost when the reset starts 20 to 80 ns after the send (4 of 6 cases) | same | `make status-reset` |
 | hand-off views | LEF, Liberty at ss and ff | built from the final database (`make build/mser/stamps/views.done`), pass views-check at both corners in both modes | not built from revb-13 (revb-full6's passed) | `make views-check`, `views-check-revb` |
