@@ -134,7 +134,7 @@ through the 11 runs of the signoff bench and compares every output after
 each clock edge. Mutants 1 and 30 show no difference in 3,110,036 compares
 each, while a control mutant differs in 10 of the 11 runs. That is a
 simulation, not a proof. `runs/mutant-survivors.rst` gives the argument
-for each survivor (1, 7 and 29 and 30 change no output under any legal
+for each survivor (1, 7, 29 and 30 change no output under any legal
 input, and 4 differs only where the base misses the specification, below)
 and what the twin does not cover. On a machine where both proofs finish,
 the row has nothing to cover and the check fails on it, so it must then
