@@ -373,12 +373,14 @@ foreach name $removed {
 utl::info FLW 3712 "[dict size $new_insts] cells added, [llength $substitution_loads] loads moved,\
   [llength $removed] cells removed."
 
-# Only the new cells move
+# Only new and resized cells move
 proc place_new_cells {} {
   global block before script_dir
   set held {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] } {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -650,6 +652,74 @@ proc repair_new_logic { margin } {
   unset_dont_touch [get_nets *]
 }
 
+# Base gates on the failing paths
+# The patch's win signal enters the base's merge logic ahead of up to ten
+# base gates and a fan-out tree, which the base sized for its own shorter
+# paths, and repair of the new logic alone stopped at -0.97 ns (run
+# revb-13). The base gates that the most failing paths cross may be sized
+# up, never buffered, within the cells left in the ECO's budget.
+proc resized_base_cells {} {
+  global block before
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc new_cell_count {} {
+  global block before
+  set count 0
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] && ![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc size_base_gates { limit } {
+  global block before
+  set budget [expr { $limit - [new_cell_count] - [llength [resized_base_cells]] }]
+  hold_diode_nets
+  set crossings [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
+      if { $inst == "NULL" || ![dict exists $before [$inst getName]] || [$inst isDoNotTouch] } {
+        continue
+      }
+      set master [$inst getMaster]
+      if { [$master isBlock] || [regexp {__(s?e?df|s?dl|dlclkp|sdlclkp|clkbuf|clkinv|clkdly)} [$master getName]] } {
+        continue
+      }
+      dict incr crossings [$inst getName]
+    }
+  }
+  set chosen {}
+  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $crossings] {
+    if { [llength $chosen] >= $budget } {
+      break
+    }
+    lappend chosen $name
+  }
+  utl::info FLW 3729 "[dict size $crossings] base gates on failing paths, [llength $chosen] free for sizing."
+  if { [llength $chosen] == 0 } {
+    return
+  }
+  free_new_logic 0
+  hold_diode_nets
+  foreach name $chosen {
+    unset_dont_touch [get_cells $name]
+  }
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+}
+
 # The placement estimates read up to 3.6 ns better than the extraction on
 # the patch's long nets (run full-4), so the first repair aims 1 ns beyond
 # zero. The second works on extracted parasitics, but the nets that it
@@ -744,8 +814,8 @@ route first
 # base the first route left -1.81 ns and one such round -1.11 ns, since the
 # nets that a round changes are estimated again. Rounds go on while setup
 # misses and the round before gained at least 0.05 ns, up to the fourth,
-# and stop while the new cells are under 140, so that the goal of 150 cells
-# added, resized or moved holds.
+# while the new and resized cells are under 140, so that the goal of 150
+# cells added, resized or moved holds.
 source [file join [file dirname [info script]] extract_copy.tcl]
 set last_slack ""
 for { set round 2 } { $round <= 4 } { incr round } {
@@ -757,14 +827,11 @@ for { set round 2 } { $round <= 4 } { incr round } {
   }
   # The command gives seconds.
   set slack [expr { [sta::worst_slack_cmd max] * 1e9 }]
-  set new_count 0
-  foreach inst [$block getInsts] {
-    if { ![dict exists $before [$inst getName]] && ![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]] } {
-      incr new_count
-    }
-  }
-  utl::info FLW 3728 "Before round $round: worst setup slack [format %.3f $slack] ns, $new_count new cells."
-  if { $slack >= 0 || $new_count >= 140 || ($last_slack ne "" && $slack - $last_slack < 0.05) } {
+  set new_count [new_cell_count]
+  set resized_count [llength [resized_base_cells]]
+  utl::info FLW 3728 "Before round $round: worst setup slack [format %.3f $slack] ns, $new_count new cells,\
+    $resized_count base cells resized."
+  if { $slack >= 0 || $new_count + $resized_count >= 140 || ($last_slack ne "" && $slack - $last_slack < 0.05) } {
     break
   }
   set last_slack $slack
@@ -774,6 +841,7 @@ for { set round 2 } { $round <= 4 } { incr round } {
   }
   global_route -start_incremental
   repair_new_logic 0.7
+  size_base_gates 140
   place_new_cells
   destroy_wires $placed
   global_connect

@@ -45,8 +45,21 @@ except = [
   "place19623",
   "place19624",
   "place20356",
+  # Base gates on the birth compare's failing paths, sized up by the ECO and
+  # moved to the nearest legal site for their wider cell
+  "_53488_",
+  "_56438_",
+  "_67963_",
+  "_67982_",
+  "_67983_",
+  "_67986_",
+  "_67999_",
+  "place15725",
+  "place17578",
+  "place18322",
+  "place23384",
 ]
-reason = "the four revision B registers join existing clock leaves, and the base cells of the old tie rule and read-data bits that the patch left without loads are removed; every other base cell keeps its place, and the clock tree its cells and sinks. Added cells and fill are no change to these items and are not listed"
+reason = "the four revision B registers join existing clock leaves, the base cells of the old tie rule and read-data bits that the patch left without loads are removed, and eleven base gates on the birth compare's paths are sized up and moved to the nearest legal site; every other base cell keeps its place, and the clock tree its cells and sinks. Added cells and fill are no change to these items and are not listed"
 
 [[mode]]
 name = "func"
