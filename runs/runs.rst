@@ -38,6 +38,9 @@ trim-13b    4678cfd  trim, stopped  +0.16*  0*      0.10*  n/a       n/a    on e
 trim-13c    95a0a83  GDS, stopped   pass    0       pass   n/a       n/a    on eco-13, clock slew
 trim-13d    29ea442  GDS, signoff   +0.158  0       +0.10  n/a       0      48.2 %, SIGNOFF PASS
 revb-13     95a0a83  GDS, signoff   -0.97   -214.4  +0.10  n/a       0      on trim-13c
+clean-14    eae644a  global route   -0.10   -0.49   n/a    0         n/a    48 %, repeat of full-8
+revb-14a    eae644a  revb stage     -0.98   -222.6  n/a    n/a       n/a    on trim-13d
+revb-14b    c1ab5bd  GDS, signoff   RB14S   RB14T   RB14H  n/a       0      on trim-13d, sizing
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -84,7 +87,14 @@ routed database and four tries of the trim stage on its result, the last
 of which gives the final database and the first SIGNOFF PASS of the base.
 Trim-13b's figures are the stage's own, since its signoff run was stopped
 after the clock check, and trim-13c's whole run was stopped during DRC.
-Row revb-13 (``revb-13.rst``) is revision B on trim-13c's database.
+Row revb-13 (``revb-13.rst``) is revision B on trim-13c's database. Row
+clean-14 (``clean-14.rst``) is the flow from a clean clone at the pinned
+8 threads, stopped at global route, where it matched full-8 line for line.
+Rows revb-14a and revb-14b (``revb-14.rst``) are revision B on trim-13d's
+final database, before and after the stage's sizing of base gates;
+revb-14a's figures are the stage's own extraction with signoff's rules at
+ss. ``skew-14.rst`` records no flow run: it balances the routed clock tree
+in a scratch session, on estimates.
 ``signoff.csv`` holds the figures of the whole signoff runs of trim-13d
-(base) and revb-13 (revision B), their ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
+(base) and revb-14b (revision B), their ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).
