@@ -88,3 +88,39 @@ reserves. The sized gates are ``_53486_``, ``_53488_``, ``_56196_``,
 ``place18322`` and ``place23384``; eleven of them moved, and
 ``signoff/mser_revb.toml`` lists those under its frozen exceptions.
 Round 4 gained nothing, so more sizing rounds would not close the rest.
+
+Signoff
+-------
+
+A first whole run of revb-14b failed only on the pending row
+``mser_revb:clocks``, which had nothing left to cover, since the final
+base gives the queue's registers a clock leaf of their own. It was
+stopped, the row removed, and the second run (``make -k signoff-revb
+SIGNOFF_FLAGS=--record``, 13:58 to 14:50 UTC, ``-j 8``) renewed revision
+B's rows of ``runs/signoff.csv``::
+
+    OPEN  slack        44 of 45 items passed
+        fail setup/func/ss_100C_1v60: -0.3248 ns (at least 0),
+        u_rec3.p1_rdata[10]$_DFFE_PP_/Q to u_flood.alloc[212]$_DFF_PN0_/D;
+        63 of 13876 endpoints miss, by 4.495 ns in all
+    PASS  frozen       6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF OPEN mser_revb (not signed off): 29 passed; open: slack
+
+Signoff counts 106 cells added, 15 resized, 11 moved and 23 removed (132
+against the goal of 150). Hold is +0.096 ns at ff, clock slew 131.9 ps at
+tt, port skew 0.303 ns, and there is no slew, capacitance or fanout miss.
+The equivalence check proves the ECO netlist against the patched RTL, and
+the mutant check read 26 of 30 and 20 of 20. Setup at tt is +3.11 ns and
+at ff +4.20 ns, so only ss misses.
+
+The project's own checks on revision B ran in the same command. The
+floorplan, four-state and scan-shift checks passed (6,715 flops on eight
+chains, 958 bits shifted into each), clock skew failed at ss as on the
+base (1,354 ps, the parent RAM's scheduled pins at +0.975 and +0.573 ns),
+and the status-reset check failed as on the base (4 of 6 cases).
+
+Revision B's hand-off views were then written from revb-14b's database
+(``make build/mser/stamps/views_revb.done``) and passed ``make
+views-check-revb`` at both corners in both modes.

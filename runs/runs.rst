@@ -40,7 +40,7 @@ trim-13d    29ea442  GDS, signoff   +0.158  0       +0.10  n/a       0      48.2
 revb-13     95a0a83  GDS, signoff   -0.97   -214.4  +0.10  n/a       0      on trim-13c
 clean-14    eae644a  global route   -0.10   -0.49   n/a    0         n/a    48 %, repeat of full-8
 revb-14a    eae644a  revb stage     -0.98   -222.6  n/a    n/a       n/a    on trim-13d
-revb-14b    c1ab5bd  GDS, signoff   RB14S   RB14T   RB14H  n/a       0      on trim-13d, sizing
+revb-14b    c1ab5bd  GDS, signoff   -0.325  -4.50   +0.10  n/a       0      on trim-13d, sizing
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on

@@ -17,7 +17,7 @@ between its rows, the parent-pointer island in the west, and flood's logic
 in the middle.
 
 **The base is signed off; revision B is not.** Only a whole `signoff run` that ends in SIGNOFF
-PASS signs a level off. The base's whole signoff run on run `eco-13`'s final database (`make -k signoff-base SIGNOFF_FLAGS=--record`, commit 29ea442) ended in **SIGNOFF PASS mser**, with 29 checks passed and none open. Setup is met at every corner in both modes (+0.158 ns at ss) and so are hold, slew, clocks, routing, DRC and LVS. Two of the project's own checks still fail on it: clock skew (1,354 ps at ss against the plan's 300 ps) and the status event that a core reset can lose, both listed in `signoff/pending`. Revision B is not signed off: its whole run, on the base of trim-13c (one trim step before the final base), ended in SIGNOFF OPEN mser_revb, with 28 checks passed and setup (-0.965 ns) and clock slew open, both pending. Release 1.0 is not made.
+PASS signs a level off. The base's whole signoff run on run `eco-13`'s final database (`make -k signoff-base SIGNOFF_FLAGS=--record`, commit 29ea442) ended in **SIGNOFF PASS mser**, with 29 checks passed and none open. Setup is met at every corner in both modes (+0.158 ns at ss) and so are hold, slew, clocks, routing, DRC and LVS. Two of the project's own checks still fail on it: clock skew (1,354 ps at ss against the plan's 300 ps) and the status event that a core reset can lose, both listed in `signoff/pending`. Revision B is not signed off: built on the final base (run `revb-14b`), its whole run ended in SIGNOFF OPEN mser_revb, with setup (-0.325 ns on 63 endpoints, through the patch's birth compare) the only open check, pending after three attempts. Release 1.0 is not made.
 
 ## Targets and results
 
@@ -25,25 +25,25 @@ The base's figures come from run `eco-13` (`runs/eco-13.rst`): the flow of
 run `full-8` (routability-driven placement, `runs/full-8.rst`), then the
 ECO and trim stages of commit 29ea442, and the whole signoff run of
 `make signoff-base` on that database. Revision B's come from run
-`revb-13` (`runs/revb-13.rst`): `make revb` with the flow of commit
-95a0a83 on trim-13c's database, one trim try before the final base, and
-its whole signoff run. The figures are signoff's unless the source says otherwise,
+`revb-14b` (`runs/revb-14.rst`): `make revb` with the flow of commit
+c1ab5bd on the base's final database, and the whole signoff run of
+`make signoff-revb`. The figures are signoff's unless the source says otherwise,
 and `runs/signoff.csv` holds both runs' figures.
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | final: +0.158 ns, no failing endpoint; routed (full-8): -0.80 ns, 106 of 13,868 endpoints, -16.6 ns in all | -0.965 ns, 417 of 13,876 endpoints, -214.4 ns in all, on its own paths through the patch (pending) | signoff; full-8 by a partial run |
-| hold | met at every corner | +0.096 ns at ff (ss +0.457, tt +0.177) | +0.104 ns | signoff |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | final: +0.158 ns, no failing endpoint; routed (full-8): -0.80 ns, 106 of 13,868 endpoints, -16.6 ns in all | -0.325 ns, 63 of 13,876 endpoints, -4.5 ns in all, on its own paths through the patch (pending; -0.984 ns before the base gates were sized) | signoff; full-8 by a partial run |
+| hold | met at every corner | +0.096 ns at ff (ss +0.457, tt +0.177) | +0.096 ns at ff | signoff |
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | 5,697 | signoff bench and gatesim |
 | utilization | 48 % | 48.2 % | 48.2 % | signoff |
 | outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,500 um2 | same | signoff goals |
-| placed cells | estimate about 36,000 | 68,189 by signoff's count, synthesis 56,335; per unit in doc/plan.rst | 68,268, synthesis 55,625 | signoff, `make unit-cells` |
-| ECO size | at most 150 cells added, resized or moved | | 106 added by signoff's count (110 by the stage's), 0 resized, 0 moved, 23 removed | signoff frozen and goals |
+| placed cells | estimate about 36,000 | 68,189 by signoff's count, synthesis 56,335; per unit in doc/plan.rst | 68,278, synthesis 55,625 | signoff, `make unit-cells` |
+| ECO size | at most 150 cells added, resized or moved | | 132: 106 added by signoff's count (112 by the stage's), 15 resized, 11 moved; 23 removed | signoff frozen and goals |
 | routing, DRC, LVS | clean | pass (0 DRC, 0 router violations), LVS pass | pass (0 DRC, 0 router violations), LVS pass | signoff |
 | antennas | none | pass | pass | signoff |
 | slew, capacitance | kit limits, 0.75 ns | none (routed full-8: 72 slew pins at ss) | none | signoff |
-| clock slew, port skew | 150 ps at tt, port limits | pass: 131.8 ps of clock slew, 0.297 ns of port skew (limit 0.5) | port skew pass (0.298 ns); clock slew 369.2 ps at tt on 12 queue registers, from trim-13c's base (pending) | signoff |
-| clock skew | plan: under 300 ps at ss | 1,354 ps at ss (routed full-8: 1,227 ps); 512 ps at ff, reported only; the two scheduled parent RAM pins at +0.98 and +0.58 ns, within their window | 1,355 ps at ss; parent RAM pins +0.97 and +0.57 ns, within their window | `make clock-skew` |
+| clock slew, port skew | 150 ps at tt, port limits | pass: 131.8 ps of clock slew, 0.297 ns of port skew (limit 0.5) | pass: 131.9 ps of clock slew, 0.303 ns of port skew | signoff |
+| clock skew | plan: under 300 ps at ss | 1,354 ps at ss (routed full-8: 1,227 ps); 512 ps at ff, reported only; the two scheduled parent RAM pins at +0.98 and +0.58 ns, within their window | 1,354 ps at ss; parent RAM pins +0.98 and +0.57 ns, within their window | `make clock-skew` |
 | static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | 0.05 % | signoff |
 | power | | 142.9 mW at tt on the workload (estimate) | 142.9 mW | signoff |
 | bench, coverage | all runs pass, 90 % | 15 of 15 runs; lines 99.8 %, branches 99.0 % | 16 of 16 runs; lines 99.9 %, branches 99.1 % | signoff |
@@ -52,7 +52,7 @@ and `runs/signoff.csv` holds both runs' figures.
 | scan | eight chains, chain 7 on pclk | 6,711 flops, shift simulated, 940 or 941 bits a chain on clk, 128 on pclk | 6,715 flops, shift simulated, 940 to 942 bits a chain on clk, 130 on pclk | `make scan-shift` |
 | four-state | no unknown control output after reset | none | none | `make four-state` |
 | status events | an event reaches STATUS across a core reset | lost when the reset starts 20 to 80 ns after the send (4 of 6 cases) | same | `make status-reset` |
-| hand-off views | LEF, Liberty at ss and ff | built from the final database (`make build/mser/stamps/views.done`), pass views-check at both corners in both modes | not built from revb-13 (revb-full6's passed) | `make views-check`, `views-check-revb` |
+| hand-off views | LEF, Liberty at ss and ff | built from the final database (`make build/mser/stamps/views.done`), pass views-check at both corners in both modes | built from revb-14b's database, pass views-check-revb at both corners in both modes | `make views-check`, `views-check-revb` |
 
 ## What is closed and what is open
 
@@ -84,41 +84,47 @@ Closed, with what shows it:
   simulation on the base's final database;
 - the project's floorplan, four-state and scan-shift checks on the base,
   and the mutant twins that stand in for signoff's two undecided proofs;
-- the base's hand-off views, written from its final database, each
-  Liberty corner in a session of its own, and read back by
-  `make views-check` at both corners in both modes.
+- the hand-off views of both levels, written from their final databases
+  (the base's trim-13d, revision B's revb-14b), each Liberty corner in a
+  session of its own, and read back by `make views-check` and `make
+  views-check-revb` at both corners in both modes;
+- revision B's frozen, equivalence, clock, DRC and LVS checks, and its
+  size: 112 cells added, 15 resized and 11 moved by the stage's count,
+  against 150.
 
 Open, each with its figure in `signoff/pending`:
 
 - clock skew: 1,354 ps at ss on the final database against the plan's
   300 ps, between two flops of `u_desc_queue` (`slot[3]` at 3.315 ns and
   `slot[0]` at 4.669 ns), with the scheduled parent RAM pins held to
-  their own window. The tree builder balances the 40 gated branches
-  against the free ones only coarsely (`runs/cts-skew.rst`), and a fix
-  needs the tree rebuilt, which is a flow run from the clock tree on;
-- revision B: setup misses by 0.965 ns on 417 endpoints through the
-  patch's birth compare and win signal, from the record RAM's birth flops
-  (`u_rec3.p1_rdata`) to the merge registers. Three repair rounds on the
-  stage's own extraction took it from -1.262 ns and the third gained
-  nothing. It was built on trim-13c's base, whose 12 queue registers miss
-  the clock slew limit, and not yet on the final base
-  (`runs/revb-13.rst`);
+  their own window. The queue's slot gates arrive 0.7 ns late from the
+  tree on, and the route widens the free leaves' spread. Three attempts
+  missed: the tree's settings (`runs/cts-skew.rst`), balancing of gates
+  and SRAM pins after the tree (in the flow), and balancing the routed
+  tree by rule (`runs/skew-14.rst`), which reached 555 ps on estimates
+  but broke setup and hold by tens of picoseconds. A fix needs the tree
+  built balanced, a flow run from the clock tree on;
+- revision B's setup: -0.325 ns on 63 endpoints (-4.5 ns in all), from
+  the record RAM's birth flops (`u_rec3.p1_rdata`) through the patch's
+  birth compare into the base's merge logic. Sizing the base gates on
+  those paths took it from -0.984 ns (`runs/revb-14.rst`), after repair
+  rounds and placement tries on earlier bases (`runs/revb-place.rst`);
+  the last round gained nothing. The rest is the new logic's wire across
+  read flops 575 um apart, and their clock, 0.5 ns after the merge
+  registers';
 - the mutant check reads 25 of 30 in `make function` and 26 in the whole
   runs here, because one equivalence proof finishes only sometimes within
   signoff's fixed time (below);
 - the status event that a core reset can lose, a difference from the
   specification in the frozen RTL (below);
-- revision B's hand-off views, and release 1.0: the base's views come
-  from its final database and pass `make views-check`, revision B's were
-  last written on full-6's base, and the release needs both levels to
-  pass;
-- one `make signoff` from a clean clone: the base's figures come from
-  make's stages run one by one on full-8's build (the flow about 3 h 20
-  min with routability-driven placement, the ECO 37 min, trim about 40
-  min, signoff about 45 min), and that chain from an empty build folder
-  has not been run as one command. Full-8's placement and global route ran
-  at 6 threads, its route at 8, so a clean build at the pinned 8 threads
-  has not shown that it repeats them.
+- release 1.0, which needs both levels to pass;
+- one `make signoff` from a clean clone: the figures come from make's
+  stages run one by one on full-8's build (the flow about 4 h 30 min to
+  the routed base, the ECO 37 min, trim about 40 min, revision B about
+  2 h 10 min, each signoff run about 45 min), and that chain from an
+  empty build folder has not been run as one command. A clean clone at
+  the pinned 8 threads repeats full-8 exactly up to global route
+  (`runs/clean-14.rst`); its detailed route was not repeated.
 
 ## Mutants
 
