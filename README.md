@@ -32,7 +32,7 @@ and `runs/signoff.csv` holds both runs' figures.
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | final: +0.158 ns, no failing endpoint; routed (full-8): -0.80 ns, 106 of 13,868 endpoints, -16.6 ns in all | -0.325 ns, 63 of 13,876 endpoints, -4.5 ns in all, on its own paths through the patch (pending; -0.984 ns before the base gates were sized) | signoff; full-8 by a partial run |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | final: +0.158 ns, no failing endpoint; routed (full-8): -0.80 ns, 106 of 13,868 endpoints, -16.6 ns in all | -0.325 ns, 63 of 13,876 endpoints, -4.5 ns in all, on its own paths through the patch (pending; -0.984 ns by the stage's extraction before the base gates were sized, run revb-14a) | signoff; full-8 by a partial run |
 | hold | met at every corner | +0.096 ns at ff (ss +0.457, tt +0.177) | +0.096 ns at ff | signoff |
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | 5,697 | signoff bench and gatesim |
 | utilization | 48 % | 48.2 % | 48.2 % | signoff |
