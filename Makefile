@@ -275,13 +275,43 @@ $(STAMPS)/revb.done: $(STAMPS)/revb.digest
 		ECO_RCX_RULES=$(FINAL_RCX_RULES) SRAM_VIEWS=$(FLOW_BUILD)/views run
 	test -f $(REVB_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=revb RCX_RULES=$(FINAL_RCX_RULES) do-6_final.sdc do-6_report do-gds
-	cp $(REVB_RESULTS)/6_final.odb $(FLOW_BUILD)/revb.odb
-	cp $(REVB_RESULTS)/6_final.gds $(FLOW_BUILD)/revb.gds
+	cp $(REVB_RESULTS)/6_final.odb $(FLOW_BUILD)/revb_eco.odb
+	cp $(REVB_RESULTS)/6_final.gds $(FLOW_BUILD)/revb_eco.gds
 	touch $@
 
-.PHONY: revb revb-patch
+# Last setup misses of revision B: gates on the paths are sized in place on
+# signoff's extraction of the ECO's database (stage revb_eco), and the result
+# is written as the fill stage of the flow variant revb_trim, which gives
+# revision B's final database.
+REVB_TRIM_RESULTS = $(FLOW_BUILD)/results/sky130hd/mser/revb_trim
+REVB_TRIM_REPORTS = $(FLOW_BUILD)/reports/sky130hd/mser/revb_trim
+REVB_TRIM_PARASITICS = $(FLOW_BUILD)/revb_trim_signoff
+
+$(STAMPS)/revb_trim_parasitics.done: $(STAMPS)/revb.done
+	$(SIGNOFF_REVB) -D stage=revb_eco --only parasitics -j 4 --out $(REVB_TRIM_PARASITICS)
+	touch $@
+
+$(STAMPS)/revb_trim.digest: FORCE $(STAMPS)/revb.digest
+	$(call write_digest,flow/revb_trim.tcl flow/extract_copy.tcl flow/extract_run.tcl flow/set_rc.tcl,cat $(STAMPS)/revb.digest)
+
+$(STAMPS)/revb_trim.done: $(STAMPS)/revb_trim.digest $(STAMPS)/revb_trim_parasitics.done
+	rm -rf $(REVB_TRIM_RESULTS)
+	mkdir -p $(REVB_TRIM_RESULTS)
+	cp $(REVB_RESULTS)/5_route.sdc $(REVB_RESULTS)/6_1_fill.sdc $(REVB_TRIM_RESULTS)/
+	$(ORFS) FLOW_VARIANT=revb_trim RUN_SCRIPT=flow/revb_trim.tcl RUN_LOG_NAME_STEM=revb_trim \
+		ECO_IN=$(FLOW_BUILD)/revb_eco.odb ECO_OUT=$(REVB_TRIM_RESULTS)/6_1_fill.odb \
+		ECO_SPEF_DIR=$(REVB_TRIM_PARASITICS)/parasitics ECO_REPORTS=$(REVB_TRIM_REPORTS) \
+		ECO_CELLS=$(REVB_REPORTS)/revb_eco_cells.rpt ECO_RCX_RULES=$(FINAL_RCX_RULES) SRAM_VIEWS=$(FLOW_BUILD)/views run
+	test -f $(REVB_TRIM_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=revb_trim RCX_RULES=$(FINAL_RCX_RULES) do-6_final.sdc do-6_report do-gds
+	cp $(REVB_TRIM_RESULTS)/6_final.odb $(FLOW_BUILD)/revb.odb
+	cp $(REVB_TRIM_RESULTS)/6_final.gds $(FLOW_BUILD)/revb.gds
+	touch $@
+
+.PHONY: revb revb-eco revb-patch
 revb-patch: $(STAMPS)/revb_patch.done
-revb: $(STAMPS)/revb.done
+revb-eco: $(STAMPS)/revb.done
+revb: $(STAMPS)/revb_trim.done
 
 # Hand-off views for chip integration. Each corner's timing model is written
 # in a session of its own, because with both corners loaded the fast model
@@ -302,14 +332,14 @@ $(STAMPS)/views.done: $(STAMPS)/trim.done $(STAMPS)/revb_parasitics.done
 HANDOFF_REVB = $(FLOW_BUILD)/handoff_revb
 REVB_FINAL_PARASITICS = $(FLOW_BUILD)/revb_final_signoff
 
-$(STAMPS)/views_revb.done: $(STAMPS)/revb.done
+$(STAMPS)/views_revb.done: $(STAMPS)/revb_trim.done
 	$(SIGNOFF_REVB) --only parasitics -j 4 --out $(REVB_FINAL_PARASITICS)
-	$(ORFS) FLOW_VARIANT=revb CORNERS=slow do-generate_abstract
-	$(ORFS) FLOW_VARIANT=revb CORNERS=fast do-generate_abstract
+	$(ORFS) FLOW_VARIANT=revb_trim CORNERS=slow do-generate_abstract
+	$(ORFS) FLOW_VARIANT=revb_trim CORNERS=fast do-generate_abstract
 	rm -rf $(HANDOFF_REVB)
 	mkdir -p $(HANDOFF_REVB)
-	cp $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.v $(HANDOFF_REVB)/
-	cp $(REVB_RESULTS)/mser.lef $(REVB_RESULTS)/mser_slow.lib $(REVB_RESULTS)/mser_fast.lib $(HANDOFF_REVB)/
+	cp $(REVB_TRIM_RESULTS)/6_final.gds $(REVB_TRIM_RESULTS)/6_final.v $(HANDOFF_REVB)/
+	cp $(REVB_TRIM_RESULTS)/mser.lef $(REVB_TRIM_RESULTS)/mser_slow.lib $(REVB_TRIM_RESULTS)/mser_fast.lib $(HANDOFF_REVB)/
 	cp $(REVB_FINAL_PARASITICS)/parasitics/*.spef $(MSER_FUNC_SDC) $(MSER_SHIFT_SDC) $(HANDOFF_REVB)/
 	touch $@
 
@@ -392,7 +422,7 @@ signoff-base: $(STAMPS)/trim.done
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-signoff-revb: $(STAMPS)/revb.done
+signoff-revb: $(STAMPS)/revb_trim.done
 	status=0; \
 	$(SIGNOFF_REVB) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks-revb || status=1; \
@@ -412,8 +442,8 @@ FOUR_STATE_BUILD ?= build/four_state
 .PHONY: own-checks own-checks-revb floorplan-final four-state status-reset clock-skew scan-shift
 own-checks: floorplan-final four-state status-reset clock-skew scan-shift
 
-own-checks-revb: $(STAMPS)/revb.done
-	$(MAKE) --no-print-directory -k own-checks FINAL_STAMP=$(STAMPS)/revb.done FINAL_DB=$(FLOW_BUILD)/revb.odb \
+own-checks-revb: $(STAMPS)/revb_trim.done
+	$(MAKE) --no-print-directory -k own-checks FINAL_STAMP=$(STAMPS)/revb_trim.done FINAL_DB=$(FLOW_BUILD)/revb.odb \
 		FOUR_STATE_RTL=$(REVB_SRC)/rtl FOUR_STATE_BUILD=build/four_state_revb \
 		STATUS_RESET_BUILD=build/status_reset_revb \
 		SKEW_PARASITICS=build/signoff/mser_revb/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_revb

@@ -6,10 +6,15 @@ patience = 3
 
 # Revision B is an ECO on the base's final database. files.synth is the
 # synthesized revision B RTL, against which equiv proves the ECO netlist.
+# The trim stage sizes gates on signoff's extraction of the ECO stage's
+# database (-D stage=revb_eco); revb is the final one.
+[vars]
+stage = "revb"
+
 [files]
 synth = "build/revb/synth.v"
-odb = "build/mser/revb.odb"
-gds = "build/mser/revb.gds"
+odb = "build/mser/$stage.odb"
+gds = "build/mser/$stage.gds"
 
 [frozen]
 start = "build/mser/final.odb"

@@ -1,0 +1,258 @@
+# Last setup misses of revision B, on signoff's parasitics
+#
+# The ECO stage sizes only the base gates that the most failing paths cross,
+# within what its budget leaves, and its last round gained nothing (run
+# revb-14b: -0.325 ns at ss on 63 endpoints). On signoff's extraction of
+# that database, sizing alone over every gate of the paths within 0.1 ns of
+# failing took setup to +0.12 ns with 12 gates resized (runs/revb-15.rst).
+# This stage does that on the ECO's routed database. A gate may grow only
+# where its new width fits at its own place, so that no cell moves and the
+# frozen placement stays as it is; a resize that does not fit is undone and
+# the gate kept as it was for the next pass. Only the nets of resized gates
+# are routed again.
+
+foreach name {ECO_IN ECO_OUT ECO_SPEF_DIR ECO_REPORTS ECO_CELLS SRAM_VIEWS MSER_FLOW_SDC} {
+  if { ![info exists ::env($name)] } {
+    utl::error FLW 3901 "$name is not set."
+  }
+}
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+set script_dir [file dirname [info script]]
+
+# Corners, design, constraints and signoff's parasitics of the ECO's database
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach lib [lsort [glob -directory $::env(SRAM_VIEWS) *.lib]] {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(MSER_FLOW_SDC)
+source $script_dir/set_rc.tcl
+read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+set_dont_use [list {*}$::env(DONT_USE_CELLS)]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The ECO stage's count against the base: added, resized and moved cells
+# count towards the goal of 150, and a cell already counted costs nothing.
+set counted [dict create]
+set eco_total 0
+set file [open $::env(ECO_CELLS)]
+foreach line [split [read $file] \n] {
+  if { [regexp {^(added|resized|moved) (\d+)$} $line -> kind count] } {
+    incr eco_total $count
+  } elseif { [regexp {^(added|resized|moved) (\S+)$} $line -> kind name] } {
+    dict set counted $name 1
+  }
+}
+close $file
+if { $eco_total == 0 || [dict size $counted] == 0 } {
+  utl::error FLW 3902 "No cell counts in $::env(ECO_CELLS)."
+}
+set budget [expr { 150 - $eco_total }]
+utl::info FLW 3903 "The ECO stage counts $eco_total cells added, resized or moved: $budget left of 150."
+
+proc report_state { stage } {
+  global reports
+  utl::info FLW 3904 $stage
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/revb_trim_${stage}_setup.rpt
+}
+
+# Gates on paths within the margin, registers, latches, clock cells and
+# macros aside
+proc path_gates { margin } {
+  global block
+  set gates [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 5000 -endpoint_path_count 5] {
+    foreach point [get_property $path points] {
+      set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
+      if { $inst == "NULL" } {
+        continue
+      }
+      set master [$inst getMaster]
+      if { [$master isBlock] || [regexp {__(s?e?df|s?dl|dlclkp|sdlclkp|clkbuf|clkinv|clkdly)} [$master getName]] } {
+        continue
+      }
+      dict set gates [$inst getName] $inst
+    }
+  }
+  return $gates
+}
+
+# Whether a cell's box at its own place lies in its row and clear of every
+# other cell. Tie cells keep one site free on each side (npc.2).
+proc fits_in_place { inst } {
+  global block
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set in_row 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] <= $y0 && [$row_box yMax] >= $y1 && [$row_box xMin] <= $x0 && [$row_box xMax] >= $x1 } {
+      set in_row 1
+      break
+    }
+  }
+  if { !$in_row } {
+    return 0
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach other [$block getInsts] {
+    if { $other == $inst } {
+      continue
+    }
+    set other_box [$other getBBox]
+    set pad [expr { [string match *__conb_1 [[$other getMaster] getName]] ? $site : 0 }]
+    if { [$other_box xMin] - $pad < $x1 && [$other_box xMax] + $pad > $x0
+         && [$other_box yMin] < $y1 && [$other_box yMax] > $y0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+report_state start
+set start_slack [sta::worst_slack_cmd max]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+set held [dict create]
+set resized [dict create]
+for { set pass 1 } { $pass <= 4 && [sta::worst_slack_cmd max] < 0 } { incr pass } {
+  set gates [path_gates 0.1]
+  set masters [dict create]
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  set free 0
+  dict for {name inst} $gates {
+    if { ![dict exists $held $name] } {
+      unset_dont_touch [get_cells $name]
+      dict set masters $name [[$inst getMaster] getName]
+      incr free
+    }
+  }
+  utl::info FLW 3905 "Pass $pass: [dict size $gates] gates on paths within 0.1 ns, $free free for sizing."
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  set undone 0
+  dict for {name old} $masters {
+    set inst [$block findInst $name]
+    set new [[$inst getMaster] getName]
+    if { $new eq $old } {
+      continue
+    }
+    if { [fits_in_place $inst] } {
+      dict set resized $name $new
+      utl::info FLW 3906 "Pass $pass: $name from $old to $new, in place."
+    } else {
+      replace_cell [get_cells $name] $old
+      dict set held $name 1
+      incr undone
+      utl::info FLW 3907 "Pass $pass: $name to $new does not fit in place; kept as $old."
+    }
+  }
+  report_worst_slack -max -digits 3
+  if { $undone == 0 } {
+    break
+  }
+}
+
+# Cost against the goal: a resized cell that the ECO stage had not counted
+set cost 0
+dict for {name master} $resized {
+  if { [lindex [dict get $before $name] 0] ne $master && ![dict exists $counted $name] } {
+    incr cost
+  }
+}
+utl::info FLW 3908 "[dict size $resized] gates resized, $cost of them new to the count; $budget were left."
+if { $cost > $budget } {
+  utl::error FLW 3909 "$cost resized cells are more than the $budget that the goal of 150 leaves."
+}
+report_state repaired
+
+# No cell moved: the placement is checked, not legalized.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]] } {
+    utl::error FLW 3910 "$name moved."
+  }
+}
+check_placement -verbose
+
+# Route the nets of resized gates again
+set nets [dict create]
+dict for {name master} $resized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 3911 "[dict size $nets] nets to route again."
+global_connect
+global_route -end_incremental
+if { [dict size $nets] == 0 } {
+  utl::error FLW 3913 "No gate was resized: the stage has nothing to write."
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $reports/revb_trim_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas: the nets routed again must not break the rule. Diodes would be
+# added cells, so a miss on those nets stops the stage.
+check_antennas -report_file $reports/revb_trim_antennas.log
+set file [open $reports/revb_trim_antennas.log]
+set own {}
+foreach line [split [read $file] \n] {
+  if { [regexp {^Net: (\S+)} $line -> name] && [dict exists $nets $name] } {
+    lappend own $name
+  }
+}
+close $file
+if { [llength $own] > 0 } {
+  utl::error FLW 3912 "Nets routed again break the antenna rule: $own"
+}
+
+# Result on this stage's own extraction with signoff's rules
+source $script_dir/extract_copy.tcl
+extract_on_copy $reports/revb_trim_routed.spef
+read_spef -corner slow $reports/revb_trim_routed.spef
+read_spef -corner fast $reports/revb_trim_routed.spef
+report_state routed
+
+filler_placement [list {*}$::env(FILL_CELLS)]
+global_connect
+check_placement -verbose
+set report [open $reports/revb_trim_cells.rpt w]
+puts $report "resized [dict size $resized]"
+puts $report "counted $cost"
+dict for {name master} $resized {
+  puts $report "resized $name [lindex [dict get $before $name] 0] $master"
+}
+close $report
+write_db $::env(ECO_OUT)
