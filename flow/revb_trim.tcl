@@ -5,11 +5,12 @@
 # revb-14b: -0.325 ns at ss on 63 endpoints). On signoff's extraction of
 # that database, sizing alone over every gate of the paths within 0.1 ns of
 # failing took setup to +0.12 ns with 12 gates resized (runs/revb-15.rst).
-# This stage does that on the ECO's routed database. A gate may grow only
-# where its new width fits at its own place, so that no cell moves and the
-# frozen placement stays as it is; a resize that does not fit is undone and
-# the gate kept as it was for the next pass. Only the nets of resized gates
-# are routed again.
+# This stage does that on the ECO's routed database, within the goal of 150
+# cells added, resized or moved. A base gate may grow only where its new
+# width fits at its own place, beside cells that the ECO stage added or
+# moved already, which may move aside at no cost; a resize that does not fit
+# is undone and the gate kept as it was for the next pass. Only the nets of
+# resized and moved cells are routed again.
 
 foreach name {ECO_IN ECO_OUT ECO_SPEF_DIR ECO_REPORTS ECO_CELLS SRAM_VIEWS MSER_FLOW_SDC} {
   if { ![info exists ::env($name)] } {
@@ -39,24 +40,43 @@ set_dont_use [list {*}$::env(DONT_USE_CELLS)]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The ECO stage's count against the base: added, resized and moved cells
-# count towards the goal of 150, and a cell already counted costs nothing.
-set counted [dict create]
-set eco_total 0
+# The ECO stage's count against the base. signoff's goal counts cells
+# added, resized and moved, antenna diodes aside (run revb-14b: 106 added by
+# its count, 112 with the six diodes); a cell already counted as added costs
+# nothing more, and one counted as resized or moved costs nothing more for
+# that change.
+set counted [dict create added {} resized {} moved {}]
 set file [open $::env(ECO_CELLS)]
 foreach line [split [read $file] \n] {
-  if { [regexp {^(added|resized|moved) (\d+)$} $line -> kind count] } {
-    incr eco_total $count
-  } elseif { [regexp {^(added|resized|moved) (\S+)$} $line -> kind name] } {
-    dict set counted $name 1
+  if { [regexp {^(added|resized|moved) (\S+)$} $line -> kind name] && ![string is integer $name] } {
+    dict set counted $kind $name 1
   }
 }
 close $file
-if { $eco_total == 0 || [dict size $counted] == 0 } {
+proc is_counted { kind name } {
+  dict exists $::counted $kind $name
+}
+set eco_total 0
+foreach kind {added resized moved} {
+  dict for {name value} [dict get $counted $kind] {
+    set inst [$block findInst $name]
+    if { $kind eq "added" && $inst != "NULL" && [string match *__diode_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr eco_total
+  }
+}
+if { $eco_total == 0 } {
   utl::error FLW 3902 "No cell counts in $::env(ECO_CELLS)."
 }
 set budget [expr { 150 - $eco_total }]
-utl::info FLW 3903 "The ECO stage counts $eco_total cells added, resized or moved: $budget left of 150."
+utl::info FLW 3903 "The ECO stage's cells count $eco_total against the goal: $budget left of 150."
+
+# Cells that may move aside: added or moved by the ECO stage, diodes aside
+proc may_move { inst } {
+  set name [$inst getName]
+  expr { ([is_counted added $name] || [is_counted moved $name]) && ![string match *__diode_* [[$inst getMaster] getName]] }
+}
 
 proc report_state { stage } {
   global reports
@@ -93,6 +113,9 @@ proc path_gates { margin } {
 # other cell. Tie cells keep one site free on each side (npc.2).
 proc fits_in_place { inst } {
   global block
+  if { [may_move $inst] } {
+    return 1
+  }
   set box [$inst getBBox]
   set x0 [$box xMin]
   set y0 [$box yMin]
@@ -111,7 +134,7 @@ proc fits_in_place { inst } {
   }
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   foreach other [$block getInsts] {
-    if { $other == $inst } {
+    if { $other == $inst || [may_move $other] } {
       continue
     }
     set other_box [$other getBBox]
@@ -129,6 +152,18 @@ set start_slack [sta::worst_slack_cmd max]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Cost against the goal of the resizes so far
+proc resize_cost { resized } {
+  global before
+  set cost 0
+  dict for {name master} $resized {
+    if { [lindex [dict get $before $name] 0] ne $master && ![is_counted added $name] && ![is_counted resized $name] } {
+      incr cost
+    }
+  }
+  return $cost
 }
 
 remove_fillers
@@ -153,6 +188,7 @@ for { set pass 1 } { $pass <= 4 && [sta::worst_slack_cmd max] < 0 } { incr pass 
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
   set undone 0
+  set this_pass [dict create]
   dict for {name old} $masters {
     set inst [$block findInst $name]
     set new [[$inst getMaster] getName]
@@ -160,7 +196,7 @@ for { set pass 1 } { $pass <= 4 && [sta::worst_slack_cmd max] < 0 } { incr pass 
       continue
     }
     if { [fits_in_place $inst] } {
-      dict set resized $name $new
+      dict set this_pass $name $old
       utl::info FLW 3906 "Pass $pass: $name from $old to $new, in place."
     } else {
       replace_cell [get_cells $name] $old
@@ -169,37 +205,59 @@ for { set pass 1 } { $pass <= 4 && [sta::worst_slack_cmd max] < 0 } { incr pass 
       utl::info FLW 3907 "Pass $pass: $name to $new does not fit in place; kept as $old."
     }
   }
+  # A pass whose resizes exceed the budget is undone as a whole, and the
+  # stage keeps the passes before it.
+  set trial $resized
+  dict for {name old} $this_pass {
+    dict set trial $name [[[$block findInst $name] getMaster] getName]
+  }
+  if { [resize_cost $trial] > $budget } {
+    dict for {name old} $this_pass {
+      replace_cell [get_cells $name] $old
+    }
+    utl::warn FLW 3909 "Pass $pass would bring the resized cells to [resize_cost $trial], over the $budget left:\
+      it is undone, and the stage keeps the passes before it."
+    break
+  }
+  set resized $trial
   report_worst_slack -max -digits 3
   if { $undone == 0 } {
     break
   }
 }
-
-# Cost against the goal: a resized cell that the ECO stage had not counted
-set cost 0
-dict for {name master} $resized {
-  if { [lindex [dict get $before $name] 0] ne $master && ![dict exists $counted $name] } {
-    incr cost
-  }
-}
+set cost [resize_cost $resized]
 utl::info FLW 3908 "[dict size $resized] gates resized, $cost of them new to the count; $budget were left."
-if { $cost > $budget } {
-  utl::error FLW 3909 "$cost resized cells are more than the $budget that the goal of 150 leaves."
-}
 report_state repaired
 
-# No cell moved: the placement is checked, not legalized.
+# Legalize with every cell locked but those that may move aside
+set unlocked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![may_move $inst] } {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+source $script_dir/tie_padding.tcl
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]] } {
-    utl::error FLW 3910 "$name moved."
+    if { ![may_move $inst] } {
+      utl::error FLW 3910 "$name moved."
+    }
+    lappend moved $name
   }
 }
+utl::info FLW 3914 "[llength $moved] cells that the ECO stage added or moved moved aside: [lsort $moved]"
 check_placement -verbose
 
 # Route the nets of resized gates again
 set nets [dict create]
-dict for {name master} $resized {
+foreach name [concat [dict keys $resized] $moved] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
@@ -253,6 +311,9 @@ puts $report "resized [dict size $resized]"
 puts $report "counted $cost"
 dict for {name master} $resized {
   puts $report "resized $name [lindex [dict get $before $name] 0] $master"
+}
+foreach name $moved {
+  puts $report "moved $name"
 }
 close $report
 write_db $::env(ECO_OUT)
