@@ -6,11 +6,13 @@
 # that database, sizing alone over every gate of the paths within 0.1 ns of
 # failing took setup to +0.12 ns with 12 gates resized (runs/revb-15.rst).
 # This stage does that on the ECO's routed database, within the goal of 150
-# cells added, resized or moved. A base gate may grow only where its new
-# width fits at its own place, beside cells that the ECO stage added or
-# moved already, which may move aside at no cost; a resize that does not fit
-# is undone and the gate kept as it was for the next pass. Only the nets of
-# resized and moved cells are routed again.
+# cells added, resized or moved. A resized gate keeps its place where its
+# new width fits there, beside cells that the ECO stage added or moved
+# already, which may move aside at no cost; otherwise it moves to the
+# nearest free sites and counts as moved too. Holding every gate to its
+# place let repair size only small gates, which left -0.325 ns after 6
+# resizes and wanted 29 in the next pass. Only the nets of resized and
+# moved cells are routed again.
 
 foreach name {ECO_IN ECO_OUT ECO_SPEF_DIR ECO_REPORTS ECO_CELLS SRAM_VIEWS MSER_FLOW_SDC} {
   if { ![info exists ::env($name)] } {
@@ -154,12 +156,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Cost against the goal of the resizes so far
+# Cost against the goal of the resizes so far, and of the moves that those
+# which do not fit in place will need
 proc resize_cost { resized } {
-  global before
+  global before block
   set cost 0
   dict for {name master} $resized {
     if { [lindex [dict get $before $name] 0] ne $master && ![is_counted added $name] && ![is_counted resized $name] } {
+      incr cost
+    }
+    set inst [$block findInst $name]
+    if { ![fits_in_place $inst] && ![is_counted moved $name] } {
       incr cost
     }
   }
@@ -168,71 +175,60 @@ proc resize_cost { resized } {
 
 remove_fillers
 global_route -start_incremental
-set held [dict create]
 set resized [dict create]
-for { set pass 1 } { $pass <= 4 && [sta::worst_slack_cmd max] < 0 } { incr pass } {
+for { set pass 1 } { $pass <= 2 && [sta::worst_slack_cmd max] < 0 } { incr pass } {
   set gates [path_gates 0.1]
   set masters [dict create]
   set_dont_touch [get_cells *]
   set_dont_touch [get_nets *]
-  set free 0
   dict for {name inst} $gates {
-    if { ![dict exists $held $name] } {
-      unset_dont_touch [get_cells $name]
-      dict set masters $name [[$inst getMaster] getName]
-      incr free
-    }
+    unset_dont_touch [get_cells $name]
+    dict set masters $name [[$inst getMaster] getName]
   }
-  utl::info FLW 3905 "Pass $pass: [dict size $gates] gates on paths within 0.1 ns, $free free for sizing."
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  utl::info FLW 3905 "Pass $pass: [dict size $gates] gates on paths within 0.1 ns, free for sizing."
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
-  set undone 0
   set this_pass [dict create]
+  set trial $resized
   dict for {name old} $masters {
     set inst [$block findInst $name]
     set new [[$inst getMaster] getName]
-    if { $new eq $old } {
-      continue
-    }
-    if { [fits_in_place $inst] } {
+    if { $new ne $old } {
       dict set this_pass $name $old
-      utl::info FLW 3906 "Pass $pass: $name from $old to $new, in place."
-    } else {
-      replace_cell [get_cells $name] $old
-      dict set held $name 1
-      incr undone
-      utl::info FLW 3907 "Pass $pass: $name to $new does not fit in place; kept as $old."
+      dict set trial $name $new
+      set place [expr { [fits_in_place $inst] ? "in place" : "to be moved" }]
+      utl::info FLW 3906 "Pass $pass: $name from $old to $new, $place."
     }
   }
-  # A pass whose resizes exceed the budget is undone as a whole, and the
+  # A pass whose changes exceed the budget is undone as a whole, and the
   # stage keeps the passes before it.
-  set trial $resized
-  dict for {name old} $this_pass {
-    dict set trial $name [[[$block findInst $name] getMaster] getName]
-  }
   if { [resize_cost $trial] > $budget } {
     dict for {name old} $this_pass {
       replace_cell [get_cells $name] $old
     }
-    utl::warn FLW 3909 "Pass $pass would bring the resized cells to [resize_cost $trial], over the $budget left:\
+    utl::warn FLW 3909 "Pass $pass would bring the cells to [resize_cost $trial], over the $budget left:\
       it is undone, and the stage keeps the passes before it."
     break
   }
   set resized $trial
   report_worst_slack -max -digits 3
-  if { $undone == 0 } {
-    break
-  }
 }
 set cost [resize_cost $resized]
 utl::info FLW 3908 "[dict size $resized] gates resized, $cost of them new to the count; $budget were left."
 report_state repaired
 
-# Legalize with every cell locked but those that may move aside
+# Legalize with every cell locked but those that may move aside and the
+# resized gates that do not fit in place
+set must_move [dict create]
+dict for {name master} $resized {
+  if { ![fits_in_place [$block findInst $name]] } {
+    dict set must_move $name 1
+  }
+}
 set unlocked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![may_move $inst] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![may_move $inst] && ![dict exists $must_move [$inst getName]] } {
     $inst setPlacementStatus LOCKED
     lappend unlocked $inst
   }
@@ -246,13 +242,15 @@ set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]] } {
-    if { ![may_move $inst] } {
+    if { ![may_move $inst] && ![dict exists $must_move $name] } {
       utl::error FLW 3910 "$name moved."
     }
     lappend moved $name
   }
 }
-utl::info FLW 3914 "[llength $moved] cells that the ECO stage added or moved moved aside: [lsort $moved]"
+utl::info FLW 3914 "[llength $moved] cells moved: [lsort $moved]"
+set base_moved [lmap name $moved { expr { [is_counted added $name] || [is_counted moved $name] ? [continue] : $name } }]
+utl::info FLW 3915 "Base cells that move for the first time, for frozen.except: [lsort $base_moved]"
 check_placement -verbose
 
 # Route the nets of resized gates again
@@ -314,6 +312,9 @@ dict for {name master} $resized {
 }
 foreach name $moved {
   puts $report "moved $name"
+}
+foreach name $base_moved {
+  puts $report "base_moved $name"
 }
 close $report
 write_db $::env(ECO_OUT)
