@@ -215,7 +215,7 @@ for { set pass 1 } { $pass <= 2 && [sta::worst_slack_cmd max] < 0 } { incr pass 
   report_worst_slack -max -digits 3
 }
 set cost [resize_cost $resized]
-utl::info FLW 3908 "[dict size $resized] gates resized, $cost of them new to the count; $budget were left."
+utl::info FLW 3908 "[dict size $resized] gates resized; they add $cost resized or moved cells to the count, of $budget left."
 report_state repaired
 
 # Legalize with every cell locked but those that may move aside and the
@@ -279,19 +279,57 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $reports/revb_trim_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas: the nets routed again must not break the rule. Diodes would be
-# added cells, so a miss on those nets stops the stage.
-check_antennas -report_file $reports/revb_trim_antennas.log
-set file [open $reports/revb_trim_antennas.log]
-set own {}
-foreach line [split [read $file] \n] {
-  if { [regexp {^Net: (\S+)} $line -> name] && [dict exists $nets $name] } {
-    lappend own $name
+# Antennas: the nets routed again must not break the rule. The repair adds
+# diodes, which signoff's goal does not count; the base's own misses at
+# SRAM inputs, where diodes do not help, are made special so that the
+# repair leaves them as they were.
+proc antenna_nets { report } {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^Net: (\S+)} $line -> name] } {
+      lappend names $name
+    }
   }
+  close $file
+  return $names
 }
-close $file
-if { [llength $own] > 0 } {
-  utl::error FLW 3912 "Nets routed again break the antenna rule: $own"
+for { set round 1 } { 1 } { incr round } {
+  check_antennas -report_file $reports/revb_trim_antennas_$round.log
+  set own {}
+  set hidden {}
+  foreach name [antenna_nets $reports/revb_trim_antennas_$round.log] {
+    if { [dict exists $nets $name] } {
+      lappend own $name
+    } else {
+      lappend hidden [$block findNet $name]
+    }
+  }
+  utl::info FLW 3912 "Antenna round $round: [llength $own] nets routed again violate ($own),\
+    and [llength $hidden] violations of the base are left as they were."
+  if { [llength $own] == 0 } {
+    break
+  }
+  if { $round == 3 } {
+    utl::error FLW 3916 "Nets routed again still break the antenna rule after two repairs: $own"
+  }
+  foreach net $hidden {
+    $net setSpecial
+  }
+  repair_antennas
+  foreach net $hidden {
+    $net clearSpecial
+  }
+  detailed_route {*}$route_args
+}
+
+# Only the cells allowed to move have moved, diodes aside
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]
+       && [lsearch -exact $moved $name] < 0 } {
+    utl::error FLW 3917 "$name moved during the antenna repair."
+  }
 }
 
 # Result on this stage's own extraction with signoff's rules

@@ -63,8 +63,16 @@ except = [
   "place17578",
   "place18322",
   "place23384",
+  # Base gates on the same paths that the trim stage sizes up on signoff's
+  # extraction, moved to the nearest free sites for their wider cell
+  "_56488_",
+  "_56493_",
+  "_67967_",
+  "_67969_",
+  "_68180_",
+  "place23385",
 ]
-reason = "the four revision B registers join existing clock leaves, the base cells of the old tie rule and read-data bits that the patch left without loads are removed, and eleven base gates on the birth compare's paths are sized up and moved to the nearest legal site; every other base cell keeps its place, and the clock tree its cells and sinks. Added cells and fill are no change to these items and are not listed"
+reason = "the four revision B registers join existing clock leaves, the base cells of the old tie rule and read-data bits that the patch left without loads are removed, and seventeen base gates on the birth compare's paths are sized up and moved to the nearest legal site (eleven by the ECO stage, six by the trim stage); every other base cell keeps its place, and the clock tree its cells and sinks. Added cells and fill are no change to these items and are not listed"
 
 [[mode]]
 name = "func"
