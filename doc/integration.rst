@@ -8,7 +8,8 @@ south edge. Its ports and registers are in ``doc/interface.rst``.
 
 The base's hand-off views were written from the final database of run
 eco-13, which passes its whole signoff run, and revision B's from run
-revb-14b, whose whole run is open on setup at ss (``README.md``). The
+revb-15, whose whole run is open only on the mutant check of its bench
+(``README.md``). The
 timing figures below name the run they come from, and the views of the
 final run take precedence over them.
 
@@ -45,11 +46,11 @@ clocked port has timing arcs to its own clock only, and then times the
 model in a wrapper against the port budgets of one mode SDC. It
 runs once per corner and mode (``make views-check``, ``make
 views-check-revb``), and it passed on the views of runs full-6, revb-full6,
-eco-13 and revb-14b at both corners in both modes. Its rule is set out under Port
+eco-13, revb-14b and revb-15 at both corners in both modes. Its rule is set out under Port
 budgets.
 
 The script does not read the netlist, the SPEF or the GDS. Signoff's whole
-runs on full-6, revb-full6, eco-13 and revb-14b passed DRC, LVS and
+runs on full-6, revb-full6, eco-13, revb-14b and revb-15 passed DRC, LVS and
 equivalence on the same databases, which the views copy.
 
 Outline and pins

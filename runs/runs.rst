@@ -41,6 +41,7 @@ revb-13     95a0a83  GDS, signoff   -0.97   -214.4  +0.10  n/a       0      on t
 clean-14    eae644a  global route   -0.10   -0.49   n/a    0         n/a    48 %, repeat of full-8
 revb-14a    eae644a  revb stage     -0.98   -222.6  n/a    n/a       n/a    on trim-13d
 revb-14b    c1ab5bd  GDS, signoff   -0.325  -4.50   +0.10  n/a       0      on trim-13d, sizing
+revb-15     0dbff3f  GDS, signoff   +0.065  0       +0.10  n/a       0      on revb-14b, trim stage
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -95,6 +96,11 @@ final database, before and after the stage's sizing of base gates;
 revb-14a's figures are the stage's own extraction with signoff's rules at
 ss. ``skew-14.rst`` records no flow run: it balances the routed clock tree
 in a scratch session, on estimates.
+Row revb-15 (``revb-15.rst``) is revision B's trim stage on revb-14b's
+ECO database. It is revision B's final database, and its whole run
+ends in SIGNOFF OPEN with only the mutant check's tool row open.
+``release-15.rst`` records no flow run. It gives the release runs
+(``--release``) of both levels' final databases.
 ``signoff.csv`` holds the figures of the whole signoff runs of trim-13d
-(base) and revb-14b (revision B), their ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
+(base) and revb-15 (revision B), their ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).
