@@ -154,11 +154,12 @@ Open, each with its figure in `signoff/pending`:
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. Its signoff inputs (sources,
+Release 1.0 is commit 3c65b8f. Its signoff inputs (sources,
 constraints, flow, configurations, pending rows and recorded figures) are
 those of commit 47d2b8f, on which both levels' release runs gave SIGNOFF
-PASS (`runs/release-15.rst`); the release commit adds only records and
-documents:
+PASS (`runs/release-15.rst`). The release commit adds records and
+documents, and rewords the reasons of the two mutant rows in
+`signoff/pending` to name the release runs:
 
 | level | final database | made by | release run | verdict |
 |---|---|---|---|---|
