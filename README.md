@@ -169,9 +169,11 @@ documents, and rewords the reasons of the two mutant rows in
 The release holds the RTL, the revision B patches in `eco/`, the
 constraints, the flow and its stages, signoff's configurations and
 `runs/signoff.csv` with both levels' recorded figures, and the run
-records. `make final`, `make revb` and `make views` rebuild from those
-files the databases and the hand-off views of both levels (GDS, abstract
-LEF, Liberty at ss and ff, netlist, SPEF per corner and SDC per mode).
+records. `make final`, `make revb` and `make views` are written to
+rebuild from those files the databases and the hand-off views of both
+levels (GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF per corner
+and SDC per mode); that rebuild has not been run from an empty build
+folder.
 The views of this release were written from the two databases above and
 read back by `make views-check` and `make views-check-revb`. The
 repository holds no GDS, netlist or SPEF.
