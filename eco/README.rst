@@ -48,7 +48,7 @@ target                  what it does
 ``make revb-patch``     ``eco_patch.py`` on the eco variant's ``6_final.v`` and
                         ``build/revb/synth.v``, written to ``build/mser/revb_patch.json``
 ``make revb``           signoff's parasitics of the base's final database, then
-                        ``revb_eco.tcl`` as the fill stage of the flow variant ``revb``,
+                        ``functional_eco.tcl`` as the fill stage of the flow variant ``revb``,
                         its final report and GDS, copied to ``build/mser/revb.odb`` and
                         ``build/mser/revb.gds``
 ``make signoff-revb``   ``signoff run signoff/mser_revb.toml`` and the own checks on the
@@ -105,7 +105,7 @@ Layout ECO
 The layout change is made in three steps. The patched copy is synthesized
 by the flow's own synthesis stage, ``scripts/eco_patch.py`` computes the
 patch from the base's final netlist and that synthesized netlist, and
-``flow/revb_eco.tcl`` applies it to the base's routed database.
+``flow/functional_eco.tcl`` applies it to the base's routed database.
 
 Patch
 ~~~~~
@@ -151,11 +151,13 @@ against the synthesized netlist, not the simulation.
 Layout
 ~~~~~~
 
-``revb_eco.tcl`` reads the patch and these variables:
+``functional_eco.tcl`` reads the patch and these variables:
 
 ==================  ==============================================================
 variable            contents
 ==================  ==============================================================
+``ECO_NAME``        the change's name (``revb``), which prefixes report and cell names
+``ECO_CELL_LIMIT``  the most cells that the change may add, resize or move (150)
 ``ECO_IN``          the base's routed database
 ``ECO_PATCH``       the patch from ``eco_patch.py``
 ``ECO_OUT``         the database written
@@ -188,5 +190,72 @@ runs up to three rounds after each route and stops when no net violates
 beyond the base's own misses. Those misses, at SRAM inputs, take more
 diodes in every round without being mended, so they are hidden from the
 repair. The script writes the added, resized, moved and removed cells to
-``revb_eco_cells.rpt`` and stops when more than 150 cells are added,
-resized or moved.
+``revb_eco_cells.rpt`` (``NAME_eco_cells.rpt`` for ``ECO_NAME``) and stops
+when more than ``ECO_CELL_LIMIT`` cells are added, resized or moved.
+
+ECO 1
+=====
+
+ECO 1 mends one defect of release 1.0 on both revisions. A core reset
+reloaded the status word in every cycle of the reset, so an overflow or
+framing event whose word had been sent just before the reset could be lost.
+With ECO 1 the word holds from the assertion of the core reset until the
+first load after the release, and the first send after the release repeats
+it. While both resets are asserted the word is loaded in every cycle, so
+no stale or power-on value reaches STATUS. The clocking description gives
+the whole behaviour, and ``make status-reset`` and the reset sweep of the
+testbench check it.
+
+=====================  ==============================================================
+file                   contents
+=====================  ==============================================================
+``eco1_rtl.patch``     ``rtl/mser.v`` (``u_apb_reset_seen``, ``presetn`` synchronized to
+                       ``clk``) and ``rtl/mser_regs.v`` (``status_repeat`` and the load
+                       enable ``status_load`` of the status word and pending events)
+``eco1_tb.patch``      ``tb/mser_tb.v``: the run ``reset_sweep``, and ``+then=reset_sweep``
+                       to follow a vector run with it
+``eco1_doc.patch``     ``doc/clocking.rst`` (core reset, both resets, minimum reset
+                       length, races, the new crossing), ``doc/interface.rst`` (counts
+                       after a core reset) and ``doc/design_review.rst`` (review of ECO 1)
+=====================  ==============================================================
+
+The same patches go on the base (level ``mser_eco1``) and, after revision
+B's patches, on revision B (level ``mser_revb_eco1``). make copies the
+sources to ``build/eco1/src`` and ``build/revb_eco1/src``, synthesizes each
+copy, computes a patch against the revision's final netlist with
+``eco_patch.py --prefix eco1_`` (or ``revb_eco1_``), and runs
+``functional_eco.tcl`` on the revision's final database with a limit of 40
+cells. The results are ``build/mser/eco1.odb`` and
+``build/mser/revb_eco1.odb``, with their GDS.
+
+============================  =====  ===========  ======================
+register                      clock  reset        loaded from
+============================  =====  ===========  ======================
+``u_apb_reset_seen.stage1``   clk    0, presetn   1
+``u_apb_reset_seen.stage2``   clk    0, presetn   ``stage1``
+``u_regs.status_repeat``      clk    1, core      0
+============================  =====  ===========  ======================
+
+``status_repeat`` is set by the reset rather than cleared, so that with the
+new registers at 0 the patched netlist behaves as the base does, which is
+where ``eco_patch.py`` looks for the nets to substitute. The patch then
+moves the loads of the base's send net that load the word and clear the
+pending events onto the new load enable.
+
+The bench holds twelve runs at most. The base already has eleven, so
+``mser_eco1`` adds ``reset_sweep`` as a run of its own. Revision B has
+twelve, so ``mser_revb_eco1`` runs the sweep after ``revb_reset`` in the
+same run.
+
+============================  ===========================================================
+target                        what it does
+============================  ===========================================================
+``make eco1``                 the base's ECO 1 level, ``build/mser/eco1.odb``
+``make revb-eco1``            revision B's ECO 1 level, ``build/mser/revb_eco1.odb``
+``make signoff-eco1``         ``signoff run signoff/mser_eco1.toml`` and the own checks
+``make signoff-revb-eco1``    the same for ``signoff/mser_revb_eco1.toml``
+``make views-eco1``           hand-off views in ``build/mser/handoff_eco1``
+``make views-revb-eco1``      hand-off views in ``build/mser/handoff_revb_eco1``
+``make function-eco1``        patched sources, then signoff's lock, design and bench
+                              checks of both levels (in CI)
+============================  ===========================================================

@@ -1094,6 +1094,12 @@ def main():
         for name, (master, _) in netlist.cells.items():
             if master not in types:
                 fail(f"{netlist.path}: {name} is a {master}, which is in no Liberty file")
+    # A revised register whose instance name a base gate holds is renamed, so
+    # that it can still be matched by its output net.
+    for name in list(revised_netlist.cells):
+        if name in base_netlist.cells and types[revised_netlist.cells[name][0]].kind == "flop" \
+                and types[base_netlist.cells[name][0]].kind != "flop":
+            revised_netlist.cells[f"{name}$revised"] = revised_netlist.cells.pop(name)
     base = Circuit(base_netlist, types)
     revised = Circuit(revised_netlist, types)
     kinds = defaultdict(int)

@@ -1,11 +1,13 @@
-# Revision B on the routed base database, from the patch of scripts/eco_patch.py
+# Functional ECO on a routed database, from the patch of scripts/eco_patch.py
 package require json
 
-foreach name {ECO_IN ECO_PATCH ECO_OUT ECO_REPORTS SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC ECO_RCX_RULES} {
+foreach name {ECO_NAME ECO_CELL_LIMIT ECO_IN ECO_PATCH ECO_OUT ECO_REPORTS SRAM_VIEWS MSER_FLOW_SDC MSER_FUNC_SDC ECO_RCX_RULES} {
   if { ![info exists ::env($name)] } {
     utl::error FLW 3701 "$name is not set."
   }
 }
+set eco $::env(ECO_NAME)
+set cell_limit $::env(ECO_CELL_LIMIT)
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 set script_dir [file dirname [info script]]
@@ -32,10 +34,10 @@ set db [ord::get_db]
 # Merge loop, from the survivor's area (the area compare) and from its
 # birth level (the tie rule) back into the survivor register
 proc report_merge_loop { stage } {
-  global reports
+  global eco reports
   report_worst_slack -max -digits 3
   set survivors [get_cells {u_flood.survivor_*}]
-  set report [open $reports/revb_merge_loop_$stage.rpt w]
+  set report [open $reports/${eco}_merge_loop_$stage.rpt w]
   foreach field {area birth} {
     set path [lindex [find_timing_paths -path_delay max -corner slow -from [get_cells u_flood.survivor_${field}*] \
       -to $survivors] 0]
@@ -50,7 +52,7 @@ proc report_merge_loop { stage } {
   }
   close $report
   report_checks -path_delay max -corner slow -from [get_cells {u_flood.survivor_area* u_flood.survivor_birth*}] \
-    -to $survivors -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $reports/revb_merge_loop_$stage.rpt
+    -to $survivors -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $reports/${eco}_merge_loop_$stage.rpt
 }
 
 # Merge loop before the change, on signoff's parasitics where given
@@ -61,7 +63,7 @@ if { [info exists ::env(ECO_SPEF_DIR)] } {
 }
 
 # Antenna misses of the base, which the ECO leaves as they are
-check_antennas -report_file $reports/revb_antennas_base.log
+check_antennas -report_file $reports/${eco}_antennas_base.log
 
 # Cells before the change
 set before [dict create]
@@ -220,6 +222,34 @@ foreach load $substitution_loads {
   lassign $load iterm target
   set driver [[$target getFirstOutput] getInst]
   dict lappend anchors [$driver getName] [list {*}[[$iterm getInst] getLocation] $load_weight]
+}
+
+# Registers beside named base cells
+# ECO_REGISTERS_NEAR lists base cells (patterns) that the new registers
+# must sit beside, so that they join those cells' clock leaves and scan
+# chains. Their own anchors are replaced by the cells' mean position.
+if { [info exists ::env(ECO_REGISTERS_NEAR)] } {
+  set near_x 0.0
+  set near_y 0.0
+  set near_count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(ECO_REGISTERS_NEAR) {
+      if { [string match $pattern [$inst getName]] } {
+        set near_x [expr { $near_x + [lindex [$inst getLocation] 0] }]
+        set near_y [expr { $near_y + [lindex [$inst getLocation] 1] }]
+        incr near_count
+        break
+      }
+    }
+  }
+  if { $near_count == 0 } {
+    utl::error FLW 3730 "No base cell matches ECO_REGISTERS_NEAR."
+  }
+  set near [list [expr { round($near_x / $near_count) }] [expr { round($near_y / $near_count) }]]
+  foreach register [dict get $patch registers] {
+    dict set anchors [dict get $register name] [list [list {*}$near 20]]
+  }
+  utl::info FLW 3731 "New registers start beside $near_count base cells, at [lmap value $near { ord::dbu_to_microns $value }] um."
 }
 
 set places [dict create]
@@ -411,7 +441,7 @@ dict for {name iterms} $far_loads {
   set source [net_location [$block findNet $name]]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [lmap iterm $iterms { $iterm getName / }] \
     -location [lmap value $source { ord::dbu_to_microns $value }] \
-    -buffer_name revb_input_buffer_$far_count -net_name revb_input_net_$far_count
+    -buffer_name ${eco}_input_buffer_$far_count -net_name ${eco}_input_net_$far_count
 }
 utl::info FLW 3723 "$far_count base nets read from farther than 80 um get a buffer."
 place_new_cells
@@ -776,16 +806,16 @@ proc antenna_nets { report } {
   return $nets
 }
 
-set base_antennas [antenna_nets $reports/revb_antennas_base.log]
-set route_args [list -output_drc $reports/revb_route_drc.rpt -verbose 1]
+set base_antennas [antenna_nets $reports/${eco}_antennas_base.log]
+set route_args [list -output_drc $reports/${eco}_route_drc.rpt -verbose 1]
 proc route { stage } {
-  global block reports route_args base_antennas
+  global eco block reports route_args base_antennas
   detailed_route {*}$route_args
   for { set round 1 } { $round <= 3 } { incr round } {
-    check_antennas -report_file $reports/revb_antennas_${stage}_$round.log
+    check_antennas -report_file $reports/${eco}_antennas_${stage}_$round.log
     set hidden {}
     set own 0
-    foreach name [antenna_nets $reports/revb_antennas_${stage}_$round.log] {
+    foreach name [antenna_nets $reports/${eco}_antennas_${stage}_$round.log] {
       if { $name ni $base_antennas } {
         incr own
       } else {
@@ -814,12 +844,12 @@ route first
 # base the first route left -1.81 ns and one such round -1.11 ns, since the
 # nets that a round changes are estimated again. Rounds go on while setup
 # misses and the round before gained at least 0.05 ns, up to the fourth,
-# while the new and resized cells are under 140, so that the goal of 150
-# cells added, resized or moved holds.
+# while the new and resized cells are ten under the ECO's cell limit (140
+# for revision B's 150), so that its goal holds.
 source [file join [file dirname [info script]] extract_copy.tcl]
 set last_slack ""
 for { set round 2 } { $round <= 4 } { incr round } {
-  set spef $reports/revb_routed_[expr { $round - 1 }].spef
+  set spef $reports/${eco}_routed_[expr { $round - 1 }].spef
   extract_on_copy $spef
   read_spef -corner slow $spef
   if { $round == 2 } {
@@ -831,7 +861,7 @@ for { set round 2 } { $round <= 4 } { incr round } {
   set resized_count [llength [resized_base_cells]]
   utl::info FLW 3728 "Before round $round: worst setup slack [format %.3f $slack] ns, $new_count new cells,\
     $resized_count base cells resized."
-  if { $slack >= 0 || $new_count + $resized_count >= 140 || ($last_slack ne "" && $slack - $last_slack < 0.05) } {
+  if { $slack >= 0 || $new_count + $resized_count >= $cell_limit - 10 || ($last_slack ne "" && $slack - $last_slack < 0.05) } {
     break
   }
   set last_slack $slack
@@ -841,14 +871,14 @@ for { set round 2 } { $round <= 4 } { incr round } {
   }
   global_route -start_incremental
   repair_new_logic 0.7
-  size_base_gates 140
+  size_base_gates [expr { $cell_limit - 10 }]
   place_new_cells
   destroy_wires $placed
   global_connect
   global_route -end_incremental
   route round$round
 }
-check_antennas -report_file $reports/revb_antennas.log
+check_antennas -report_file $reports/${eco}_antennas.log
 
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
@@ -881,7 +911,7 @@ dict for {name state} $before {
     dict lappend changes removed $name
   }
 }
-set report [open $reports/revb_eco_cells.rpt w]
+set report [open $reports/${eco}_eco_cells.rpt w]
 foreach kind {added resized moved removed} {
   puts $report "$kind [llength [dict get $changes $kind]]"
 }
@@ -917,8 +947,8 @@ close $report
 set edited [expr { [llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]] }]
 utl::info FLW 3720 "[llength [dict get $changes added]] cells added, [llength [dict get $changes resized]] resized,\
   [llength [dict get $changes moved]] moved, [llength [dict get $changes removed]] removed."
-if { $edited > 150 } {
-  utl::error FLW 3721 "$edited cells added, resized or moved, more than 150."
+if { $edited > $cell_limit } {
+  utl::error FLW 3721 "$edited cells added, resized or moved, more than $cell_limit."
 }
 
 # The second round's extraction stays out of the database, whose
@@ -941,9 +971,9 @@ if { [info exists ::env(ECO_VERILOG)] } {
 # Merge loop after the change, extracted with the rules that signoff uses at ss
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-write_spef $reports/revb_eco.spef
-read_spef -corner slow $reports/revb_eco.spef
-read_spef -corner fast $reports/revb_eco.spef
+write_spef $reports/${eco}_eco.spef
+read_spef -corner slow $reports/${eco}_eco.spef
+read_spef -corner fast $reports/${eco}_eco.spef
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_merge_loop after
