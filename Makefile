@@ -375,7 +375,7 @@ $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).digest
 	mkdir -p $$($(1)_RESULTS)
 	cp $(4)/5_route.sdc $(4)/6_1_fill.sdc $$($(1)_RESULTS)/
 	$$(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=$(1) \
-		ECO_NAME=$(1) ECO_CELL_LIMIT=$$(ECO1_CELL_LIMIT) ECO_REGISTERS_NEAR="$$(ECO1_REGISTERS_NEAR)" \
+		ECO_NAME=$(1) ECO_CELL_LIMIT=$$(ECO1_CELL_LIMIT) ECO_REGISTERS_NEAR="$$(ECO1_REGISTERS_NEAR)" ECO_REPAIR_SLEW=1 \
 		ECO_IN=$(3) ECO_PATCH=$$($(1)_PATCH) \
 		ECO_OUT=$$($(1)_RESULTS)/6_1_fill.odb ECO_REPORTS=$$($(1)_REPORTS) \
 		ECO_RCX_RULES=$$(FINAL_RCX_RULES) SRAM_VIEWS=$$(FLOW_BUILD)/views run
@@ -551,16 +551,31 @@ signoff-revb-eco1: $(STAMPS)/revb_eco1.done
 	exit $$status
 
 own-checks-eco1: $(STAMPS)/eco1.done
-	$(MAKE) --no-print-directory -k own-checks FINAL_STAMP=$(STAMPS)/eco1.done FINAL_DB=$(FLOW_BUILD)/eco1.odb \
+	$(MAKE) --no-print-directory -k own-checks reset-sweep-cover FINAL_STAMP=$(STAMPS)/eco1.done FINAL_DB=$(FLOW_BUILD)/eco1.odb \
 		FOUR_STATE_RTL=$(eco1_SRC)/rtl FOUR_STATE_BUILD=build/four_state_eco1 \
 		STATUS_RESET_BUILD=build/status_reset_eco1 \
-		SKEW_PARASITICS=build/signoff/mser_eco1/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_eco1
+		SKEW_PARASITICS=build/signoff/mser_eco1/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_eco1 \
+		RESET_SWEEP_SRC=$(eco1_SRC) RESET_SWEEP_COVER_BUILD=build/reset_sweep_cover_eco1 \
+		RESET_SWEEP_ARGS="+test=reset_sweep +seed=41 +pclk_phase_ps=15875"
 
 own-checks-revb-eco1: $(STAMPS)/revb_eco1.done
-	$(MAKE) --no-print-directory -k own-checks FINAL_STAMP=$(STAMPS)/revb_eco1.done FINAL_DB=$(FLOW_BUILD)/revb_eco1.odb \
+	$(MAKE) --no-print-directory -k own-checks reset-sweep-cover FINAL_STAMP=$(STAMPS)/revb_eco1.done FINAL_DB=$(FLOW_BUILD)/revb_eco1.odb \
 		FOUR_STATE_RTL=$(revb_eco1_SRC)/rtl FOUR_STATE_BUILD=build/four_state_revb_eco1 \
 		STATUS_RESET_BUILD=build/status_reset_revb_eco1 \
-		SKEW_PARASITICS=build/signoff/mser_revb_eco1/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_revb_eco1
+		SKEW_PARASITICS=build/signoff/mser_revb_eco1/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_revb_eco1 \
+		RESET_SWEEP_SRC=$(revb_eco1_SRC) RESET_SWEEP_COVER_BUILD=build/reset_sweep_cover_revb_eco1 \
+		RESET_SWEEP_ARGS="+test=revb_reset +seed=8 +pclk_phase_ps=29950 +then=reset_sweep"
+
+# Transfer cycles that the reset sweep hits, by a monitor inside the design.
+# The bench runs as in signoff's bench check, but in Icarus, so it starts
+# from unknown values where Verilator draws random ones.
+RESET_SWEEP_SRC ?= build/eco1/src
+RESET_SWEEP_COVER_BUILD ?= build/reset_sweep_cover
+RESET_SWEEP_ARGS ?= +test=reset_sweep +seed=41 +pclk_phase_ps=15875
+
+.PHONY: reset-sweep-cover
+reset-sweep-cover:
+	RESET_SWEEP_COVER_BUILD=$(RESET_SWEEP_COVER_BUILD) scripts/reset_sweep_cover.sh $(RESET_SWEEP_SRC) $(RESET_SWEEP_ARGS)
 
 # -----------------------------------------------------------------------------
 # Own checks: what signoff does not measure

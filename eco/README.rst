@@ -153,21 +153,24 @@ Layout
 
 ``functional_eco.tcl`` reads the patch and these variables:
 
-==================  ==============================================================
-variable            contents
-==================  ==============================================================
-``ECO_NAME``        the change's name (``revb``), which prefixes report and cell names
-``ECO_CELL_LIMIT``  the most cells that the change may add, resize or move (150)
-``ECO_IN``          the base's routed database
-``ECO_PATCH``       the patch from ``eco_patch.py``
-``ECO_OUT``         the database written
-``ECO_REPORTS``     folder for the reports
-``SRAM_VIEWS``      folder of the run-time SRAM Liberty views
-``MSER_FLOW_SDC``   ``flow/mser_flow.sdc``, with ``MSER_FUNC_SDC`` for the functional SDC
-``ECO_RCX_RULES``   extraction rules, signoff's at ss
-``ECO_SPEF_DIR``    optional, signoff's parasitics of the base, for the merge loop before
-``ECO_VERILOG``     optional, the netlist written as the flow writes ``6_final.v``
-==================  ==============================================================
+========================  ========================================================================
+variable                  contents
+========================  ========================================================================
+``ECO_NAME``              the change's name (``revb``), which prefixes report and cell names
+``ECO_CELL_LIMIT``        the most cells that the change may add, resize or move (150)
+``ECO_REGISTERS_NEAR``    optional, base cells (patterns) beside which the new registers start
+``ECO_REPAIR_SLEW``       optional; when set, rounds on the extraction also run while a net
+                          that a new cell drives misses the slew limit
+``ECO_IN``                the base's routed database
+``ECO_PATCH``             the patch from ``eco_patch.py``
+``ECO_OUT``               the database written
+``ECO_REPORTS``           folder for the reports
+``SRAM_VIEWS``            folder of the run-time SRAM Liberty views
+``MSER_FLOW_SDC``         ``flow/mser_flow.sdc``, with ``MSER_FUNC_SDC`` for the functional SDC
+``ECO_RCX_RULES``         extraction rules, signoff's at ss
+``ECO_SPEF_DIR``          optional, signoff's parasitics of the base, for the merge loop before
+``ECO_VERILOG``           optional, the netlist written as the flow writes ``6_final.v``
+========================  ========================================================================
 
 The new gates are named ``revb_1`` onwards and start with their revision
 B cell. Each starts at the mean position of the cells it connects to and
@@ -226,7 +229,10 @@ copy, computes a patch against the revision's final netlist with
 ``eco_patch.py --prefix eco1_`` (or ``revb_eco1_``), and runs
 ``functional_eco.tcl`` on the revision's final database with a limit of 40
 cells. The results are ``build/mser/eco1.odb`` and
-``build/mser/revb_eco1.odb``, with their GDS.
+``build/mser/revb_eco1.odb``, with their GDS. ECO 1 sets
+``ECO_REGISTERS_NEAR`` to the status word's registers and
+``ECO_REPAIR_SLEW``. Revision B's stage sets neither, so it rebuilds
+release 1.0's revision B as it was.
 
 ============================  =====  ===========  ======================
 register                      clock  reset        loaded from

@@ -1,4 +1,4 @@
-ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle of a status and a configuration transfer, checked at the ports.
+ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle of a status and a configuration transfer, checked at the ports, and a monitor of the transfer cycles that it hits.
 
 --- a/tb/mser_tb.v
 +++ b/tb/mser_tb.v
@@ -42,15 +42,15 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
            report($sformatf("extra beat %h last %0d after all %0d expected beats", desc_tdata, desc_tlast,
                             expect_count));
          end else begin
-@@ -752,6 +769,497 @@
+@@ -752,6 +769,603 @@
      end
    endtask
  
 +  // Reset sweep
 +  // The bench may not look inside the design, so resets are placed from the
-+  // ports: a configuration request toggles one pclk cycle after its write,
-+  // and the status handshake never rests, so the random phase at a framing
-+  // beat decides which cycle of a status transfer a reset falls in.
++  // ports. A configuration request toggles one pclk cycle after its write.
++  // The status handshake never rests, and the pclk edge at which a new
++  // TILE_COUNT arrives dates its copies until the next reset.
 +  localparam SWEEP_CORE = 0;
 +  localparam SWEEP_APB = 1;
 +  localparam SWEEP_BOTH = 2;
@@ -60,6 +60,10 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +  localparam SWEEP_CYCLES = 900000;
 +  localparam [31:0] STATUS_OVERFLOW = 32'h1;
 +  localparam [31:0] STATUS_FRAMING = 32'h2;
++  localparam STATUS_CYCLES = 12;
++  localparam CONFIG_CYCLES = 10;
++  localparam ROUND_TRIP_NS = 160.0;
++  localparam MODEL_MARGIN_NS = 1.0;
 +
 +  // Counts reach the APB side within about 0.5 us, also after a core reset
 +  localparam COUNT_DELAY_NS = 600.0;
@@ -80,6 +84,7 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +  realtime core_release;
 +  realtime apb_release;
 +  realtime anchor_time;
++  realtime copy_edge;
 +  integer ready_edge;
 +
 +  // Descriptor beats, counted the way the core counts them
@@ -178,6 +183,7 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +  task probe_tile(input integer first);
 +    integer position;
 +    integer target;
++    realtime trailer_time;
 +    begin
 +      expected_regions = probe_regions(0);
 +      target = trailer_index + 1;
@@ -192,7 +198,20 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +      end
 +      ready_deadline = 1.0e12;
 +      wait_trailers(target);
-+      #(COUNT_DELAY_NS);
++      trailer_time = $realtime;
++
++      // The read data is a multiplexer on apb_paddr (Registers and transfers,
++      // in the clocking description), so with the address held each pclk edge
++      // shows the count, and the edge before the first new value copied it.
++      apb_paddr = ADDR_TILE_COUNT;
++      @(negedge pclk);
++      @(negedge pclk);
++      while (seen_prdata != sweep_tiles && $realtime < trailer_time + COUNT_DELAY_NS)
++        @(negedge pclk);
++      copy_edge = $realtime - 3.0 * PCLK_HALF_NS;
++
++      if ($realtime < trailer_time + COUNT_DELAY_NS)
++        #(trailer_time + COUNT_DELAY_NS - $realtime);
 +      @(negedge pclk);
 +      apb_check(ADDR_TILE_COUNT, sweep_tiles);
 +      apb_check(ADDR_REGION_COUNT, sweep_regions);
@@ -237,6 +256,86 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +      clear_time = moment;
 +      while (!clear_of_edges(clear_time))
 +        clear_time = clear_time + 0.5;
++    end
++  endfunction
++
++  // The nth clk rising edge after a moment off the clk edges
++  function realtime clk_rise_after(input realtime moment, input integer edge_index);
++    begin
++      clk_rise_after = ($floor((moment - period_ns / 2.0) / period_ns) + edge_index) * period_ns + period_ns / 2.0;
++    end
++  endfunction
++
++  function realtime pclk_rise_after(input realtime moment);
++    realtime first_rise;
++    begin
++      first_rise = pclk_phase_ps / 1000.0 + PCLK_HALF_NS;
++      pclk_rise_after = first_rise + ($floor((moment - first_rise) / (2.0 * PCLK_HALF_NS)) + 1.0) * 2.0 * PCLK_HALF_NS;
++    end
++  endfunction
++
++  function realtime clk_distance(input realtime moment);
++    realtime offset;
++    begin
++      offset = moment - period_ns / 2.0 - $floor((moment - period_ns / 2.0) / period_ns) * period_ns;
++      clk_distance = offset < period_ns - offset ? offset : period_ns - offset;
++    end
++  endfunction
++
++  // A random moment in the clk cycle from start, clear of clock edges
++  function realtime reset_in_cycle(input realtime start, input [31:0] draw);
++    begin
++      reset_in_cycle = clear_time(start + EDGE_MARGIN_NS + (draw % 1000) * (period_ns - 2.0 * EDGE_MARGIN_NS) / 1000.0);
++      if (reset_in_cycle > start + period_ns - EDGE_MARGIN_NS)
++        reset_in_cycle = clear_time(start + EDGE_MARGIN_NS);
++    end
++  endfunction
++
++  // Status crossing, in the clocking description: the APB side copies a word
++  // every fourth pclk cycle, and the core sends the next one on the third clk
++  // edge after the copy. Cycle 0 follows that edge, and the transfer is busy
++  // until the cycle before the following send. Transfers next to a copy that
++  // is close to a clk edge are passed over.
++  function realtime status_cycle_start(input realtime copy, input realtime earliest, input integer cycle,
++                                       input integer skip);
++    realtime send;
++    realtime next_send;
++    integer passed;
++    reg found;
++    begin
++      passed = 0;
++      found = 1'b0;
++      while (!found) begin
++        send = clk_rise_after(copy, 3);
++        next_send = clk_rise_after(copy + ROUND_TRIP_NS, 3);
++        if (send + (cycle + 1) * period_ns > earliest && cycle <= $rtoi((next_send - send) / period_ns + 0.5) - 2 &&
++            clk_distance(copy) > MODEL_MARGIN_NS && clk_distance(copy + ROUND_TRIP_NS) > MODEL_MARGIN_NS) begin
++          found = passed == skip;
++          passed = passed + 1;
++        end
++        copy = copy + ROUND_TRIP_NS;
++      end
++      status_cycle_start = send + (cycle + 1) * period_ns;
++    end
++  endfunction
++
++  // Configuration crossing: the core copies on the fourth clk edge after the
++  // request toggle, and the APB side sees the acknowledge on the second pclk
++  // edge after that. The last cycle that a clk edge sees busy, or -1 next to
++  // a close pair of edges.
++  function integer config_last_cycle(input realtime toggle);
++    realtime first_edge;
++    realtime copy;
++    realtime seen;
++    begin
++      first_edge = clk_rise_after(toggle, 1);
++      copy = first_edge + 3.0 * period_ns;
++      seen = pclk_rise_after(copy) + 2.0 * PCLK_HALF_NS;
++      if (first_edge - toggle < MODEL_MARGIN_NS || pclk_rise_after(copy) - copy < MODEL_MARGIN_NS ||
++          clk_distance(seen) < MODEL_MARGIN_NS)
++        config_last_cycle = -1;
++      else
++        config_last_cycle = $rtoi($floor((seen - first_edge) / period_ns));
 +    end
 +  endfunction
 +
@@ -353,14 +452,16 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +    end
 +  endtask
 +
-+  task sweep_case(input integer kind, input status_case, input integer delay);
++  task sweep_case(input integer kind, input status_case, input integer index);
 +    integer register;
 +    integer tiles;
 +    integer regions;
 +    integer first_errors;
 +    integer family;
++    integer cycle;
++    integer slot;
 +    reg [31:0] value;
-+    realtime clk_edge;
++    realtime cycle_start;
 +    begin
 +      first_errors = errors;
 +      case_error = "";
@@ -381,31 +482,36 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +      tiles = sweep_tiles;
 +      regions = sweep_regions;
 +
-+      // Anchor
++      // Anchor, and the start of the clk cycle to reset in
 +      if (status_case) begin
++        cycle = index % STATUS_CYCLES;
 +        @(negedge clk);
 +        probe_beat(0, 1'b1);
 +        anchor_time = beat_time;
-+        clk_edge = beat_time + period_ns;
++        event_state = next_random(event_state);
++        cycle_start = status_cycle_start(copy_edge, $realtime + period_ns, cycle, event_state[0]);
 +      end else begin
++        cycle = index % CONFIG_CYCLES;
 +        event_state = next_random(event_state);
 +        register = 1 + event_state[1:0];
 +        value = random_value(register, event_state[10:8]);
 +        value = value == shadow[register] ? random_value(register, event_state[10:8] + 3'd3) : value;
 +        shadow[register] = value;
++
++        // A write from this negedge toggles the request two and a half pclk cycles later
 +        @(negedge pclk);
++        for (slot = 0; slot < 16 && config_last_cycle($realtime + 5.0 * PCLK_HALF_NS) < cycle; slot = slot + 1)
++          @(negedge pclk);
 +        apb_write(12'h004 * register[11:0], value, 1'b1);
 +        anchor_time = $realtime - PCLK_HALF_NS;
 +
-+        // The request toggles one pclk cycle after the write; delay 0 is the clk cycle that holds the toggle
-+        clk_edge = anchor_time + 2.0 * PCLK_HALF_NS - period_ns / 2.0;
-+        clk_edge = $floor(clk_edge / period_ns) * period_ns + period_ns / 2.0;
++        // Cycle 0 starts at the first clk edge after the toggle
++        cycle_start = clk_rise_after(anchor_time + 2.0 * PCLK_HALF_NS, 1) + cycle * period_ns;
 +      end
 +
 +      // Reset, assertion and release both clear of clock edges
 +      event_state = next_random(event_state);
-+      reset_time = clear_time(clk_edge + delay * period_ns + EDGE_MARGIN_NS +
-+                              (event_state % 1000) * (period_ns - 2.0 * EDGE_MARGIN_NS) / 1000.0);
++      reset_time = reset_in_cycle(cycle_start, event_state);
 +      #(reset_time - $realtime);
 +      if (kind != SWEEP_APB) begin
 +        rst_n = 1'b0;
@@ -466,9 +572,9 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +      sweep_cases[family] = sweep_cases[family] + 1;
 +      if (errors != first_errors) begin
 +        sweep_failures[family] = sweep_failures[family] + 1;
-+        $display("FAIL case %0s %0s, %0d cycles: reset at %0.2f ns, %0.2f ns after the %0s; %0s",
++        $display("FAIL case %0s %0s, cycle %0d: reset at %0.2f ns, %0.2f ns after the %0s; %0s",
 +                 kind == SWEEP_CORE ? "core" : kind == SWEEP_APB ? "APB" : "both", status_case ? "status" : "config",
-+                 delay, reset_time, reset_time - anchor_time, status_case ? "framing beat" : "write", case_error);
++                 cycle, reset_time, reset_time - anchor_time, status_case ? "framing beat" : "write", case_error);
 +      end
 +    end
 +  endtask
@@ -477,7 +583,7 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +    integer register;
 +    integer kind;
 +    integer transfer;
-+    integer delay;
++    integer index;
 +    integer family;
 +    begin
 +      for (family = 0; family < 6; family = family + 1) begin
@@ -508,8 +614,8 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
 +
 +      for (kind = SWEEP_CORE; kind <= SWEEP_BOTH; kind = kind + 1)
 +        for (transfer = 0; transfer < 2; transfer = transfer + 1)
-+          for (delay = 0; delay < (transfer ? 12 : kind == SWEEP_APB ? 24 : 28); delay = delay + 1)
-+            sweep_case(kind, transfer == 0, delay);
++          for (index = 0; index < (transfer ? 12 : kind == SWEEP_APB ? 24 : 28); index = index + 1)
++            sweep_case(kind, transfer == 0, index);
 +
 +      for (family = 0; family < 6; family = family + 1)
 +        $display("reset sweep, %0s in a %0s transfer: %0d cases, %0d failing",
@@ -540,7 +646,7 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
    // Sequencer
    initial begin
      errors = 0;
-@@ -769,6 +1277,18 @@
+@@ -769,6 +1383,18 @@
      ready_state = 32'h1234_5678 ^ seed;
      gap_state = 32'h9E37_79B9 ^ (seed << 8);
      event_state = 32'h85EB_CA6B ^ (seed << 16);
@@ -559,7 +665,7 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
  
-@@ -942,6 +1462,16 @@
+@@ -942,6 +1568,16 @@
          report($sformatf("tile interval %0d is over the goal of %0d cycles", figure, GOAL_TILE_CYCLES));
      end
  
@@ -576,7 +682,7 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -955,7 +1485,7 @@
+@@ -955,7 +1591,7 @@
    initial begin
      #1;
      wait (step_count > 0);
@@ -585,3 +691,168 @@ ECO 1 testbench: the reset sweep, resets of each domain and both in each cycle o
        @(posedge clk);
      $display("ERROR: run longer than %0d cycles, at step %0d, beat %0d of %0d",
               cycle, trailer_index, expect_index, expect_count);
+--- a/tb/reset_sweep_cover_tb.v
++++ b/tb/reset_sweep_cover_tb.v
+@@ -0,0 +1,10 @@
++`timescale 1ns / 1ps
++
++// The top-level testbench with the reset sweep's monitor beside it
++module reset_sweep_cover_tb;
++
++  mser_tb mser_tb ();
++
++  reset_sweep_monitor monitor ();
++
++endmodule
+--- a/tb/reset_sweep_monitor.v
++++ b/tb/reset_sweep_monitor.v
+@@ -0,0 +1,149 @@
++`timescale 1ns / 1ps
++
++// Transfer cycles that the reset sweep's resets fall in, seen inside the
++// design, which the bench itself may not look into
++module reset_sweep_monitor;
++
++  localparam AGES = 32;
++
++  integer status_age;
++  integer config_age;
++  reg status_last;
++  reg config_last;
++  reg status_clean;
++  reg config_clean;
++  reg status_busy_edge;
++  reg config_busy_edge;
++  integer status_longest;
++  integer config_longest;
++  integer status_age_edge;
++  integer config_age_edge;
++  reg [AGES-1:0] status_hit [0:2];
++  reg [AGES-1:0] config_hit [0:2];
++  integer status_reach [0:AGES-1];
++  integer config_reach [0:AGES-1];
++  integer status_transfers;
++  integer config_transfers;
++  reg [AGES-1:0] status_needed;
++  reg [AGES-1:0] config_needed;
++  integer resets;
++  integer kind;
++  integer age;
++  integer missing;
++
++  wire status_busy = mser_tb.dut.u_regs.status_request !== mser_tb.dut.u_regs.u_status_acknowledge_sync.q;
++  wire config_busy = mser_tb.dut.u_regs.config_request !== mser_tb.dut.u_regs.u_config_acknowledge_sync.q;
++  wire running = mser_tb.rst_n === 1'b1 && mser_tb.presetn === 1'b1;
++
++  initial begin
++    status_age = 0;
++    config_age = 0;
++    status_last = 1'b0;
++    config_last = 1'b0;
++    status_clean = 1'b0;
++    config_clean = 1'b0;
++    status_busy_edge = 1'b0;
++    config_busy_edge = 1'b0;
++    status_longest = -1;
++    config_longest = -1;
++    status_age_edge = 0;
++    config_age_edge = 0;
++    status_transfers = 0;
++    config_transfers = 0;
++    resets = 0;
++    for (age = 0; age < AGES; age = age + 1) begin
++      status_reach[age] = 0;
++      config_reach[age] = 0;
++    end
++    for (kind = 0; kind < 3; kind = kind + 1) begin
++      status_hit[kind] = 0;
++      config_hit[kind] = 0;
++    end
++  end
++
++  // Age of each transfer in clk cycles, kept at every edge so that a reset
++  // between two edges finds the state before it. A transfer that a reset
++  // disturbs no longer counts as clean. Each clean transfer adds the cycles
++  // it was busy in to the reach counts when the next one starts.
++  always @(posedge mser_tb.clk) begin
++    if (mser_tb.dut.u_regs.status_request !== status_last) begin
++      if (mser_tb.sweep && status_clean && status_longest >= 0) begin
++        status_transfers = status_transfers + 1;
++        for (age = 0; age <= status_longest && age < AGES; age = age + 1)
++          status_reach[age] = status_reach[age] + 1;
++      end
++      status_age = 0;
++      status_longest = -1;
++      status_clean = running;
++    end else begin
++      status_age = status_age + 1;
++    end
++    status_last = mser_tb.dut.u_regs.status_request;
++    if (mser_tb.dut.u_regs.config_request !== config_last) begin
++      if (mser_tb.sweep && config_clean && config_longest >= 0) begin
++        config_transfers = config_transfers + 1;
++        for (age = 0; age <= config_longest && age < AGES; age = age + 1)
++          config_reach[age] = config_reach[age] + 1;
++      end
++      config_age = 0;
++      config_longest = -1;
++      config_clean = running;
++    end else begin
++      config_age = config_age + 1;
++    end
++    config_last = mser_tb.dut.u_regs.config_request;
++    if (!running) begin
++      status_clean = 1'b0;
++      config_clean = 1'b0;
++    end
++    status_busy_edge = status_busy && status_clean;
++    config_busy_edge = config_busy && config_clean;
++    status_age_edge = status_age;
++    config_age_edge = config_age;
++    if (status_busy_edge)
++      status_longest = status_age;
++    if (config_busy_edge)
++      config_longest = config_age;
++  end
++
++  // Resets of the sweep, core, APB or both in one time step
++  task note_reset;
++    begin
++      #0.001;
++      if (mser_tb.sweep && mser_tb.sweep_tiles + mser_tb.trailer_index > 0) begin
++        kind = mser_tb.rst_n === 1'b0 && mser_tb.presetn === 1'b0 ? 2 : mser_tb.rst_n === 1'b0 ? 0 : 1;
++        resets = resets + 1;
++        if (status_busy_edge && status_age_edge < AGES)
++          status_hit[kind][status_age_edge] = 1'b1;
++        if (config_busy_edge && config_age_edge < AGES)
++          config_hit[kind][config_age_edge] = 1'b1;
++      end
++    end
++  endtask
++
++  always @(negedge mser_tb.rst_n)
++    note_reset;
++
++  always @(negedge mser_tb.presetn)
++    if (mser_tb.rst_n === 1'b1)
++      note_reset;
++
++  // A cycle that at least 1 % of clean transfers reach needs a reset of
++  // each kind. Longer transfers follow a disturbance of the handshake.
++  final begin
++    missing = 0;
++    for (age = 0; age < AGES; age = age + 1) begin
++      status_needed[age] = 100 * status_reach[age] >= status_transfers && status_reach[age] > 0;
++      config_needed[age] = 100 * config_reach[age] >= config_transfers && config_reach[age] > 0;
++    end
++    for (kind = 0; kind < 3; kind = kind + 1) begin
++      missing = missing + $countones(status_needed & ~status_hit[kind]) + $countones(config_needed & ~config_hit[kind]);
++      $display("COVER %s: status cycles %b, configuration cycles %b",
++               kind == 0 ? "core" : kind == 1 ? "apb " : "both", status_hit[kind], config_hit[kind]);
++    end
++    $display("COVER needed: status cycles %b, configuration cycles %b (%0d and %0d clean transfers)",
++             status_needed, config_needed, status_transfers, config_transfers);
++    $display("COVER %0d resets, %0d needed cycles without a reset of some kind", resets, missing);
++  end
++
++endmodule

@@ -846,6 +846,66 @@ route first
 # misses and the round before gained at least 0.05 ns, up to the fourth,
 # while the new and resized cells are ten under the ECO's cell limit (140
 # for revision B's 150), so that its goal holds.
+# Slew on the nets that new cells drive
+# With ECO_REPAIR_SLEW set, a round also runs while such a net misses the
+# slew limit on the extraction. The first repair judges wires by its own
+# estimate, which in ECO 1 read the 1,200 um wire of the far presetn
+# buffer as within the limit, while signoff extracted 0.87 ns of slew on it
+# (runs/eco1-16.rst).
+set repair_slew [info exists ::env(ECO_REPAIR_SLEW)]
+proc new_net_slew_misses { round } {
+  global block before reports eco
+  set file $reports/${eco}_slew_$round.rpt
+  report_check_types -max_slew -violators -digits 3 > $file
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set nets [dict create]
+  foreach line $lines {
+    if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+      if { [regexp {VIOLATED} $line] && ![regexp {^[^/\s]+\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line] } {
+        utl::error FLW 3732 "Unparsed line in $file: $line"
+      }
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if { $inst == "NULL" || [$inst findITerm $pin_name] == "NULL" || [[$inst findITerm $pin_name] getNet] == "NULL" } {
+      utl::error FLW 3733 "No pin $inst_name/$pin_name for a slew miss in $file."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && ![dict exists $before [[$driver getInst] getName]] } {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Such a net's driver takes the largest size of its family up to 8. The
+# round's repair leaves these nets alone where an antenna diode holds them,
+# as on the far presetn wire.
+proc upsize_slew_drivers { nets } {
+  global db
+  foreach net $nets {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size] } {
+      continue
+    }
+    foreach candidate {8 6 4 2} {
+      if { $candidate > $size && [$db findMaster ${family}_$candidate] != "NULL"
+           && [lsearch -exact $::env(DONT_USE_CELLS) ${family}_$candidate] < 0 } {
+        $inst swapMaster [$db findMaster ${family}_$candidate]
+        utl::info FLW 3735 "[$inst getName] from $master to ${family}_$candidate for the slew of [$net getName]."
+        break
+      }
+    }
+  }
+}
+
 source [file join [file dirname [info script]] extract_copy.tcl]
 set last_slack ""
 for { set round 2 } { $round <= 4 } { incr round } {
@@ -861,7 +921,13 @@ for { set round 2 } { $round <= 4 } { incr round } {
   set resized_count [llength [resized_base_cells]]
   utl::info FLW 3728 "Before round $round: worst setup slack [format %.3f $slack] ns, $new_count new cells,\
     $resized_count base cells resized."
-  if { $slack >= 0 || $new_count + $resized_count >= $cell_limit - 10 || ($last_slack ne "" && $slack - $last_slack < 0.05) } {
+  set slew_misses [expr { $repair_slew ? [new_net_slew_misses $round] : {} }]
+  set slew_nets [llength $slew_misses]
+  if { $repair_slew } {
+    utl::info FLW 3734 "Before round $round: $slew_nets nets of new cells over the slew limit."
+  }
+  if { ($slack >= 0 && $slew_nets == 0) || $new_count + $resized_count >= $cell_limit - 10
+       || ($slew_nets == 0 && $last_slack ne "" && $slack - $last_slack < 0.05) } {
     break
   }
   set last_slack $slack
@@ -872,6 +938,7 @@ for { set round 2 } { $round <= 4 } { incr round } {
   global_route -start_incremental
   repair_new_logic 0.7
   size_base_gates [expr { $cell_limit - 10 }]
+  upsize_slew_drivers $slew_misses
   place_new_cells
   destroy_wires $placed
   global_connect
