@@ -639,7 +639,7 @@ views-check:
 	status=0; \
 	for corner in slow fast; do \
 		for sdc in $(MSER_FUNC_SDC) $(MSER_SHIFT_SDC); do \
-			VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_SDC=$$sdc \
+			VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_SDC=$$sdc VIEWS_RESET_CLOCKS="$(VIEWS_RESET_CLOCKS)" \
 				$(OPENROAD) scripts/check_views.tcl || status=1; \
 		done; \
 	done; \
@@ -649,11 +649,14 @@ views-check:
 views-check-revb:
 	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(HANDOFF_REVB)
 
+# ECO 1's presetn reaches synchronizers on both clocks.
+ECO1_RESET_CLOCKS = rst_n clk presetn {pclk clk}
+
 views-check-eco1:
-	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(FLOW_BUILD)/handoff_eco1
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(FLOW_BUILD)/handoff_eco1 VIEWS_RESET_CLOCKS="$(ECO1_RESET_CLOCKS)"
 
 views-check-revb-eco1:
-	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(FLOW_BUILD)/handoff_revb_eco1
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(FLOW_BUILD)/handoff_revb_eco1 VIEWS_RESET_CLOCKS="$(ECO1_RESET_CLOCKS)"
 
 # Cells by unit, from a hierarchical synthesis
 .PHONY: unit-cells

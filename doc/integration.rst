@@ -6,19 +6,22 @@ the scaler on its west edge, sends descriptors to the classifier's DMA on
 its east edge, and has its APB slave, clocks, resets and scan ports on the
 south edge. Its ports and registers are in ``doc/interface.rst``.
 
-The base's hand-off views were written from the final database of run
-eco-13, which passes its whole signoff run, and revision B's from run
-revb-15, whose whole run is open only on the mutant check of its bench
-(``README.md``). The
-timing figures below name the run they come from, and the views of the
-final run take precedence over them.
+The block comes in four levels: the base and revision B of release 1.0,
+and the same two with ECO 1 (release 1.1). The base's 1.0 views were
+written from the final database of run eco-13 and revision B's from run
+revb-15. The views of release 1.1 were written from run eco1-16's two
+databases (see Release 1.1 below), and they supersede the 1.0 views of
+the same revision. The timing figures below name the run they come
+from, and the views of the final run take precedence over them.
 
 Hand-off views
 --------------
 
 ``make views`` writes these files into ``build/mser/handoff`` from the
-base's final database, and into ``build/mser/handoff_revb`` from revision
-B's, each Liberty corner in its own session:
+base's final database, into ``build/mser/handoff_revb`` from revision
+B's, and into ``build/mser/handoff_eco1`` and
+``build/mser/handoff_revb_eco1`` from the two ECO 1 databases, each
+Liberty corner in its own session:
 
 =========================  ================================================  ===============
 file                       contents                                          checked by
@@ -292,8 +295,8 @@ Revision B
 
 Revision B gives an area tie between two merging components to the one
 with the older birth level, where the base gives it to the lower root
-index. It comes as a functional ECO on the routed base, changes no port,
-and has not been built yet.
+index. It comes as a functional ECO on the routed base (run revb-15) and
+changes no port.
 
 Software tells the revisions apart by VERSION (0x020), which reads
 0x4D530001 in the base and 0x4D530002 in revision B. In revision B, CTRL
@@ -304,3 +307,46 @@ the configuration, so it takes effect when flood starts its next tile, and
 a tile already started keeps the rule it began with. In the base, bit 1
 is reserved, reads 0 and ignores writes, so software must read VERSION
 before it relies on the bit.
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 is the same two revisions with ECO 1, a functional ECO on
+each revision's final database. Take the views of ``handoff_eco1`` in
+place of ``handoff``, and those of ``handoff_revb_eco1`` in place of
+``handoff_revb``.
+
+At the ports nothing changes. The pins keep their names, widths, layers
+and places, the outline and the supply straps are those of 1.0, and the
+port budgets hold in both modes at both corners (``make views-check-eco1``
+and ``make views-check-revb-eco1``). The register map and every reset
+value are those of 1.0, and VERSION still reads 0x4D530001 in the base and
+0x4D530002 in revision B, so software cannot tell 1.1 from 1.0 by a
+register.
+
+What changes is how the status word crosses a core reset
+(``eco/eco1_doc.patch`` gives the clocking description's new text):
+
+- An overflow or framing event whose status word was sent before a core
+  reset reaches STATUS. In release 1.0 a reset that started up to about
+  120 ns after the send could lose it.
+- After a core reset TILE_COUNT and REGION_COUNT keep their values for up
+  to two status round trips (about 0.5 us) and then count from 0. A STATUS
+  bit that the last word before the reset set can be set again after
+  software cleared it.
+- ``cfg_valid`` returns about 0.5 us after a core reset, where 1.0 took
+  about 0.3 us. The histogram clear that follows every core reset takes
+  3.3 us, so no tile waits for it.
+- At power-on, ``rst_n`` and ``presetn`` must both be asserted together
+  for at least two ``clk`` cycles while ``clk`` runs. The minimum length
+  of ``rst_n`` stays six ``pclk`` periods.
+
+Inside, ECO 1 adds three flip-flops on ``clk``: ``u_apb_reset_seen.stage1``
+and ``stage2``, which synchronize ``presetn`` to ``clk``, and
+``u_regs.status_repeat``. They sit on the clock leaves of the status
+word's registers and lengthen scan chain 2 by three flops (944 on the
+base, 945 on revision B). ``presetn`` now also reaches ``clk``-domain
+flops through the new synchronizer, whose release the block times to
+``clk`` like ``rst_n``'s. Fifteen cells are added on each revision, and no
+cell of 1.0 is removed, resized or moved.
+

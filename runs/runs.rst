@@ -42,6 +42,8 @@ clean-14    eae644a  global route   -0.10   -0.49   n/a    0         n/a    48 %
 revb-14a    eae644a  revb stage     -0.98   -222.6  n/a    n/a       n/a    on trim-13d
 revb-14b    c1ab5bd  GDS, signoff   -0.325  -4.50   +0.10  n/a       0      on trim-13d, sizing
 revb-15     0dbff3f  GDS, signoff   +0.065  0       +0.10  n/a       0      on revb-14b, trim stage
+eco1-16     da39300  GDS, signoff   +0.153  0       +0.10  n/a       0      ECO 1 on trim-13d, 15 cells
+eco1-16rb   da39300  GDS, signoff   +0.065  0       +0.10  n/a       0      ECO 1 on revb-15, 15 cells
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -101,6 +103,14 @@ ECO database. It is revision B's final database, and its whole run
 ends in SIGNOFF OPEN with only the mutant check's tool row open.
 ``release-15.rst`` records no flow run. It gives the release runs
 (``--release``) of both levels' final databases.
+Rows eco1-16 and eco1-16rb (``eco1-16.rst``) are ECO 1 on the base's
+and revision B's final databases, the two ECO 1 levels of release 1.1.
+Their whole runs (content of commit da39300) end in SIGNOFF PASS
+mser_eco1 and in SIGNOFF OPEN mser_revb_eco1, open only on the mutant
+check's tool row. ``release-16.rst`` gives their release runs, and
+``clean-16.rst`` the run of ``make -j2 -k signoff`` from an empty build
+folder on commit c9178dc.
 ``signoff.csv`` holds the figures of the whole signoff runs of trim-13d
-(base) and revb-15 (revision B), their ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
+(base), revb-15 (revision B) and eco1-16 (both ECO 1 levels), their
+``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).

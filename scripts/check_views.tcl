@@ -586,12 +586,21 @@ foreach bit $all_bits {
   }
 }
 
-# Resets in their own domain
-foreach {reset clock_pin} {rst_n clk presetn pclk} {
-  if { ![dict exists $checks $reset $clock_pin] } {
-    fail "Liberty has no arc from $clock_pin to $reset"
-  } elseif { [dict keys [dict get $checks $reset]] != [list $clock_pin] } {
-    fail "Liberty checks $reset against [join [dict keys [dict get $checks $reset]] { and }], not $clock_pin alone"
+# Resets against the clocks of their synchronizers
+# ECO 1 also takes presetn into the clk domain (u_apb_reset_seen), so its
+# levels give VIEWS_RESET_CLOCKS with presetn on both clocks.
+set reset_clocks {rst_n clk presetn pclk}
+if { [info exists ::env(VIEWS_RESET_CLOCKS)] && $::env(VIEWS_RESET_CLOCKS) ne "" } {
+  set reset_clocks $::env(VIEWS_RESET_CLOCKS)
+}
+foreach {reset clock_pins} $reset_clocks {
+  foreach clock_pin $clock_pins {
+    if { ![dict exists $checks $reset $clock_pin] } {
+      fail "Liberty has no arc from $clock_pin to $reset"
+    }
+  }
+  if { [dict exists $checks $reset] && [lsort [dict keys [dict get $checks $reset]]] != [lsort $clock_pins] } {
+    fail "Liberty checks $reset against [join [dict keys [dict get $checks $reset]] { and }], not [join $clock_pins { and }]"
   }
 }
 if { $failures == $before } {
