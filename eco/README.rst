@@ -216,7 +216,8 @@ file                   contents
                        ``clk``) and ``rtl/mser_regs.v`` (``status_repeat`` and the load
                        enable ``status_load`` of the status word and pending events)
 ``eco1_tb.patch``      ``tb/mser_tb.v``: the run ``reset_sweep``, and ``+then=reset_sweep``
-                       to follow a vector run with it
+                       to follow a vector run with it; ``tb/reset_sweep_monitor.v`` and
+                       ``tb/reset_sweep_cover_tb.v`` for ``make reset-sweep-cover``
 ``eco1_doc.patch``     ``doc/clocking.rst`` (core reset, both resets, minimum reset
                        length, races, the new crossing), ``doc/interface.rst`` (counts
                        after a core reset) and ``doc/design_review.rst`` (review of ECO 1)

@@ -6,9 +6,9 @@ Run eco1-16 puts ECO 1 on the final databases of release 1.0: the base's
 ECO 1 keeps the status word through a core reset, so that an overflow or
 framing event whose word was sent just before the reset still reaches
 STATUS. The change, its tests and its documents are patches in ``eco/``
-(``eco/README.rst``). Both levels were built in copies of revb-15's build
-with the stages of make, and their whole runs ran on the content of
-commit da39300.
+(``eco/README.rst``). Both levels were built by make's stages in build
+folders that link the parents' databases and results from revb-15's
+build, and their whole runs ran on the content of commit da39300.
 
 The defect
 ----------
@@ -78,8 +78,8 @@ the mutant check) passed every check but electrical, which read, at ss::
     eco1_input_buffer_1/X          0.866 ns   (presetn, 1,200 um from its buffer)
     eco1_6/Y                       0.755 ns
 
-The stage's first repair judges wires by its own estimate and read these
-as within 0.75 ns. Its extraction after the first route reads them as
+The stage's first repair judges wires by its own estimate and left these
+nets as they were. Its extraction after the first route reads them as
 signoff does (0.941 and 0.866 ns), but the rounds on the extraction ran
 only while setup missed, and repair left the presetn wire alone. In try 3
 the round runs while such a net misses, and the drivers take the largest
@@ -102,8 +102,7 @@ The three new registers sit on leaves ``clknet_leaf_98`` and
 ``clknet_leaf_311``, which clock ``status_request`` and the message
 registers, and join scan chain 2 at positions 321, 344 and 364. The 15
 cells are the patch's 11, three buffers for base nets read from farther
-than 80 um (``presetn``, ``test_mode`` and the core reset), and one
-repair buffer. The two stages ran side by side at 8 threads each in 34
+than 80 um, and one repair buffer. The two stages ran side by side at 8 threads each in 34
 minutes.
 
 Whole runs
@@ -139,7 +138,7 @@ parent), crossings, routing, antennas, DRC and LVS passed on both.
 The project's own checks ran next, with the make variables of
 ``own-checks-eco1`` and ``own-checks-revb-eco1`` but with the database
 itself as the stamp, because the sub-make of those targets would have
-rebuilt the base's flow in this copy of the build (it started to, and
+rebuilt the base's flow in this build folder (it started to, and
 was stopped at global placement):
 
 ==========================  ======================  ======================
