@@ -206,7 +206,7 @@ What the release does not have:
 
 ## Release 1.1
 
-Release 1.1 is commit @Y@, tagged v1.1. It adds ECO 1 to both revisions
+Release 1.1 is commit 1c0968f, tagged v1.1. It adds ECO 1 to both revisions
 of release 1.0, whose sources, patches, stages and configurations stay
 as they were, so that `make signoff` still builds and judges them. Its
 signoff inputs (sources, patches, constraints, flow, configurations,
