@@ -13,7 +13,7 @@
 
 FLOW_BUILD ?= build/mser
 FLOW_CONFIG = flow/config.mk
-FLOW_THREADS = 8
+FLOW_THREADS = 12
 MSER_RTL ?= $(sort $(wildcard rtl/*.v))
 MSER_FUNC_SDC ?= constraints/mser_func.sdc
 MSER_SHIFT_SDC ?= constraints/mser_shift.sdc
@@ -522,7 +522,7 @@ signoff: signoff-base signoff-revb signoff-eco1 signoff-revb-eco1
 
 signoff-base: $(STAMPS)/trim.done
 	status=0; \
-	$(SIGNOFF) -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) -j 3 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

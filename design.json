@@ -67,7 +67,8 @@
       "+test=review",
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4 +pclk_phase_ps=31170",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_sweep +seed=41 +pclk_phase_ps=15875 +verilator+rand+reset+2 +verilator+seed+24"
     ]
   },
   "spec": "doc/plan.rst",

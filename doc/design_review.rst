@@ -173,3 +173,81 @@ Second review
        model's largest backlog on the standard tiles is three; 36 marks at
        one close reach seven and cost 3,112 cycles, within the interval.
      - Bench run ``burst`` (passes on the RTL).
+
+Review of ECO 1
+---------------
+
+ECO 1 holds the status word through a core reset and repeats it after the
+release (see the clocking description). Before its layout work, the change
+was reviewed from the requirements, the clocking description and the RTL
+patch alone. The review worked through the assertion and release of each
+reset in each cycle of the status and configuration transfers, both
+resets together, power-on from unknown values, and a first synchronizer
+sample that goes metastable, by reasoning and in a simulation of its own.
+It found no serious fault. A word sent before a core reset of 240 ns
+reached STATUS one to three times in 12,000 simulated resets, and was
+never copied while it changed. The review saw a first form of the patch in
+which ``status_armed`` was cleared by the reset. The patch now holds its
+complement, ``status_repeat``, which the reset sets, so that the ECO's new
+registers at 0 give the base's behaviour. The logic is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - ``presetn`` falls within a setup time of the first ``clk`` edge after
+       a core reset's release. The new synchronizer clears its output
+       asynchronously, so some bits of the word repeat and others load,
+       and after its release the APB side shows a mix of two counts for
+       one round trip.
+     - minor
+     - None in the RTL. The case is listed under reset races. A fix would
+       need a synchronizer whose assertion is also synchronous, and a
+       longer overlap at power-on.
+     - No run can show it in RTL simulation. The crossing is checked by
+       signoff's crossings check on both ECO 1 levels.
+   * - T2
+     - The minimum reset length was derived from the wrong events. The
+       first miss is the core's acknowledge synchronizer taking a stale
+       acknowledge after the release, which loses the first new word for
+       resets shorter than 135 ns.
+     - minor
+     - Derivation rewritten: 160 ns for the last acknowledge against
+       25.6 ns after the release gives 135 ns. The required 240 ns stands.
+     - The reset sweep asserts every core reset for 240 ns. No run of the
+       project varies the length. The review's simulation (words lost at
+       128 to 136 ns, none from 138 ns) is not kept.
+   * - T3
+     - A core reset can let two configuration writes complete, not one,
+       when it asserts as a write completes.
+     - minor
+     - The text says at most two.
+     - Not tested by a run of the project.
+   * - T4
+     - The repeated word carries the old fetch flag, so ``cfg_valid``
+       returns about 0.5 us after a core reset where the text said 0.3 us.
+     - minor
+     - The text gives 0.5 us. The histogram clear takes 3.3 us, so no
+       tile waits for it.
+     - Reset sweep: the first pixel beat after every core reset is taken
+       within 6 us (passes on the patched RTL).
+   * - T5
+     - An APB reset that falls while the last acknowledge sits in the
+       core's synchronizer loses a word loaded in the next two ``clk``
+       cycles, with its events. Release 1.0 behaves the same.
+     - minor
+     - The text says that such events can be lost.
+     - Reset sweep, APB cases: STATUS is checked only against what the
+       text allows. No directed run.
+   * - T6
+     - The text said that every crossing goes through ``mser_sync`` and
+       left ``u_apb_reset_seen`` out of the table of crossings.
+     - minor
+     - Sentence and table updated.
+     - signoff's crossings check on both ECO 1 levels.

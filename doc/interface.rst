@@ -98,5 +98,8 @@ Status
 ~~~~~~
 
 STATUS bits are set by the core and cleared by writing 1. TILE_COUNT and
-REGION_COUNT follow the core with a delay of a few clock cycles of each
-domain.
+REGION_COUNT follow the core within one status round trip, about 0.2 us.
+After a core reset they keep their values for up to two round trips and
+then count from 0. A STATUS bit set by an event just before a core reset
+can be set again after the reset, even when software has cleared it in
+between.

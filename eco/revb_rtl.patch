@@ -1,8 +1,6 @@
-diff --git a/rtl/mser.v b/rtl/mser.v
-index ab48125..e2bbaec 100644
 --- a/rtl/mser.v
 +++ b/rtl/mser.v
-@@ -65,6 +65,7 @@ module mser #(
+@@ -74,6 +74,7 @@
      // Registers and crossings
      wire        cfg_valid;
      wire        cfg_enable;
@@ -10,15 +8,15 @@ index ab48125..e2bbaec 100644
      wire [7:0]  cfg_delta;
      wire [10:0] cfg_min_area;
      wire [10:0] cfg_max_area;
-@@ -89,6 +90,7 @@ module mser #(
-         .rst_n                    (core_rst_n),
+@@ -99,6 +100,7 @@
+         .apb_reset_seen_n         (apb_reset_seen_n),
          .cfg_valid                (cfg_valid),
          .cfg_enable               (cfg_enable),
 +        .cfg_tie_birth            (cfg_tie_birth),
          .cfg_delta                (cfg_delta),
          .cfg_min_area             (cfg_min_area),
          .cfg_max_area             (cfg_max_area),
-@@ -292,6 +294,7 @@ module mser #(
+@@ -302,6 +304,7 @@
          .clk               (clk),
          .rst_n             (core_rst_n),
          .scan_en           (scan_en),
@@ -26,8 +24,6 @@ index ab48125..e2bbaec 100644
          .cfg_delta         (cfg_delta),
          .cfg_min_area      (cfg_min_area),
          .cfg_max_area      (cfg_max_area),
-diff --git a/rtl/mser_flood.v b/rtl/mser_flood.v
-index ad79977..7c51fd3 100644
 --- a/rtl/mser_flood.v
 +++ b/rtl/mser_flood.v
 @@ -5,13 +5,13 @@
@@ -45,7 +41,7 @@ index ad79977..7c51fd3 100644
      input  wire [7:0]   cfg_delta,
      input  wire [10:0]  cfg_min_area,
      input  wire [10:0]  cfg_max_area,
-@@ -76,6 +76,7 @@ module mser_flood #(
+@@ -76,6 +76,7 @@
  
      reg  [1:0]   state;
      reg          polarity;
@@ -53,7 +49,7 @@ index ad79977..7c51fd3 100644
      reg  [7:0]   delta;
      reg  [10:0]  min_area;
      reg  [10:0]  max_area;
-@@ -241,6 +242,7 @@ module mser_flood #(
+@@ -241,6 +242,7 @@
  
      always @(posedge clk) begin
          if (tile_start) begin
@@ -61,7 +57,7 @@ index ad79977..7c51fd3 100644
              delta <= cfg_delta;
              min_area <= cfg_min_area;
              max_area <= cfg_max_area;
-@@ -926,10 +928,11 @@ module mser_flood #(
+@@ -926,10 +928,11 @@
      wire [7:0]  start_next  = first ? start_effective : touch_start;
      wire [7:0]  prev_next   = first ? ((touch_area > 11'd255) ? 8'd255 : touch_area[7:0]) : touch_prev;
  
@@ -75,19 +71,17 @@ index ad79977..7c51fd3 100644
      wire        tie_win      = birth_decides ? (record_birth < survivor_birth) : (challenger_root < survivor_root);
      wire        wins         = area_greater || (area_equal && tie_win);
      assign      replace      = taking || (merging && wins);
-diff --git a/rtl/mser_regs.v b/rtl/mser_regs.v
-index 5cde9e1..8297eee 100644
 --- a/rtl/mser_regs.v
 +++ b/rtl/mser_regs.v
-@@ -19,6 +19,7 @@ module mser_regs (
-     input  wire        rst_n,
+@@ -21,6 +21,7 @@
+     input  wire        apb_reset_seen_n,
      output reg         cfg_valid,
      output reg         cfg_enable,
 +    output reg         cfg_tie_birth,
      output reg  [7:0]  cfg_delta,
      output reg  [10:0] cfg_min_area,
      output reg  [10:0] cfg_max_area,
-@@ -29,7 +30,7 @@ module mser_regs (
+@@ -31,7 +32,7 @@
      input  wire [15:0] region_count
  );
  
@@ -96,7 +90,7 @@ index 5cde9e1..8297eee 100644
  
      localparam [7:0]  DEFAULT_DELTA         = 8'd5;
      localparam [10:0] DEFAULT_MIN_AREA      = 11'h010;
-@@ -39,6 +40,7 @@ module mser_regs (
+@@ -41,6 +42,7 @@
      // APB side
      reg  [1:0]  apb_awake;
      reg         ctrl_enable;
@@ -104,7 +98,7 @@ index 5cde9e1..8297eee 100644
      reg  [7:0]  delta;
      reg  [10:0] min_area;
      reg  [10:0] max_area;
-@@ -46,6 +48,7 @@ module mser_regs (
+@@ -48,6 +50,7 @@
      reg         config_request;
      reg         config_dirty;
      reg         hold_enable;
@@ -112,7 +106,7 @@ index 5cde9e1..8297eee 100644
      reg  [7:0]  hold_delta;
      reg  [10:0] hold_min_area;
      reg  [10:0] hold_max_area;
-@@ -149,6 +152,7 @@ module mser_regs (
+@@ -153,6 +156,7 @@
      always @(posedge pclk or negedge presetn) begin
          if (!presetn) begin
              ctrl_enable <= 1'b1;
@@ -120,7 +114,7 @@ index 5cde9e1..8297eee 100644
              delta <= DEFAULT_DELTA;
              min_area <= DEFAULT_MIN_AREA;
              max_area <= DEFAULT_MAX_AREA;
-@@ -156,6 +160,7 @@ module mser_regs (
+@@ -160,6 +164,7 @@
          end else if (config_write) begin
              if (select_ctrl) begin
                  ctrl_enable <= apb_pwdata[0];
@@ -128,7 +122,7 @@ index 5cde9e1..8297eee 100644
              end
              if (select_delta) begin
                  delta <= apb_pwdata[7:0];
-@@ -195,6 +200,7 @@ module mser_regs (
+@@ -199,6 +204,7 @@
      always @(posedge pclk) begin
          if (config_send) begin
              hold_enable <= ctrl_enable;
@@ -136,7 +130,7 @@ index 5cde9e1..8297eee 100644
              hold_delta <= delta;
              hold_min_area <= min_area;
              hold_max_area <= max_area;
-@@ -252,7 +258,7 @@ module mser_regs (
+@@ -256,7 +262,7 @@
      // Read data
      always @* begin
          case (apb_paddr)
@@ -145,7 +139,7 @@ index 5cde9e1..8297eee 100644
              12'h004: apb_prdata = {24'd0, delta};
              12'h008: apb_prdata = {21'd0, min_area};
              12'h00C: apb_prdata = {21'd0, max_area};
-@@ -287,12 +293,14 @@ module mser_regs (
+@@ -291,12 +297,14 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              cfg_enable <= 1'b1;

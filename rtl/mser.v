@@ -44,6 +44,7 @@ module mser #(
     // Resets
     wire core_rst_n;
     wire apb_rst_n;
+    wire apb_reset_seen_n;
 
     mser_reset_sync u_core_reset (
         .clk       (clk),
@@ -57,6 +58,14 @@ module mser #(
         .rst_n     (presetn),
         .test_mode (test_mode),
         .rst_n_out (apb_rst_n)
+    );
+
+    // The APB reset as the core's clock sees it, for the status word
+    mser_reset_sync u_apb_reset_seen (
+        .clk       (clk),
+        .rst_n     (presetn),
+        .test_mode (test_mode),
+        .rst_n_out (apb_reset_seen_n)
     );
 
     // Scan chains are stitched in the layout
@@ -87,6 +96,7 @@ module mser #(
         .apb_pslverr              (apb_pslverr),
         .clk                      (clk),
         .rst_n                    (core_rst_n),
+        .apb_reset_seen_n         (apb_reset_seen_n),
         .cfg_valid                (cfg_valid),
         .cfg_enable               (cfg_enable),
         .cfg_delta                (cfg_delta),

@@ -1,11 +1,12 @@
-// Descriptor queue. The beat at the head sits in an output register that drives
-// the descriptor stream, and the beats behind it wait in a ring of DESC_DEPTH-1
-// entries. Every entry, the output register included, has its own clock gate
-// that opens only in the cycle the entry is written. beat_ready depends on the
-// fill level alone, so a slot freed by desc_tready is offered one cycle later.
+// Descriptor queue of DESC_DEPTH descriptors, two beats each. The beat at the
+// head sits in an output register that drives the descriptor stream, and the
+// beats behind it wait in a ring of the remaining entries. Every entry, the
+// output register included, has its own clock gate that opens only in the
+// cycle the entry is written. beat_ready depends on the fill level alone, so a
+// slot freed by desc_tready is offered one cycle later.
 
 module mser_desc_queue #(
-    parameter DESC_DEPTH = 16
+    parameter DESC_DEPTH = 8
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -25,7 +26,8 @@ module mser_desc_queue #(
     output reg         trailer_sent
 );
 
-    localparam RING_DEPTH = DESC_DEPTH - 1;
+    localparam QUEUE_BEATS = 2 * DESC_DEPTH;
+    localparam RING_DEPTH = QUEUE_BEATS - 1;
     localparam POINTER_WIDTH = $clog2(RING_DEPTH);
     localparam COUNT_WIDTH = $clog2(RING_DEPTH + 1);
     localparam [POINTER_WIDTH-1:0] LAST_SLOT = RING_DEPTH[POINTER_WIDTH-1:0] - 1'b1;
@@ -42,7 +44,7 @@ module mser_desc_queue #(
     // Handshakes
     // A beat goes straight to the output register when the ring is empty and
     // the output register is free or leaving, so the queue behaves as one
-    // FIFO of DESC_DEPTH beats.
+    // FIFO of QUEUE_BEATS beats.
     wire push = beat_valid && beat_ready;
     wire pop = output_valid && desc_tready;
     wire ring_empty = (ring_count == {COUNT_WIDTH{1'b0}});

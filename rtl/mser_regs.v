@@ -1,9 +1,10 @@
 // APB registers and the two crossings between pclk and clk. A configuration
 // change goes to the core as a held word with a request toggle, the core copies
-// it into its staging registers and answers with an acknowledge toggle, and a
-// further configuration write waits for that answer. Status comes back the same
-// way, sent again as soon as the last word is acknowledged. After a reset of
-// either side the core gets a fresh copy of the configuration.
+// it into its staging registers and answers with an acknowledge toggle. A write
+// while a word is in flight only marks the registers dirty, and the next word
+// carries it. Status comes back the same way, sent again as soon as the last
+// word is acknowledged. After a reset of either side the core gets a fresh copy
+// of the configuration.
 module mser_regs (
     input  wire        pclk,
     input  wire        presetn,
@@ -17,6 +18,7 @@ module mser_regs (
     output wire        apb_pslverr,
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        apb_reset_seen_n,
     output reg         cfg_valid,
     output reg         cfg_enable,
     output reg  [7:0]  cfg_delta,
@@ -67,6 +69,7 @@ module mser_regs (
     reg         config_acknowledge;
     reg         config_settle;
     reg         status_request;
+    reg         status_repeat;
     reg         overflow_pending;
     reg         framing_pending;
     reg         message_overflow;
@@ -125,10 +128,11 @@ module mser_regs (
     // Transfer control
     wire config_busy = config_request ^ config_acknowledge_seen;
     wire config_send = apb_awake[1] & ~config_busy & config_dirty;
-    wire config_stall = config_busy | config_dirty;
     wire apb_access = apb_psel & apb_penable;
 
-    assign apb_pready = apb_awake[1] & ~(apb_pwrite & select_config & config_stall);
+    // A configuration write never waits for the core, which may be held in
+    // reset. The held word changes only while the handshake is idle.
+    assign apb_pready = apb_awake[1];
     assign apb_pslverr = apb_access & ~mapped;
 
     wire apb_write = apb_access & apb_pwrite & apb_pready;
@@ -301,16 +305,36 @@ module mser_regs (
     end
 
     // Status send, whenever the previous word is acknowledged. Events are
-    // gathered until the next send, so none is lost while a word is in flight.
+    // gathered until the next load, so none is lost while a word is in flight.
     wire status_send = ~(status_request ^ status_acknowledge_seen);
+
+    // The first send after a core reset repeats the held word, because the
+    // reset may have turned back its request before the APB side took it.
+    // While the APB side is in reset as well, every send loads, so the word
+    // is defined after power-on.
+    wire status_load = status_send & ~(status_repeat & apb_reset_seen_n);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_repeat <= 1'b1;
+        end else begin
+            status_repeat <= 1'b0;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             status_request <= 1'b0;
-            overflow_pending <= 1'b0;
-            framing_pending <= 1'b0;
         end else if (status_send) begin
             status_request <= ~status_request;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overflow_pending <= 1'b0;
+            framing_pending <= 1'b0;
+        end else if (status_load) begin
             overflow_pending <= 1'b0;
             framing_pending <= 1'b0;
         end else begin
@@ -322,7 +346,7 @@ module mser_regs (
     // Like the held configuration word, the status word keeps its value
     // through a core reset.
     always @(posedge clk) begin
-        if (status_send) begin
+        if (status_load) begin
             message_overflow <= overflow_pending | component_overflow_event;
             message_framing <= framing_pending | framing_error_event;
             message_fetch <= ~cfg_valid;
