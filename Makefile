@@ -313,102 +313,6 @@ revb-patch: $(STAMPS)/revb_patch.done
 revb-eco: $(STAMPS)/revb.done
 revb: $(STAMPS)/revb_trim.done
 
-# -----------------------------------------------------------------------------
-# ECO 1: the status word held through a core reset
-#
-# One functional ECO on both delivered revisions. The patches in eco/ go on
-# a copy of each revision's sources (revision B's patches first), and the
-# same stages put the difference into that revision's final database:
-# eco1 on the base, revb_eco1 on revision B.
-# -----------------------------------------------------------------------------
-
-ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_doc.patch eco/eco1_tb.patch
-ECO1_CELL_LIMIT = 40
-
-# The new registers sit beside the status word's registers, on their clock
-# leaves and scan chains.
-ECO1_REGISTERS_NEAR = u_regs.status_request* u_regs.message_* u_regs.overflow_pending* u_regs.framing_pending*
-
-# eco1_level: name, parent's final stamp, parent's final database, parent's
-# results folder, patches
-define eco1_level
-$(1)_SRC = build/$(1)/src
-$(1)_RTL = $$(patsubst rtl/%,build/$(1)/src/rtl/%,$$(MSER_RTL))
-$(1)_RESULTS = $$(FLOW_BUILD)/results/sky130hd/mser/$(1)
-$(1)_REPORTS = $$(FLOW_BUILD)/reports/sky130hd/mser/$(1)
-$(1)_PATCH = $$(FLOW_BUILD)/$(1)_patch.json
-
-build/$(1)/stamps/src.digest: FORCE
-	$$(call write_digest,$(5) $$(MSER_RTL) tb/mser_tb.v doc/plan.rst doc/interface.rst doc/clocking.rst doc/design_review.rst,true)
-
-build/$(1)/stamps/src.done: build/$(1)/stamps/src.digest
-	rm -rf build/$(1)/src
-	mkdir -p build/$(1)/src
-	cp -r rtl tb doc build/$(1)/src/
-	for patch in $(5); do patch -p1 -d build/$(1)/src < $$$$patch || exit 1; done
-	touch $$@
-
-build/$(1)/synth.v: build/$(1)/stamps/src.done FORCE
-	$$(MAKE) --no-print-directory synth FLOW_BUILD=build/$(1) MSER_RTL="$$($(1)_RTL)"
-
-$$(STAMPS)/$(1)_patch.digest: FORCE $(2) build/$(1)/synth.v
-	$$(call write_digest,scripts/eco_patch.py $(4)/6_final.v build/$(1)/synth.v $$(PATCH_LIBERTY) $$(PATCH_MACRO_LIBERTY),\
-		python3 --version)
-
-$$(STAMPS)/$(1)_patch.done: $$(STAMPS)/$(1)_patch.digest
-	rm -f $$($(1)_PATCH)
-	python3 -B scripts/eco_patch.py --base $(4)/6_final.v --revised build/$(1)/synth.v \
-		--liberty $$(PATCH_LIBERTY) --macro-liberty $$(PATCH_MACRO_LIBERTY) \
-		--hold scan_en=0 --exclude-output 'scan_out*' --prefix $(1)_ --max-cells $$(ECO1_CELL_LIMIT) \
-		--out $$($(1)_PATCH) | tee $$(FLOW_BUILD)/$(1)_patch.log
-	test -f $$($(1)_PATCH)
-	touch $$@
-
-$$(STAMPS)/$(1).digest: FORCE $$(STAMPS)/$(1)_patch.done
-	$$(call write_digest,flow/functional_eco.tcl flow/extract_copy.tcl flow/extract_run.tcl flow/tie_padding.tcl flow/scan_common.tcl flow/set_rc.tcl \
-		flow/mser_flow.sdc $$(MSER_FUNC_SDC) $$(FINAL_RCX_RULES) $$(PATCH_MACRO_LIBERTY) \
-		$(3) $(4)/6_final.sdc $$($(1)_PATCH),\
-		echo "$$(ECO1_CELL_LIMIT) $$(ECO1_REGISTERS_NEAR)"; $$(call config_section,Corners|Finishing); openroad -version)
-
-$$(STAMPS)/$(1).done: $$(STAMPS)/$(1).digest
-	rm -rf $$($(1)_RESULTS)
-	mkdir -p $$($(1)_RESULTS)
-	cp $(4)/5_route.sdc $(4)/6_1_fill.sdc $$($(1)_RESULTS)/
-	$$(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=flow/functional_eco.tcl RUN_LOG_NAME_STEM=$(1) \
-		ECO_NAME=$(1) ECO_CELL_LIMIT=$$(ECO1_CELL_LIMIT) ECO_REGISTERS_NEAR="$$(ECO1_REGISTERS_NEAR)" ECO_REPAIR_SLEW=1 \
-		ECO_IN=$(3) ECO_PATCH=$$($(1)_PATCH) \
-		ECO_OUT=$$($(1)_RESULTS)/6_1_fill.odb ECO_REPORTS=$$($(1)_REPORTS) \
-		ECO_RCX_RULES=$$(FINAL_RCX_RULES) SRAM_VIEWS=$$(FLOW_BUILD)/views run
-	test -f $$($(1)_RESULTS)/6_1_fill.odb
-	$$(ORFS) FLOW_VARIANT=$(1) RCX_RULES=$$(FINAL_RCX_RULES) do-6_final.sdc do-6_report do-gds
-	cp $$($(1)_RESULTS)/6_final.odb $$(FLOW_BUILD)/$(1).odb
-	cp $$($(1)_RESULTS)/6_final.gds $$(FLOW_BUILD)/$(1).gds
-	touch $$@
-
-# Hand-off views, with signoff's parasitics of the level's own database
-$$(STAMPS)/views_$(1).done: $$(STAMPS)/$(1).done
-	signoff run signoff/mser_$(1).toml --only parasitics -j 4 --out $$(FLOW_BUILD)/$(1)_final_signoff
-	$$(ORFS) FLOW_VARIANT=$(1) CORNERS=slow do-generate_abstract
-	$$(ORFS) FLOW_VARIANT=$(1) CORNERS=fast do-generate_abstract
-	rm -rf $$(FLOW_BUILD)/handoff_$(1)
-	mkdir -p $$(FLOW_BUILD)/handoff_$(1)
-	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_RESULTS)/6_final.v $$(FLOW_BUILD)/handoff_$(1)/
-	cp $$($(1)_RESULTS)/mser.lef $$($(1)_RESULTS)/mser_slow.lib $$($(1)_RESULTS)/mser_fast.lib $$(FLOW_BUILD)/handoff_$(1)/
-	cp $$(FLOW_BUILD)/$(1)_final_signoff/parasitics/*.spef $$(MSER_FUNC_SDC) $$(MSER_SHIFT_SDC) $$(FLOW_BUILD)/handoff_$(1)/
-	touch $$@
-endef
-
-$(eval $(call eco1_level,eco1,$(STAMPS)/trim.done,$(FLOW_BUILD)/final.odb,$(TRIM_RESULTS),$(ECO1_PATCHES)))
-$(eval $(call eco1_level,revb_eco1,$(STAMPS)/revb_trim.done,$(FLOW_BUILD)/revb.odb,$(REVB_TRIM_RESULTS),$(REVB_PATCHES) $(ECO1_PATCHES)))
-
-.PHONY: eco1 revb-eco1 eco1-src revb-eco1-src views-eco1 views-revb-eco1 views-check-eco1 views-check-revb-eco1
-eco1: $(STAMPS)/eco1.done
-revb-eco1: $(STAMPS)/revb_eco1.done
-views-eco1: $(STAMPS)/views_eco1.done
-views-revb-eco1: $(STAMPS)/views_revb_eco1.done
-eco1-src: build/eco1/stamps/src.done
-revb-eco1-src: build/revb_eco1/stamps/src.done
-
 # Hand-off views for chip integration. Each corner's timing model is written
 # in a session of its own, because with both corners loaded the fast model
 # takes the slow clock-to-output delays.
@@ -440,7 +344,7 @@ $(STAMPS)/views_revb.done: $(STAMPS)/revb_trim.done
 	touch $@
 
 .PHONY: synth floorplan place-gp place cts grt route finish eco trim final views views-revb
-views: $(STAMPS)/views.done $(STAMPS)/views_revb.done $(STAMPS)/views_eco1.done $(STAMPS)/views_revb_eco1.done
+views: $(STAMPS)/views.done $(STAMPS)/views_revb.done
 views-revb: $(STAMPS)/views_revb.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -499,15 +403,7 @@ mutant-twins:
 early: $(STAMPS)/place_gp.done
 	$(SIGNOFF) --early $(FLOW_BUILD)/placed.odb -j 4 --out build/signoff/mser_early
 
-ci: model-test function function-eco1 mutant-twins four-state ci-place early
-
-# ECO 1 on both revisions: patched sources, then lint and bench
-.PHONY: function-eco1
-function-eco1: build/eco1/stamps/src.done build/revb_eco1/stamps/src.done
-	status=0; \
-	signoff run signoff/mser_eco1.toml --only lock,design,bench -j 4 --out build/signoff/mser_eco1_function || status=1; \
-	signoff run signoff/mser_revb_eco1.toml --only lock,design,bench -j 4 --out build/signoff/mser_revb_eco1_function || status=1; \
-	exit $$status
+ci: model-test function mutant-twins four-state ci-place early
 
 # The project's own checks run after signoff, whose parasitics the skew
 # check reads, and all of them run even when one fails. Revision B follows
@@ -518,7 +414,7 @@ SIGNOFF_REVB = signoff run signoff/mser_revb.toml
 .PHONY: signoff-base signoff-revb
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. With make -j2
 # the base's signoff run overlaps revision B's ECO, at 6 and 8 threads.
-signoff: signoff-base signoff-revb signoff-eco1 signoff-revb-eco1
+signoff: signoff-base signoff-revb
 
 signoff-base: $(STAMPS)/trim.done
 	status=0; \
@@ -532,44 +428,10 @@ signoff-revb: $(STAMPS)/revb_trim.done
 	$(MAKE) -k own-checks-revb || status=1; \
 	exit $$status
 
-# ECO 1 on each revision, with its own checks on its database and patched
-# sources
-SIGNOFF_ECO1 = signoff run signoff/mser_eco1.toml
-SIGNOFF_REVB_ECO1 = signoff run signoff/mser_revb_eco1.toml
-
-.PHONY: signoff-eco1 signoff-revb-eco1 own-checks-eco1 own-checks-revb-eco1
-signoff-eco1: $(STAMPS)/eco1.done
-	status=0; \
-	$(SIGNOFF_ECO1) -j 6 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-eco1 || status=1; \
-	exit $$status
-
-signoff-revb-eco1: $(STAMPS)/revb_eco1.done
-	status=0; \
-	$(SIGNOFF_REVB_ECO1) -j 6 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-revb-eco1 || status=1; \
-	exit $$status
-
-own-checks-eco1: $(STAMPS)/eco1.done
-	$(MAKE) --no-print-directory -k own-checks reset-sweep-cover FINAL_STAMP=$(STAMPS)/eco1.done FINAL_DB=$(FLOW_BUILD)/eco1.odb \
-		FOUR_STATE_RTL=$(eco1_SRC)/rtl FOUR_STATE_BUILD=build/four_state_eco1 \
-		STATUS_RESET_BUILD=build/status_reset_eco1 \
-		SKEW_PARASITICS=build/signoff/mser_eco1/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_eco1 \
-		RESET_SWEEP_SRC=$(eco1_SRC) RESET_SWEEP_COVER_BUILD=build/reset_sweep_cover_eco1 \
-		RESET_SWEEP_ARGS="+test=reset_sweep +seed=41 +pclk_phase_ps=15875"
-
-own-checks-revb-eco1: $(STAMPS)/revb_eco1.done
-	$(MAKE) --no-print-directory -k own-checks reset-sweep-cover FINAL_STAMP=$(STAMPS)/revb_eco1.done FINAL_DB=$(FLOW_BUILD)/revb_eco1.odb \
-		FOUR_STATE_RTL=$(revb_eco1_SRC)/rtl FOUR_STATE_BUILD=build/four_state_revb_eco1 \
-		STATUS_RESET_BUILD=build/status_reset_revb_eco1 \
-		SKEW_PARASITICS=build/signoff/mser_revb_eco1/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_revb_eco1 \
-		RESET_SWEEP_SRC=$(revb_eco1_SRC) RESET_SWEEP_COVER_BUILD=build/reset_sweep_cover_revb_eco1 \
-		RESET_SWEEP_ARGS="+test=revb_reset +seed=8 +pclk_phase_ps=29950 +then=reset_sweep"
-
 # Transfer cycles that the reset sweep hits, by a monitor inside the design.
 # The bench runs as in signoff's bench check, but in Icarus, so it starts
 # from unknown values where Verilator draws random ones.
-RESET_SWEEP_SRC ?= build/eco1/src
+RESET_SWEEP_SRC ?= .
 RESET_SWEEP_COVER_BUILD ?= build/reset_sweep_cover
 RESET_SWEEP_ARGS ?= +test=reset_sweep +seed=41 +pclk_phase_ps=15875
 
@@ -589,13 +451,15 @@ FOUR_STATE_RTL ?= rtl
 FOUR_STATE_BUILD ?= build/four_state
 
 .PHONY: own-checks own-checks-revb floorplan-final four-state status-reset clock-skew scan-shift
-own-checks: floorplan-final four-state status-reset clock-skew scan-shift
+own-checks: floorplan-final four-state status-reset clock-skew scan-shift reset-sweep-cover
 
 own-checks-revb: $(STAMPS)/revb_trim.done
 	$(MAKE) --no-print-directory -k own-checks FINAL_STAMP=$(STAMPS)/revb_trim.done FINAL_DB=$(FLOW_BUILD)/revb.odb \
 		FOUR_STATE_RTL=$(REVB_SRC)/rtl FOUR_STATE_BUILD=build/four_state_revb \
 		STATUS_RESET_BUILD=build/status_reset_revb \
-		SKEW_PARASITICS=build/signoff/mser_revb/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_revb
+		SKEW_PARASITICS=build/signoff/mser_revb/parasitics SCAN_DIR=$(FLOW_BUILD)/scan_revb \
+		RESET_SWEEP_SRC=$(REVB_SRC) RESET_SWEEP_COVER_BUILD=build/reset_sweep_cover_revb \
+		RESET_SWEEP_ARGS="+test=revb_reset +seed=8 +pclk_phase_ps=29950 +then=reset_sweep"
 
 floorplan-final: $(FINAL_STAMP)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
@@ -603,8 +467,7 @@ floorplan-final: $(FINAL_STAMP)
 four-state:
 	FOUR_STATE_BUILD=$(FOUR_STATE_BUILD) scripts/four_state.sh $(FOUR_STATE_RTL)
 
-# A status event sent just before a core reset must still reach STATUS. The
-# frozen RTL loses it (signoff/pending), so this check fails for now.
+# A status event sent just before a core reset must still reach STATUS.
 STATUS_RESET_BUILD ?= build/status_reset
 
 status-reset:
@@ -648,15 +511,6 @@ views-check:
 .PHONY: views-check-revb
 views-check-revb:
 	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(HANDOFF_REVB)
-
-# ECO 1's presetn reaches synchronizers on both clocks.
-ECO1_RESET_CLOCKS = rst_n clk presetn {pclk clk}
-
-views-check-eco1:
-	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(FLOW_BUILD)/handoff_eco1 VIEWS_RESET_CLOCKS="$(ECO1_RESET_CLOCKS)"
-
-views-check-revb-eco1:
-	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(FLOW_BUILD)/handoff_revb_eco1 VIEWS_RESET_CLOCKS="$(ECO1_RESET_CLOCKS)"
 
 # Cells by unit, from a hierarchical synthesis
 .PHONY: unit-cells

@@ -587,9 +587,8 @@ foreach bit $all_bits {
 }
 
 # Resets against the clocks of their synchronizers
-# ECO 1 also takes presetn into the clk domain (u_apb_reset_seen), so its
-# levels give VIEWS_RESET_CLOCKS with presetn on both clocks.
-set reset_clocks {rst_n clk presetn pclk}
+# presetn also enters the clk domain through u_apb_reset_seen.
+set reset_clocks {rst_n clk presetn {pclk clk}}
 if { [info exists ::env(VIEWS_RESET_CLOCKS)] && $::env(VIEWS_RESET_CLOCKS) ne "" } {
   set reset_clocks $::env(VIEWS_RESET_CLOCKS)
 }

@@ -62,7 +62,7 @@ modes = ["shift"]
 from = ["rst_n", "presetn"]
 reason = "test_mode selects the raw resets, which the tester holds inactive while it shifts"
 
-# Resets
+# Resets, presetn also into u_apb_reset_seen on clk
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
