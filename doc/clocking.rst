@@ -14,12 +14,21 @@ reset of one domain does to the other.
 Clocks
 ------
 
-=========  =========  ==========  =============================================
-clock      frequency  period      registers
-=========  =========  ==========  =============================================
-``clk``    78 MHz     12.82 ns    core, macro wrappers, core side of mser_regs
-``pclk``   25 MHz     40 ns       APB side of mser_regs
-=========  =========  ==========  =============================================
+=========  =================  =============================================
+clock      timed at           registers
+=========  =================  =============================================
+``clk``    78 MHz (12.82 ns)  core, macro wrappers, core side of mser_regs
+``pclk``   25 MHz (40 ns)     APB side of mser_regs
+=========  =================  =============================================
+
+The timing is closed at these frequencies, and either clock may run at any
+lower one. The two clocks may have any ratio, because every crossing is a
+toggle handshake through two-flop synchronizers in which each side waits
+for the other's answer, however long it takes. Only the time bounds change
+with the clocks, so this page gives them in cycles of each clock, with the
+time at 78 MHz and 25 MHz in parentheses. The one rule that involves both
+clocks is the minimum length of a core reset, which is set in ``pclk``
+periods (see Minimum reset lengths).
 
 In scan shift every clock runs at 20 MHz, and scan chain 7 holds the
 ``pclk`` registers.
@@ -71,17 +80,13 @@ APB side is in reset while the core is (see "Both resets together").
 Registers and transfers
 -----------------------
 
-APB transfers take no wait states, with two exceptions:
-
-- ``apb_pready`` is low while the APB side is in reset and in the two
-  ``pclk`` cycles after its release. Those cycles let the acknowledge
-  synchronizer show the core's real toggle before the APB side decides
-  anything. The synchronized release comes on the second ``pclk`` edge
-  after ``presetn`` rises, so the fifth edge is the first to see
-  ``apb_pready`` high.
-- A write to CTRL, DELTA, MIN_AREA, MAX_AREA or MAX_VARIATION waits while
-  an earlier change is still on its way to the core (see below). Reads and
-  writes of other registers never wait, even then.
+APB transfers take no wait states, except while the APB side is in reset
+and in the two ``pclk`` cycles after its release, when ``apb_pready`` is
+low. Those cycles let the acknowledge synchronizer show the core's real
+toggle before the APB side decides anything. The synchronized release comes
+on the second ``pclk`` edge after ``presetn`` rises, so the fifth edge is
+the first to see ``apb_pready`` high. ``apb_pready`` comes straight from a
+register, and no other condition holds it low.
 
 An address that is not in the register map gives ``apb_pslverr`` in the
 access phase and reads 0. Writes to it and to the read-only registers have
@@ -107,12 +112,15 @@ like this:
 4. Two or three ``pclk`` cycles later the APB side sees the acknowledge and
    the handshake is idle again.
 
-A configuration write that arrives while ``config_dirty`` is set or the
-handshake is busy is held with ``apb_pready`` low until step 4 has happened.
-From the end of a write to the staged value takes one ``pclk`` cycle and
-about five ``clk`` cycles, roughly 0.1 us. Flood takes the staged values
-when it starts its next tile, so a tile is always processed with one
-configuration.
+A configuration write that arrives while a word is in flight completes at
+once. It updates the register and leaves ``config_dirty`` set, and since
+the held word is loaded only when the handshake is idle, the next send
+carries it, together with any other write made in the meantime. From the
+end of a write to the staged value takes at most one ``pclk`` and five
+``clk`` cycles when the handshake is idle (0.1 us), and at most four
+``pclk`` and ten ``clk`` cycles when a word is in flight (0.3 us). Flood
+takes the staged values when it starts its next tile, so a tile is always
+processed with one configuration.
 
 The core compares levels rather than looking for an edge, so a request that
 a reset turns back is simply seen as another request. Waiting one cycle
@@ -127,8 +135,7 @@ Status crossing
 
 Status goes the other way through the same kind of handshake, with the core
 as the sender. The core sends a status word every time the previous one
-has been acknowledged, so TILE_COUNT and REGION_COUNT follow the core
-within one round trip of about 0.2 us. A send flips ``status_request``,
+has been acknowledged. A send flips ``status_request``,
 and in normal operation it also loads a new word into the ``message_*``
 registers. The one exception is the first send after a core reset, which
 sends the held word again (see "Reset of the core alone"). The word holds:
@@ -151,6 +158,21 @@ acknowledges it, and in the next cycle sets the STATUS bits that the word
 carries. A set and a clear by software in the same cycle leave the bit set.
 A word with the fetch flag sets ``config_dirty``, so the registers are sent
 to the core again.
+
+A round trip takes at most five ``pclk`` and four ``clk`` cycles (0.25 us).
+The APB side copies a word on the fourth ``pclk`` edge after the request
+toggles, and the core loads the next word on the third ``clk`` edge after
+the acknowledge toggles, each one edge later when the first synchronizer
+sample misses the toggle. From this follow the delays that software sees:
+
+- An event reaches STATUS at most 11 ``pclk`` and 3 ``clk`` cycles after
+  the ``clk`` edge at which ``mser_regs`` takes its pulse (0.48 us). The
+  worst case is an event just after a load, which waits for the next one.
+- A trailer or region beat 0 taken on the descriptor stream reaches
+  TILE_COUNT or REGION_COUNT at most 10 ``pclk`` and 6 ``clk`` cycles later
+  (0.48 us). The count itself changes two ``clk`` cycles after the beat.
+
+The resets lengthen these for a while, as the next sections describe.
 
 Signals that cross
 ------------------
@@ -210,8 +232,9 @@ the APB side, once, twice or three times:
 Each extra copy only sets STATUS bits that the first copy already set, so
 a bit that software clears between copies can appear again. TILE_COUNT and
 REGION_COUNT keep the held word's values until the first word loaded after
-the release arrives, within two round trips (about 0.5 us), and then count
-from 0 because they count since the core reset.
+the release arrives, at most 10 ``pclk`` and 8 ``clk`` cycles after
+``rst_n`` rises (0.5 us), and then count from 0 because they count since
+the core reset.
 
 The core gets its configuration back in one of two ways. If a request was
 left pending by the reset, it copies the held word as soon as it comes out
@@ -221,39 +244,48 @@ again. The repeated word carries the fetch flag of the word before the
 reset, normally clear, so the flag reaches the APB side with the second
 word after the release. ``cfg_valid`` rises with the first copy, about
 0.5 us after the release when no request was pending. The registers, which
-are the logic behind the APB port, stay out of reset, so configuration
-writes still complete while the core is in reset, at most two of them. A
-write can complete as the reset asserts, and the stale acknowledge then
-lets the APB side send it and take one more. The next one waits with
-``apb_pready`` low until the core is out of reset and has taken the
-change.
+are the logic behind the APB port, stay out of reset, and every
+configuration write completes while the core is in reset. The held word
+keeps the change that was sent last, and the registers keep every later
+write with ``config_dirty`` set. After the release the core copies the held
+word if its request is pending, fetches the registers, and has the values
+written last staged within about 0.3 us, long before the histogram clear
+lets the loader take its first tile.
 
 Events that the core detected but had not yet sent are lost with the reset.
 
 Reset of the APB side alone
 ---------------------------
 
-The registers return to their defaults, STATUS is cleared, and TILE_COUNT
-and REGION_COUNT read 0 until the next status word arrives, within one
-round trip. The core does not stop. The tile in flight and any tile that
-flood starts before the reload keep the configuration that was staged.
+The registers return to their defaults and STATUS is cleared. The core
+does not stop. The tile in flight and any tile that flood starts before the
+reload keep the configuration that was staged.
 
 The reset leaves ``config_dirty`` set, so once the APB side is out of reset
 and idle it sends the defaults, and the core stages them about 0.3 us after
 the release. Flood uses them from the next tile it starts. ``cfg_valid``
 stays high throughout. The held word has no reset, so a copy that the core
 makes while the APB side is in reset still reads a stable word. A
-configuration write after the release waits until the defaults have been
-acknowledged.
+configuration write after the release completes at once, and if the
+defaults are still on their way it goes with the next send.
 
 The core keeps gathering events while the APB side is in reset, and they
 show in STATUS after the release. An event from the last status round trip
 before the reset can also show, because its word may not have been taken
 before the reset. Events that the core detects in the first two ``clk``
-cycles of the reset can be lost. If the APB side's last acknowledge is
-already in the core's synchronizer when ``presetn`` falls, the core loads
-one more word, and the cleared acknowledge makes it load the next one
-before the APB side has taken that word.
+cycles of the reset can be lost. This happens when the APB side's last
+acknowledge is already in the core's synchronizer as ``presetn`` falls. The
+core then loads one more word, and the cleared acknowledge makes it load the
+next one before the APB side has taken the first, so the events of that
+first word never reach STATUS.
+
+TILE_COUNT and REGION_COUNT read 0 until the APB side takes its first word
+after the release, on the sixth ``pclk`` edge after ``presetn`` rises
+(seventh if the reset synchronizer's first sample misses). That word can be
+one that the core loaded before or early in the reset, so its counts can be
+older than the reset is long. The word after it is current, and the counts
+follow the core again at most 12 ``pclk`` and 4 ``clk`` cycles after
+``presetn`` rises (0.53 us).
 
 Both resets together
 --------------------
@@ -269,7 +301,15 @@ For this the two resets must overlap while ``clk`` runs. The core takes the
 APB reset from ``u_apb_reset_seen``, which asserts with ``presetn`` and
 releases on the second ``clk`` edge after it, so the core loads at least
 twice in any overlap. At power-on both resets must be asserted together
-for at least two ``clk`` cycles.
+for at least two ``clk`` cycles, with ``clk`` running.
+
+When the two resets come one after the other, the bound of the later
+release holds. Take an APB reset that falls after a core reset's release
+but before the APB side has taken the repeated word. That word, with the
+counts from before the core reset, waits for the APB side, which takes it
+on the sixth ``pclk`` edge after ``presetn`` rises. The old counts then show
+for one more round trip, until at most 12 ``pclk`` and 4 ``clk`` cycles
+after ``presetn`` rises, however late that is after the core's release.
 
 Minimum reset lengths
 ---------------------
@@ -287,13 +327,14 @@ load a new word and turn its request back before the APB side had taken
 that word, and the word would be lost. The core's acknowledge synchronizer
 first samples on the first ``clk`` edge after the synchronized release, at
 least two ``clk`` cycles (25.6 ns) after ``rst_n`` rises. So ``rst_n`` must
-be asserted for at least 135 ns. The configuration side needs less,
-because the APB side sees the cleared acknowledge within three ``pclk``
-periods (120 ns) and the core copies no earlier than five ``clk`` cycles
-(64 ns) after the release.
+be asserted for at least four ``pclk`` periods less two ``clk`` periods
+(135 ns). The configuration side needs less, because the APB side sees the
+cleared acknowledge within three ``pclk`` periods (120 ns) and the core
+copies no earlier than five ``clk`` cycles (64 ns) after the release.
 
-We require ``rst_n`` to be asserted for at least six ``pclk`` periods
-(240 ns, about 19 ``clk`` cycles).
+We require ``rst_n`` to be asserted for at least six ``pclk`` periods, with
+``pclk`` running (240 ns at 25 MHz). That covers both sides at any ratio of
+the clocks.
 
 An APB reset needs no minimum length from the crossings. After it the APB
 side waits until its acknowledge synchronizer is valid before it sends, the

@@ -211,7 +211,7 @@ registers at 0 give the base's behaviour. The logic is the same.
        need a synchronizer whose assertion is also synchronous, and a
        longer overlap at power-on.
      - No run can show it in RTL simulation. The crossing is checked by
-       signoff's crossings check on both ECO 1 levels.
+       signoff's crossings check on both revisions.
    * - T2
      - The minimum reset length was derived from the wrong events. The
        first miss is the core's acknowledge synchronizer taking a stale
@@ -227,8 +227,9 @@ registers at 0 give the base's behaviour. The logic is the same.
      - A core reset can let two configuration writes complete, not one,
        when it asserts as a write completes.
      - minor
-     - The text says at most two.
-     - Not tested by a run of the project.
+     - Superseded: a configuration write no longer waits for the core, so
+       every write completes during a core reset.
+     - The testbench's writes during a held core reset (see Testbench).
    * - T4
      - The repeated word carries the old fetch flag, so ``cfg_valid``
        returns about 0.5 us after a core reset where the text said 0.3 us.
@@ -250,4 +251,4 @@ registers at 0 give the base's behaviour. The logic is the same.
        left ``u_apb_reset_seen`` out of the table of crossings.
      - minor
      - Sentence and table updated.
-     - signoff's crossings check on both ECO 1 levels.
+     - signoff's crossings check on both revisions.

@@ -4,24 +4,21 @@ Integration notes
 ``mser`` is one hard block for the camera SoC. It takes pixel tiles from
 the scaler on its west edge, sends descriptors to the classifier's DMA on
 its east edge, and has its APB slave, clocks, resets and scan ports on the
-south edge. Its ports and registers are in ``doc/interface.rst``.
+south edge. Its ports and registers are in the interface description
+(Sidney-MSER interface).
 
-The block comes in four levels: the base and revision B of release 1.0,
-and the same two with ECO 1 (release 1.1). The base's 1.0 views were
-written from the final database of run eco-13 and revision B's from run
-revb-15. The views of release 1.1 were written from run eco1-16's two
-databases (see Release 1.1 below), and they supersede the 1.0 views of
-the same revision. The timing figures below name the run they come
-from, and the views of the final run take precedence over them.
+The block comes in two revisions, the base and revision B (see Revision
+B), and this page describes the current release of both. Earlier releases
+are listed under Releases at the end. Figures on this page name the run
+they come from. For timing, take the delivered views of the level you
+integrate (see Clocks and resets).
 
 Hand-off views
 --------------
 
 ``make views`` writes these files into ``build/mser/handoff`` from the
-base's final database, into ``build/mser/handoff_revb`` from revision
-B's, and into ``build/mser/handoff_eco1`` and
-``build/mser/handoff_revb_eco1`` from the two ECO 1 databases, each
-Liberty corner in its own session:
+base's final database and into ``build/mser/handoff_revb`` from revision
+B's, each Liberty corner in its own session:
 
 =========================  ================================================  ===============
 file                       contents                                          checked by
@@ -42,26 +39,23 @@ file                       contents                                          che
 ``scripts/check_views.tcl`` reads the abstract with the sky130hd
 technology LEF and one Liberty model into OpenROAD, as an integrator would,
 and fails on any miss. It holds the outline to the die of
-``flow/config.mk`` and every port of ``doc/interface.rst`` to its
+``flow/config.mk`` and every port of the interface description to its
 direction, width and edge in both views. It looks for VPWR and VGND, with
 straps on met4 and met5 that reach all four edges, checks that every
 clocked port has timing arcs to its own clock only, and then times the
 model in a wrapper against the port budgets of one mode SDC. It
 runs once per corner and mode (``make views-check``, ``make
-views-check-revb``), and it passed on the views of runs full-6, revb-full6,
-eco-13, revb-14b and revb-15 at both corners in both modes. Its rule is set out under Port
-budgets.
+views-check-revb``). Its rule is set out under Port budgets.
 
-The script does not read the netlist, the SPEF or the GDS. Signoff's whole
-runs on full-6, revb-full6, eco-13, revb-14b and revb-15 passed DRC, LVS and
-equivalence on the same databases, which the views copy.
+The script does not read the netlist, the SPEF or the GDS. Signoff checks
+those (DRC, LVS, equivalence) on the database that the views copy.
 
 Outline and pins
 ----------------
 
 The block is 2,784.38 x 2,146.08 um, the outline fixed at RTL freeze
-(``doc/plan.rst``). The core sits 11.04 um inside the west and east edges
-and 10.88 um inside the south and north edges.
+(specification, RTL freeze and outline). The core sits 11.04 um inside the
+west and east edges and 10.88 um inside the south and north edges.
 
 Every signal pin is a single shape on the die edge. South pins are met2
 (0.14 x 0.485 um) and west and east pins are met3 (0.8 x 0.3 um). The
@@ -82,7 +76,7 @@ APB, ``rst_n``, ``presetn``, scan and test    south  x 1,020.5 to 1,308.5
 
 The south pins lie in the gap between the image and sorted-list macros of
 the south row, with ``clk`` at its centre, because that is where the clock
-trees start (``doc/clocking.rst``).
+trees start (clocking description, Clock trees).
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -136,57 +130,45 @@ has no power figure.
 Clocks and resets
 -----------------
 
-=========  =========  ==========  ===========================================
-clock      frequency  period      domain
-=========  =========  ==========  ===========================================
-``clk``    78 MHz     12.82 ns    core, SRAM wrappers, core side of mser_regs
-``pclk``   25 MHz     40 ns       APB side of mser_regs, scan chain 7
-=========  =========  ==========  ===========================================
-
-The two clocks have no phase relation, and every crossing between them is
-inside ``mser_regs`` behind its synchronizers. In scan shift both run at
-20 MHz (50 ns) from separate tester channels.
+``clk`` (core, SRAM wrappers, core side of ``mser_regs``) is timed at
+78 MHz and ``pclk`` (APB side of ``mser_regs``, scan chain 7) at 25 MHz.
+Either may run slower, and the two may have any ratio and no phase
+relation, since every crossing between them is inside ``mser_regs`` behind
+its synchronizers (clocking description, Clocks). In scan shift both run
+at 20 MHz (50 ns) from separate tester channels.
 
 Each clock pin drives one buffer just inside the core, which roots the
-block's own tree. The Liberty models give the insertion delay from the pin
-to the registers as their clock tree paths:
-
-=========  =================  =================
-clock      ss (ns)            ff (ns)
-=========  =================  =================
-``clk``    3.215 to 4.370     1.258 to 1.792
-``pclk``   1.478 to 1.524     0.601 to 0.627
-=========  =================  =================
-
-These are run full-4's models, rising edge, earliest to latest register.
-The port budgets count from the mean arrival of the clock at the block's
-registers, so the SoC's tree must reach the ``clk`` pin earlier than the
-SoC's own interface flops by about the middle of that range (3.79 ns at ss
-in run full-4). If the pin were clocked together with the SoC's interface
-flops instead, ``desc_tready`` and ``pix_tvalid`` would miss hold by more
-than 2 ns at ss. The skew
-script read 1,045 ps at ss and 440 ps at ff for ``clk`` and 52 ps for
-``pclk`` (run full-3, ``make clock-skew``), against 300 ps in the plan,
-because flops behind clock gates are early. Run full-4 has no skew
-measurement.
+block's own tree. Take the insertion delay of each clock, its skew and the
+timing of every port from the delivered Liberty views of the level you
+integrate (``mser_slow.lib`` and ``mser_fast.lib``, written by ``make
+views``). The views give the insertion delay as the clock tree paths from
+the pin to the registers, and ``make views-check`` prints each clock's
+range. The port budgets count from the mean arrival of the clock at the
+block's registers, so the SoC's tree must reach the ``clk`` pin earlier
+than the SoC's own interface flops by about the middle of that range. If
+the pin were clocked together with the SoC's interface flops instead,
+inputs such as ``desc_tready`` and ``pix_tvalid`` would miss hold.
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer of the domain they reset, so the SoC may drive them from any
-clock or none. No port accepts a transfer while the logic behind it is in
-reset (``doc/interface.rst``).
+clock or none. ``presetn`` also reaches the ``clk`` domain through a
+synchronizer of its own (``u_apb_reset_seen``), so the views give it a
+setup arc to both clocks, and ``rst_n`` one to ``clk``. Those paths need
+no budget outside the block, because every release is resynchronized
+inside. No port accepts a transfer while the logic behind it is in reset.
 
-===========  =======  ======================================================
-reset        domain   minimum assertion
-===========  =======  ======================================================
-``rst_n``    clk      six ``pclk`` periods (240 ns, about 19 ``clk`` cycles)
-``presetn``  pclk     the flops' minimum reset pulse width
-===========  =======  ======================================================
+===========  ==============================================================
+reset        rule
+===========  ==============================================================
+``rst_n``    asserted for at least six ``pclk`` periods, with ``pclk``
+             running (240 ns at 25 MHz)
+``presetn``  asserted for at least the flops' minimum reset pulse width
+power-on     both asserted together for at least two ``clk`` cycles, with
+             ``clk`` running
+===========  ==============================================================
 
-``doc/clocking.rst`` derives both and gives what a reset of one domain
-alone does to the other. The Liberty models give each reset a setup arc to
-the first stage of its own synchronizer (``rst_n`` 2.25 ns at ss to
-``clk``, ``presetn`` 1.16 ns to ``pclk``). Those paths need no budget
-outside the block, because the release is resynchronized inside.
+The clocking description derives these rules and gives what a reset of
+one domain alone does to the other.
 
 In normal operation ``scan_en`` and ``test_mode`` must be tied to 0. With
 ``test_mode`` at 1 the reset synchronizers are bypassed and the raw resets
@@ -201,42 +183,35 @@ outside the block. The mode SDCs (``constraints/mser_func.sdc`` and
 ``sky130_fd_sc_hd__buf_2`` driving every input, 20 fF on every output,
 0.38 ns of setup and 0.05 ns of hold uncertainty.
 
-=================================  =====  ============  ============  =========  =========
-ports                              clock  input (ns)    output (ns)   setup ss   hold ff
-=================================  =====  ============  ============  =========  =========
-pixel stream inputs                clk    0 to 5.8                    +3.12      +0.50
-``pix_tready``                     clk                  0 to 5.8      +5.14      +0.42
-``desc_tready``                    clk    0 to 6.4                    +0.78      +0.68
-descriptor stream outputs          clk                  0 to 6.4      +4.55      +0.21
-APB inputs                         pclk   0 to 16                     +1.21      +0.68
-APB outputs                        pclk                 0 to 16       +1.21      +0.56
-tester ports in scan shift         both   0 to 10       0 to 10       +23.21     +0.21
-=================================  =====  ============  ============  =========  =========
+=================================  =====  ============  ============
+ports                              clock  input (ns)    output (ns)
+=================================  =====  ============  ============
+pixel stream inputs                clk    0 to 5.8
+``pix_tready``                     clk                  0 to 5.8
+``desc_tready``                    clk    0 to 6.4
+descriptor stream outputs          clk                  0 to 6.4
+APB inputs                         pclk   0 to 16
+APB outputs                        pclk                 0 to 16
+tester ports in scan shift         both   0 to 10       0 to 10
+=================================  =====  ============  ============
 
-The last two columns are the worst slack in ns that ``check_views.tcl``
-found with run full-6's models, setup at ss and hold at ff, which is where
-each is worst. Revision B's models (revb-full6) read within 0.08 ns of
-these. The tester ports are every port but the clocks, resets,
-``scan_en`` and ``test_mode``, with both clocks at 50 ns. In scan shift the
-worst paths are the APB read through the block (setup) and
-``desc_tdata[61]`` (hold). In functional mode the scan ports get a nominal 2 ns, which
-nothing outside uses.
+The tester ports are every port but the clocks, resets, ``scan_en`` and
+``test_mode``, with both clocks at 50 ns. In functional mode the scan
+ports get a nominal 2 ns, which nothing outside uses. ``make views-check``
+prints the worst slack of each group at each corner for the delivered
+views.
 
 The check takes the model's setup S and clock-to-output C, which count
 from the clock at the pin, and moves the outside's clock to the mean
 register arrival L, the middle of the model's insertion range. For an
 input with budget B at period T and setup uncertainty U it then needs
 L + B + S + U <= T, and for an output C + B + U <= T + L. An APB read that
-passes straight through the block sees both budgets, and L cancels. For
-example, ``desc_tready`` at ss in run full-4's model had L = 3.79 ns, B = 6.4 ns plus 0.17 ns of
-driver, S = 1.86 ns and U = 0.38 ns, which left 0.22 ns of 12.82 ns.
+passes straight through the block sees both budgets, and L cancels.
 
 Some paths go straight from input to output. The read data is a
-multiplexer on ``apb_paddr`` (5.6 ns at ss with 20 fF in run full-4's
-model), ``apb_pslverr`` follows ``apb_psel``, ``apb_penable`` and
-``apb_paddr``, and ``apb_pready`` follows ``apb_pwrite`` and
-``apb_paddr``. The 16 ns of each APB side leave these paths 8 ns of the
-40 ns period.
+multiplexer on ``apb_paddr``, and ``apb_pslverr`` follows ``apb_psel``,
+``apb_penable`` and ``apb_paddr``. The 16 ns of each APB side leave these
+paths 8 ns of the 40 ns period. ``apb_pready`` comes from a register.
 
 Twenty-nine APB data bits have no timing arc at all. Write data bits 31:11
 reach no register, since the widest field has 11 bits, and read data bits
@@ -252,11 +227,12 @@ What the models assume
   derate at each corner to cover this.
 - The models carry no on-chip variation. The mode SDCs time the block with
   5 % derates on cells and wires, so signoff's margins at the ports are a
-  little smaller than those in the table.
+  little smaller than those that the views check reports.
 - They were written with the flow's constraints, in which ``scan_en`` and
   ``test_mode`` are free, so both have setup arcs. ``scan_en`` drives every
-  scan flop and needs 28.3 ns of setup to ``clk`` and 10.9 ns to ``pclk``
-  at ss (run full-4), which one 50 ns shift period covers.
+  scan flop, so its setup to each clock is long. The tester must let it
+  settle for that time, as the views give it, before the first shift
+  edge.
 - ``6_final.sdc`` is those flow constraints after routing, with the
   budgets tied to one register's clock pin. The mode SDCs in
   ``constraints/`` are the ones signoff uses.
@@ -295,8 +271,8 @@ Revision B
 
 Revision B gives an area tie between two merging components to the one
 with the older birth level, where the base gives it to the lower root
-index. It comes as a functional ECO on the routed base (run revb-15) and
-changes no port.
+index. It comes as a functional ECO on the routed base and changes no
+port.
 
 Software tells the revisions apart by VERSION (0x020), which reads
 0x4D530001 in the base and 0x4D530002 in revision B. In revision B, CTRL
@@ -308,45 +284,43 @@ a tile already started keeps the rule it began with. In the base, bit 1
 is reserved, reads 0 and ignores writes, so software must read VERSION
 before it relies on the bit.
 
-Release 1.1 (ECO 1)
--------------------
+Releases
+--------
 
-Release 1.1 is the same two revisions with ECO 1, a functional ECO on
-each revision's final database. Take the views of ``handoff_eco1`` in
-place of ``handoff``, and those of ``handoff_revb_eco1`` in place of
-``handoff_revb``.
+The current release is 1.2, which this page, the interface and the
+clocking description describe. Every release has the ports, outline,
+register map and reset values of release 1.0, and VERSION reads 0x4D530001
+in the base and 0x4D530002 in revision B in each of them, so software
+cannot tell the releases apart by a register.
 
-At the ports nothing changes. The pins keep their names, widths, layers
-and places, the outline and the supply straps are those of 1.0, and the
-port budgets hold in both modes at both corners (``make views-check-eco1``
-and ``make views-check-revb-eco1``). The register map and every reset
-value are those of 1.0, and VERSION still reads 0x4D530001 in the base and
-0x4D530002 in revision B, so software cannot tell 1.1 from 1.0 by a
-register.
+Releases 1.0 and 1.1 differ from 1.2 in two ways:
 
-What changes is how the status word crosses a core reset
-(``eco/eco1_doc.patch`` gives the clocking description's new text):
+- A configuration write waits with ``apb_pready`` low while an earlier
+  change is on its way to the core. During a core reset none or the first
+  completes (two when one completes as the reset asserts), and the next
+  waits until the core is out of reset and has taken the change.
+- The descriptor queue holds 8 beats (four descriptors).
 
-- An overflow or framing event whose status word was sent before a core
-  reset reaches STATUS. In release 1.0 a reset that started up to about
-  120 ns after the send could lose it.
-- After a core reset TILE_COUNT and REGION_COUNT keep their values for up
-  to two status round trips (about 0.5 us) and then count from 0. A STATUS
-  bit that the last word before the reset set can be set again after
-  software cleared it.
-- ``cfg_valid`` returns about 0.5 us after a core reset, where 1.0 took
-  about 0.3 us. The histogram clear that follows every core reset takes
-  3.3 us, so no tile waits for it.
-- At power-on, ``rst_n`` and ``presetn`` must both be asserted together
-  for at least two ``clk`` cycles while ``clk`` runs. The minimum length
-  of ``rst_n`` stays six ``pclk`` periods.
+Release 1.0 (commit 3c65b8f) has its views from the final databases of
+runs eco-13 (base) and revb-15 (revision B), which passed the views check
+at both corners in both modes and signoff's DRC, LVS and equivalence.
+Besides the above:
 
-Inside, ECO 1 adds three flip-flops on ``clk``: ``u_apb_reset_seen.stage1``
-and ``stage2``, which synchronize ``presetn`` to ``clk``, and
-``u_regs.status_repeat``. They sit on the clock leaves of the status
-word's registers and lengthen scan chain 2 by three flops (944 on the
-base, 945 on revision B). ``presetn`` now also reaches ``clk``-domain
-flops through the new synchronizer, whose release the block times to
-``clk`` like ``rst_n``'s. Fifteen cells are added on each revision, and no
-cell of 1.0 is removed, resized or moved.
+- A core reset reloads the status word in every cycle of the reset, so an
+  overflow or framing event whose word was sent up to about 120 ns before
+  the reset can be lost.
+- At power-on both resets must be asserted together for at least two
+  ``clk`` cycles, as in the later releases. An APB reset before the first
+  core reset leaves a random status word that can set STATUS bit 0 with no
+  event.
+- Events that the core detects in the first two ``clk`` cycles of an APB
+  reset can be lost, as in the later releases.
 
+Release 1.1 (commit 1c0968f) is release 1.0 with ECO 1, a functional ECO
+of 15 added cells on each revision's final database, which holds the
+status word through a core reset as release 1.2 does. Its views, in
+``handoff_eco1`` and ``handoff_revb_eco1``, were written from run
+eco1-16's two databases and passed the views check at both corners in both
+modes. ECO 1 puts its three flops (``u_apb_reset_seen.stage1`` and
+``stage2``, ``u_regs.status_repeat``) on scan chain 2, which holds 944
+flops on the base and 945 on revision B.

@@ -7,7 +7,8 @@ one flat block, ``mser``, in sky130hd with ten SRAM macros, clocked at
 78 MHz (``clk``, 12.82 ns) with an APB slave on its own 25 MHz clock
 (``pclk``). This page is the specification that the RTL, the reference
 model (``model/mser_model.py``) and the testbench are written from. The
-ports and registers are in ``doc/interface.rst``.
+ports and registers are in the interface description (Sidney-MSER
+interface).
 
 Data flow
 ---------
@@ -199,11 +200,11 @@ however many components a level touches.
 Flood schedule
 --------------
 
-Flood has to finish two passes of 1,024 pixels within the 8,192-cycle
-tile interval, so it works on up to three pixels at once: two in the find
-stage and one in the merge stage. The reference model describes every
-cycle of this schedule, and the trailer of each tile carries flood's cycle
-count, so the testbench holds the RTL to it exactly.
+Flood has to keep up with one tile, two passes of 1,024 pixels, every
+8,192 cycles on average, so it works on up to three pixels at once: two in
+the find stage and one in the merge stage. The reference model describes
+every cycle of this schedule, and the trailer of each tile carries flood's
+cycle count, so the testbench holds the RTL to it exactly.
 
 Prefetch
 ~~~~~~~~
@@ -260,9 +261,20 @@ k other roots                  k + 2 + writes: record reads in cycles 0 to
 =============================  =============================================
 
 When the survivor is not among the roots, it is written back in cycle 0
-and the first record read replaces it. A pixel that needs a new record
-when all 256 are live sets the overflow bit, joins nothing and stays
-unprocessed, so no later find reads its entry.
+and the first record read replaces it.
+
+The roots of one pixel are merged one at a time into the survivor register,
+in a fixed order. When the survivor is among them, the pixel joins it in
+cycle 0, and the other roots follow in the order of the neighbours that led
+to them (up, left, right, down). Otherwise the first root in that order
+takes the register and the pixel joins it there, and the rest follow in the
+same order. Either way the pixel is counted before the first area compare.
+A root whose first touch in the level this is gets its plateau test as it
+is merged, before its area changes, so the snapshots of one pixel come in
+the same order.
+
+A pixel that needs a new record when all 256 are live sets the overflow
+bit, joins nothing and stays unprocessed, so no later find reads its entry.
 
 The winner of a union is the larger component. A tie goes to the lower
 root pixel index. The loser's record is freed, its flags are cleared in
@@ -291,33 +303,69 @@ Cycle figures
 ~~~~~~~~~~~~~
 
 The model gives these flood cycle counts (both passes) with the default
-configuration. ``model/cycle_report.py`` prints them (``make cycles``).
+configuration on the standard tiles. The flat tile has every pixel at 100,
+the ramp has pixel (x, y) = x + y, and the checkerboard has 0 and 255 with
+pixel (0, 0) at 0. A natural tile is a gradient with three to eight soft
+blobs and Gaussian noise (sigma 4). A text tile has four dark glyphs of
+5x10 pixels (I, L, O or T) at 38 to 62 on a background of 197 to 203.
+``model/tiles.py`` makes them, drawing the natural and text tiles from
+Python's random generator with the seed in the tile's name, and
+``model/cycle_report.py`` prints the table (``make cycles``). Per pixel is
+the count divided by 2,048, the pixels of both passes.
 
-============  ======  ==========  =======
-tile          cycles  per pixel   regions
-============  ======  ==========  =======
-flat          3,075   1.50        0
-ramp          4,362   2.13        0
-natural 0     6,313   3.08        5
-natural 1     6,256   3.05        1
-natural 2     5,815   2.84        0
-natural 3     6,274   3.06        5
-text 0        7,155   3.49        3
-text 1        7,229   3.53        5
-checkerboard  4,482   2.19        0
-============  ======  ==========  =======
+============  ======  =========  =======
+tile          cycles  per pixel  regions
+============  ======  =========  =======
+flat          3,075   1.50       0
+ramp          4,362   2.13       0
+natural 0     6,313   3.08       5
+natural 1     6,256   3.05       1
+natural 2     5,815   2.84       0
+natural 3     6,274   3.06       5
+text 0        7,155   3.49       3
+text 1        7,229   3.53       5
+checkerboard  4,482   2.19       0
+============  ======  =========  =======
 
-Every tile fits the 8,192-cycle interval, and the worst needs 3.53 cycles a
-pixel against the plan's 3.6. The sustained interval between trailers on
-the testbench workload of 26 tiles is 5,697 cycles on average.
+Each of these tiles fits in 8,192 cycles. On the testbench workload of 26
+tiles the interval between trailers is 5,697 cycles on average.
+
+Uniform random gray values are the hardest case for flood, and there the
+8,192 cycles hold as a sustained average only. We ran 1,200 such tiles
+through the model (values 0 to 255 from Python's random generator with seed
+1, in 50 runs of 24 tiles back to back), with MIN_AREA and MAX_AREA at 2,047
+so that no region is reported. Flood took 7,827 to 8,350 cycles a tile
+(3.82 to 4.08 a pixel), and 90 tiles took more than 8,192. The mean
+interval between trailers was 8,070 cycles, and 8,023 to 8,111 within each
+run of 24.
+
+Regions cost time as well. The fitter needs 160 cycles for each region and
+takes a tile's regions only after the trailer before them, so no tile with
+more than 51 regions can follow its predecessor's trailer within 8,192
+cycles (51 x 160 + 2 = 8,162). The snapshot buffer holds only eight
+regions, and a tile whose regions end faster than the fitter takes them
+makes flood wait for snapshot slots, so in practice the limit is lower.
+We measured it in the model on tiles of 3x3 dots at random gray values of
+20 to 150, placed at random on a grid of 8x8 cells with one-pixel gaps,
+with MIN_AREA at 9 (Python's random generator with seed 7, 12 tiles for
+each number of dots). On a flat background of 200 every tile with up to
+43 regions fits.
+When the background carries noise of up to 2 levels, flood alone takes
+about 6,900 cycles, every tile with up to 20 regions fits, and some with 21
+or more do not. Above that the fitter sets the pace, at 160 to 180 cycles a
+region.
 
 Descriptors
 -----------
 
 Each stable region gives two beats on the descriptor stream, and each tile
 ends with a trailer beat that carries ``desc_tlast``, whether or not the
-tile had regions. Regions of the forward pass come first, in the order in
-which their plateaus ended, then those of the backward pass.
+tile had regions. Regions of the forward pass come first, then those of
+the backward pass. Within a pass, a region is sent in the order in which
+flood tested its plateau: by the pixel whose merge ended it, in list order,
+and for several regions ended by one pixel in that pixel's merge order (see
+Merge stage). The last component of a pass, tested at level 256, comes
+last.
 
 Region beat 0:
 
@@ -376,6 +424,14 @@ cycle 160 at the earliest. A full queue holds it in place. An end-of-tile
 token takes two cycles: the trailer is pushed in the cycle after the
 token is taken.
 
+The descriptor queue holds ``DESC_DEPTH`` descriptors, 16 beats at the
+chosen depth of 8. A region takes two beats and a trailer one. The queue is
+an output register that drives the stream and a ring of the other 15
+beats. The specification
+accepts a depth of 8 to 20 descriptors and planned 16. Within that range
+we take the depth that brings the design nearest its cell estimate, and
+since the design is far above the planned size (see Size), that is 8.
+
 Units
 -----
 
@@ -388,7 +444,7 @@ module                 job
 ``mser_flood``         both passes: finds, unions, survivor register
 ``mser_stability``     touched sets, plateau test, snapshot buffer
 ``mser_ellipse``       serial divider and moments, trailer
-``mser_desc_queue``    ``DESC_DEPTH`` beats, descriptor stream master
+``mser_desc_queue``    descriptor queue and stream master
 ``mser_regs``          APB registers, configuration and status crossings
 ``mser_sram_image``    wrapper of sky130_sram_1kbyte_1rw1r_8x1024_8
 ``mser_sram_hist``     wrapper of sky130_sram_1kbyte_1rw1r_32x256_8
@@ -489,9 +545,11 @@ The first estimate gave the units a budget of about 30,500 synthesized
 cells, or about 36,000 placed cells once scan, the clock tree and repair
 were in. Trial synthesis showed that this was low. The flow synthesizes the
 frozen RTL into 56,335 cells, and run full-3 placed 69,004 cells besides
-taps and macros with ``DESC_DEPTH`` at its minimum of 8. The planned size is
-therefore about 56,000 synthesized and 69,000 placed cells. The design is
-neither padded nor cut to meet the old figure.
+taps and macros. The planned size is therefore about 56,000 synthesized and
+69,000 placed cells. The design is neither padded nor cut to meet the old
+figure. The figures of this section were measured on the RTL of release
+1.0, whose descriptor queue held 8 beats (four descriptors). The queue now
+holds 16 beats, and the layout run of the current RTL gives the new counts.
 
 ``scripts/unit_cells.sh`` counts the units one by one. It synthesizes the RTL
 with the flow's settings (ABC area script, no adder map, SRAM macros as black
@@ -514,7 +572,8 @@ unit                   planned  synthesized  flops  reason for the excess
                                                     850 cells each, and a snapshot buffer
                                                     of 8 x 111 bits
 ``mser_ellipse``       4,000    1,942        225    under the plan
-``mser_desc_queue``    5,000    1,631        533    under the plan, at 8 beats, not 16
+``mser_desc_queue``    5,000    1,631        533    under the plan, measured on the 8-beat
+                                                    queue of releases 1.0 and 1.1
 ``mser_regs``          1,500    859          202    under the plan
 wrappers               300      2,094        492    read-data registers with enable muxes
                                                     on the 16 SRAM read ports (480 flops),
@@ -617,12 +676,12 @@ input.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 56a7a3e. Its last changes came from reports,
-each recorded in ``runs/``: the reset of ``desc_tlast`` from the four-state
-run, the flood retiming from run full-2's placement, and the status-count
-pulses from run full-3's placement. A later RTL change needs a reason from a
-report, a review or a failing test, and revision B comes as a patch and an
-ECO on the routed base.
+The RTL of release 1.0 was frozen at commit 56a7a3e. Its last changes came
+from reports, each recorded in ``runs/``: the reset of ``desc_tlast`` from
+the four-state run, the flood retiming from run full-2's placement, and the
+status-count pulses from run full-3's placement. A later RTL change needs a
+reason from a report, a review or a failing test, and revision B comes as a
+patch and an ECO on the routed base.
 
 Run full-3 routed this RTL with 0.604 mm2 of standard cells, taps, clock
 tree, repair buffers and antenna diodes included, beside 2.214 mm2 of

@@ -199,70 +199,27 @@ when more than ``ECO_CELL_LIMIT`` cells are added, resized or moved.
 ECO 1
 =====
 
-ECO 1 mends one defect of release 1.0 on both revisions. A core reset
-reloaded the status word in every cycle of the reset, so an overflow or
-framing event whose word had been sent just before the reset could be lost.
-With ECO 1 the word holds from the assertion of the core reset until the
-first load after the release, and the first send after the release repeats
-it. While both resets are asserted the word is loaded in every cycle, so
-no stale or power-on value reaches STATUS. The clocking description gives
-the whole behaviour, and ``make status-reset`` and the reset sweep of the
-testbench check it.
+ECO 1 was the functional ECO of release 1.1. It kept the status word
+through a core reset on both revisions of release 1.0. From release 1.2 on,
+the same change is part of the base sources, so the build no longer applies
+these patches. They stay here as the record of release 1.1 and apply to the
+sources of commit 1c0968f (tag v1.1), where ``make eco1``, ``make
+revb-eco1``, ``make signoff-eco1`` and ``make signoff-revb-eco1`` build and
+judge the two ECO 1 levels ``mser_eco1`` and ``mser_revb_eco1``, with the
+configurations ``signoff/mser_eco1.toml`` and ``signoff/mser_revb_eco1.toml``
+of that commit.
 
 =====================  ==============================================================
 file                   contents
 =====================  ==============================================================
-``eco1_rtl.patch``     ``rtl/mser.v`` (``u_apb_reset_seen``, ``presetn`` synchronized to
-                       ``clk``) and ``rtl/mser_regs.v`` (``status_repeat`` and the load
-                       enable ``status_load`` of the status word and pending events)
-``eco1_tb.patch``      ``tb/mser_tb.v``: the run ``reset_sweep``, and ``+then=reset_sweep``
-                       to follow a vector run with it; ``tb/reset_sweep_monitor.v`` and
-                       ``tb/reset_sweep_cover_tb.v`` for ``make reset-sweep-cover``
-``eco1_doc.patch``     ``doc/clocking.rst`` (core reset, both resets, minimum reset
-                       length, races, the new crossing), ``doc/interface.rst`` (counts
-                       after a core reset) and ``doc/design_review.rst`` (review of ECO 1)
+``eco1_rtl.patch``     ``rtl/mser.v`` (``u_apb_reset_seen``) and ``rtl/mser_regs.v``
+                       (``status_repeat`` and the load enable ``status_load``)
+``eco1_tb.patch``      ``tb/mser_tb.v`` (the run ``reset_sweep``),
+                       ``tb/reset_sweep_monitor.v`` and ``tb/reset_sweep_cover_tb.v``
+``eco1_doc.patch``     ``doc/clocking.rst``, ``doc/interface.rst`` and
+                       ``doc/design_review.rst``
 =====================  ==============================================================
 
-The same patches go on the base (level ``mser_eco1``) and, after revision
-B's patches, on revision B (level ``mser_revb_eco1``). make copies the
-sources to ``build/eco1/src`` and ``build/revb_eco1/src``, synthesizes each
-copy, computes a patch against the revision's final netlist with
-``eco_patch.py --prefix eco1_`` (or ``revb_eco1_``), and runs
-``functional_eco.tcl`` on the revision's final database with a limit of 40
-cells. The results are ``build/mser/eco1.odb`` and
-``build/mser/revb_eco1.odb``, with their GDS. ECO 1 sets
-``ECO_REGISTERS_NEAR`` to the status word's registers and
-``ECO_REPAIR_SLEW``. Revision B's stage sets neither, so it rebuilds
-release 1.0's revision B as it was.
-
-============================  =====  ===========  ======================
-register                      clock  reset        loaded from
-============================  =====  ===========  ======================
-``u_apb_reset_seen.stage1``   clk    0, presetn   1
-``u_apb_reset_seen.stage2``   clk    0, presetn   ``stage1``
-``u_regs.status_repeat``      clk    1, core      0
-============================  =====  ===========  ======================
-
-``status_repeat`` is set by the reset rather than cleared, so that with the
-new registers at 0 the patched netlist behaves as the base does, which is
-where ``eco_patch.py`` looks for the nets to substitute. The patch then
-moves the loads of the base's send net that load the word and clear the
-pending events onto the new load enable.
-
-The bench holds twelve runs at most. The base already has eleven, so
-``mser_eco1`` adds ``reset_sweep`` as a run of its own. Revision B has
-twelve, so ``mser_revb_eco1`` runs the sweep after ``revb_reset`` in the
-same run.
-
-============================  ===========================================================
-target                        what it does
-============================  ===========================================================
-``make eco1``                 the base's ECO 1 level, ``build/mser/eco1.odb``
-``make revb-eco1``            revision B's ECO 1 level, ``build/mser/revb_eco1.odb``
-``make signoff-eco1``         ``signoff run signoff/mser_eco1.toml`` and the own checks
-``make signoff-revb-eco1``    the same for ``signoff/mser_revb_eco1.toml``
-``make views-eco1``           hand-off views in ``build/mser/handoff_eco1``
-``make views-revb-eco1``      hand-off views in ``build/mser/handoff_revb_eco1``
-``make function-eco1``        patched sources, then signoff's lock, design and bench
-                              checks of both levels (in CI)
-============================  ===========================================================
+At that commit the stage ran ``flow/functional_eco.tcl`` with a limit of 40
+cells, ``ECO_REGISTERS_NEAR`` set to the status word's registers and
+``ECO_REPAIR_SLEW`` set. The script is still the one that builds revision B.

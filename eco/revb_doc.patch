@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 02e3de3..79349be 100644
+index 336a0e7..9203720 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -72,7 +72,7 @@ read 0. Reserved bits read 0 and ignore writes.
+@@ -77,7 +77,7 @@ ignore writes.
  =======  =============  ====  ==========  ========================================================
  address  name           kind  reset       fields
  =======  =============  ====  ==========  ========================================================
@@ -11,10 +11,10 @@ index 02e3de3..79349be 100644
  0x004    DELTA          RW    0x5         bits 7:0 delta, in levels
  0x008    MIN_AREA       RW    0x10        bits 10:0 smallest region area, in pixels
  0x00C    MAX_AREA       RW    0x200       bits 10:0 largest region area, in pixels
-@@ -80,19 +80,25 @@ address  name           kind  reset       fields
+@@ -85,20 +85,21 @@ address  name           kind  reset       fields
  0x014    STATUS         W1C   0x0         bit 0 component overflow; bit 1 framing error
- 0x018    TILE_COUNT     RO    0x0         bits 15:0 trailers sent since core reset
- 0x01C    REGION_COUNT   RO    0x0         bits 15:0 regions sent since core reset
+ 0x018    TILE_COUNT     RO    0x0         bits 15:0 trailers taken since core reset
+ 0x01C    REGION_COUNT   RO    0x0         bits 15:0 region beats 0 taken since core reset
 -0x020    VERSION        RO    0x4D530001  identifies the design and its revision
 +0x020    VERSION        RO    0x4D530002  identifies the design and its revision
  =======  =============  ====  ==========  ========================================================
@@ -27,29 +27,38 @@ index 02e3de3..79349be 100644
 -a toggle. The core copies the bus into a staging register and returns an
 -acknowledge toggle. The staged values become the working configuration
 -when flood starts its next tile, so a tile is always processed with one
--configuration. A configuration write while an earlier change has not been
--acknowledged holds ``apb_pready`` low until the acknowledge arrives.
+-configuration. A configuration write never waits for the core. While a
+-change is on its way, a write only updates the register, and the next
+-change that is sent carries it.
 +The APB side holds them and passes a change to the core as a held word with
 +a toggle. The word carries every field, CTRL.tie_birth included. The core
 +copies the word into a staging register and returns an acknowledge toggle.
 +The staged values become the working configuration when flood starts its
 +next tile, so a tile is always processed with one configuration. A
-+configuration write while an earlier change has not been acknowledged holds
-+``apb_pready`` low until the acknowledge arrives.
-+
++configuration write never waits for the core. While a change is on its
++way, a write only updates the register, and the next change that is sent
++carries it.
+ 
+ CTRL.enable acts on the loader, which reads the staged copy rather than
+ waiting for flood's next tile. While it is 0, the loader takes no first
+@@ -106,6 +107,11 @@ beat of a new tile. Every tile that has taken its first beat, or is
+ already loaded, is processed and sent as usual, so the descriptor stream
+ ends with the trailer of the last of them.
+ 
 +CTRL.tie_birth selects the tie rule of a union in ``doc/plan.rst``. At its
 +reset value of 0 the design behaves as the base revision. That revision
 +reads VERSION as 0x4D530001 and has CTRL bit 1 reserved, so software can
 +tell from VERSION whether the bit exists.
- 
++
  Status
  ~~~~~~
+ 
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b210a64..8e0a161 100644
+index 13d6e0f..28b05e2 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -265,8 +265,17 @@ when all 256 are live sets the overflow bit, joins nothing and stays
- unprocessed, so no later find reads its entry.
+@@ -277,8 +277,17 @@ A pixel that needs a new record when all 256 are live sets the overflow
+ bit, joins nothing and stays unprocessed, so no later find reads its entry.
  
  The winner of a union is the larger component. A tie goes to the lower
 -root pixel index. The loser's record is freed, its flags are cleared in
