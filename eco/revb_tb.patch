@@ -10,7 +10,7 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
    localparam PCLK_HALF_NS = 20.0;
    localparam MIN_CORE_RESET_CYCLES = 20;
    localparam MIN_APB_RESET_CYCLES = 1;
-@@ -26,7 +27,7 @@
+@@ -31,7 +32,7 @@
    localparam [11:0] ADDR_TILE_COUNT = 12'h018;
    localparam [11:0] ADDR_REGION_COUNT = 12'h01C;
    localparam [11:0] ADDR_VERSION = 12'h020;
@@ -19,7 +19,7 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
  
    // Step events and write modes, as the generator numbers them
    localparam EVENT_NONE = 0;
-@@ -102,7 +103,7 @@
+@@ -107,7 +108,7 @@
  
    // Vectors
    reg [31:0] tile_mem [0:MAX_TILES*256-1];
@@ -28,7 +28,7 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
    reg [67:0] expect_mem [0:MAX_EXPECT-1];
    integer first_beat [0:MAX_TILES];
    integer trailer_cycle [0:MAX_TILES-1];
-@@ -112,6 +113,10 @@
+@@ -117,6 +118,10 @@
  
    // Run settings
    string test_name;
@@ -39,7 +39,7 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
    real period_ns;
    integer pclk_phase_ps;
    integer seed;
-@@ -259,13 +264,17 @@
+@@ -278,13 +283,17 @@
      step_length = {24'd0, step_mem[step][143:136]};
    endfunction
  
@@ -58,7 +58,7 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
        1: register_value = {24'd0, step_delta(step)};
        2: register_value = {21'd0, step_min_area(step)};
        3: register_value = {21'd0, step_max_area(step)};
-@@ -482,7 +491,7 @@
+@@ -520,7 +529,7 @@
        apb_check(ADDR_MIN_AREA, 32'h10);
        apb_check(ADDR_MAX_AREA, 32'h200);
        apb_check(ADDR_MAX_VARIATION, 32'h40);
@@ -67,10 +67,10 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
      end
    endtask
  
-@@ -510,14 +519,19 @@
-               end
-             if (written > 1)
-               multi_writes = multi_writes + 1;
+@@ -542,6 +551,11 @@
+             for (register = 0; register < 5; register = register + 1)
+               if (write_mask[register])
+                 apb_write(12'h004 * register[11:0], register_value(apb_job_step, register), 1'b1);
 +            // revision B runs read back what they wrote
 +            if (readback)
 +              for (register = 0; register < 5; register = register + 1)
@@ -79,26 +79,25 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
            end
            JOB_CTRL: begin
              apb_write(ADDR_CTRL, apb_job_value, 1'b1);
-           end
-           JOB_DISABLE: begin
-             // the second write returns only once the core has taken the first
--            apb_write(ADDR_CTRL, 32'd0, 1'b1);
+@@ -550,7 +564,7 @@
+             // The write completes before the change reaches the loader, up to
+             // 0.3 us later (Configuration crossing, in the clocking
+             // description), so we wait before a pixel beat is offered.
 -            apb_write(ADDR_CTRL, 32'd0, 1'b1);
 +            apb_write(ADDR_CTRL, {30'd0, step_tie_birth(apb_job_step), 1'b0}, 1'b1);
-+            apb_write(ADDR_CTRL, {30'd0, step_tie_birth(apb_job_step), 1'b0}, 1'b1);
-             multi_writes = multi_writes + 1;
+             #(CONFIG_SETTLE_NS);
            end
            JOB_STATUS: begin
-@@ -557,7 +571,7 @@
+@@ -589,7 +603,7 @@
+           JOB_RESERVED_BITS: begin
              for (register = 0; register < 5; register = register + 1)
                apb_write(12'h004 * register[11:0], 32'hFFFF_FFFF, 1'b1);
-             multi_writes = multi_writes + 1;
 -            apb_check(ADDR_CTRL, 32'h1);
 +            apb_check(ADDR_CTRL, ctrl_bits);
              apb_check(ADDR_DELTA, 32'hFF);
              apb_check(ADDR_MIN_AREA, 32'h7FF);
              apb_check(ADDR_MAX_AREA, 32'h7FF);
-@@ -684,7 +698,7 @@
+@@ -716,7 +730,7 @@
            hold = 1 << 30;
          end
        end
@@ -107,7 +106,7 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
        wait_apb_idle;
      end
    endtask
-@@ -772,16 +786,24 @@
+@@ -1418,16 +1432,24 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
  
@@ -134,7 +133,7 @@ Revision B testbench: CTRL bit 1 from step bit 144, VERSION 0x4D530002, read-bac
        step_count = step_count + 1;
      expect_count = 0;
      while (expect_count < MAX_EXPECT && !expect_mem[expect_count][67])
-@@ -798,8 +820,8 @@
+@@ -1444,8 +1466,8 @@
        $display("BENCH FAIL vectors");
        $finish;
      end

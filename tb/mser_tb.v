@@ -15,6 +15,11 @@ module mser_tb;
   localparam GOAL_TILE_CYCLES = 8192;
   localparam HOLD_UNIT_CYCLES = 1024;
   localparam STATUS_DELAY_NS = 600.0;
+  localparam CONFIG_SETTLE_NS = 500.0;
+  localparam RESET_WRITE_PCLK_CYCLES = 3;
+
+  // Eight descriptors of two beats each
+  localparam QUEUE_BEATS = 16;
 
   // Register map
   localparam [11:0] ADDR_CTRL = 12'h000;
@@ -132,9 +137,8 @@ module mser_tb;
   integer apb_job;
   integer apb_job_step;
   integer apb_job_value;
-  integer config_waits;
-  integer multi_writes;
   integer hold_until;
+  integer drain_beats;
   reg [31:0] ready_state;
   reg [31:0] gap_state;
   reg [31:0] event_state;
@@ -326,6 +330,7 @@ module mser_tb;
     desc_held = 1'b0;
     desc_tready = 1'b1;
     hold_until = 0;
+    drain_beats = -1;
   end
 
   always @(posedge clk) begin
@@ -395,6 +400,24 @@ module mser_tb;
       $finish;
     end
 
+    // Full queue after a hold
+    if (!rst_n) begin
+      drain_beats = -1;
+    end else if (drain_beats >= 0) begin
+      if (desc_tvalid && desc_tready) begin
+        drain_beats = drain_beats + 1;
+      end else begin
+        if (drain_beats < QUEUE_BEATS)
+          report($sformatf("%0d beats on consecutive cycles after desc_tready rose at cycle %0d, expected at least %0d",
+                           drain_beats, hold_until, QUEUE_BEATS));
+        else
+          $display("%0d beats on consecutive cycles after desc_tready rose at cycle %0d", drain_beats, hold_until);
+        drain_beats = -1;
+      end
+    end
+    if (rst_n && cycle == hold_until && stall_level == 0)
+      drain_beats = 0;
+
     ready_state = next_random(ready_state);
     if (rst_n && cycle < hold_until)
       desc_tready <= 1'b0;
@@ -409,7 +432,6 @@ module mser_tb;
   reg read_error;
   integer waits;
   integer register;
-  integer written;
   reg [4:0] write_mask;
 
   // Sample what the slave drove at each pclk edge
@@ -462,10 +484,9 @@ module mser_tb;
       apb_transfer(1'b1, address, data);
       if (read_error)
         report($sformatf("pslverr on a write to %h", address));
-      if (configuration)
-        config_waits = config_waits + waits;
-      else if (waits != 0 && apb_age > APB_RESET_WAIT_CYCLES)
-        report($sformatf("write to %h took %0d wait states", address, waits));
+      if (waits != 0 && apb_age > APB_RESET_WAIT_CYCLES)
+        report($sformatf("%0swrite to %h took %0d wait states", configuration ? "configuration " : "", address,
+                         waits));
     end
   endtask
 
@@ -511,31 +532,26 @@ module mser_tb;
     apb_pwdata = 32'd0;
     apb_job = JOB_NONE;
     apb_age = 0;
-    config_waits = 0;
-    multi_writes = 0;
     forever begin
       @(negedge pclk);
       if (apb_job != JOB_NONE && presetn) begin
         case (apb_job)
           JOB_CONFIG: begin
-            written = 0;
+            repeat (apb_job_value) @(negedge pclk);
             write_mask = step_write_mask(apb_job_step);
             for (register = 0; register < 5; register = register + 1)
-              if (write_mask[register]) begin
+              if (write_mask[register])
                 apb_write(12'h004 * register[11:0], register_value(apb_job_step, register), 1'b1);
-                written = written + 1;
-              end
-            if (written > 1)
-              multi_writes = multi_writes + 1;
           end
           JOB_CTRL: begin
             apb_write(ADDR_CTRL, apb_job_value, 1'b1);
           end
           JOB_DISABLE: begin
-            // the second write returns only once the core has taken the first
+            // The write completes before the change reaches the loader, up to
+            // 0.3 us later (Configuration crossing, in the clocking
+            // description), so we wait before a pixel beat is offered.
             apb_write(ADDR_CTRL, 32'd0, 1'b1);
-            apb_write(ADDR_CTRL, 32'd0, 1'b1);
-            multi_writes = multi_writes + 1;
+            #(CONFIG_SETTLE_NS);
           end
           JOB_STATUS: begin
             // a set bit is polled from the trailer on, so its delay is checked too
@@ -573,7 +589,6 @@ module mser_tb;
           JOB_RESERVED_BITS: begin
             for (register = 0; register < 5; register = register + 1)
               apb_write(12'h004 * register[11:0], 32'hFFFF_FFFF, 1'b1);
-            multi_writes = multi_writes + 1;
             apb_check(ADDR_CTRL, 32'h1);
             apb_check(ADDR_DELTA, 32'hFF);
             apb_check(ADDR_MIN_AREA, 32'h7FF);
@@ -731,14 +746,18 @@ module mser_tb;
   // Core reset, or both resets together; the tiles in flight are lost
   task reset_core(input integer index, input both);
     integer length;
+    reg writes;
     begin
       wait_apb_idle;
-      length = step_length(index);
-      if (length < MIN_CORE_RESET_CYCLES || length == SHORT_PULSE)
-        length = MIN_CORE_RESET_CYCLES;
       next = index + 1;
       while (next < step_count && !step_segment_start(next))
         next = next + 1;
+      writes = next < step_count && step_write_in_reset(next) && !both;
+
+      // A reset with writes in it is long, so its length counts in units of 16 cycles
+      length = writes ? 16 * step_length(index) : step_length(index);
+      if (length < MIN_CORE_RESET_CYCLES || length == SHORT_PULSE)
+        length = MIN_CORE_RESET_CYCLES;
       event_state = next_random(event_state);
       #((event_state % 1000) * period_ns / 1000.0);
       rst_n = 1'b0;
@@ -746,8 +765,9 @@ module mser_tb;
         presetn = 1'b0;
       pix_tvalid = 1'b0;
       skip_requests = skip_requests + 1;
-      if (next < step_count && step_write_in_reset(next) && !both) begin
-        post_job(JOB_CONFIG, next, 0);
+      // writes a few pclk cycles into the reset
+      if (writes) begin
+        post_job(JOB_CONFIG, next, RESET_WRITE_PCLK_CYCLES);
         write_posted = 1'b1;
       end
       fork
@@ -1551,9 +1571,6 @@ module mser_tb;
     wait_apb_idle;
     if (expect_index != expect_count)
       report($sformatf("%0d of %0d expected beats arrived", expect_index, expect_count));
-    if (multi_writes > 0 && config_waits == 0)
-      report("back-to-back configuration writes never saw pready held low");
-    $display("configuration writes waited %0d pclk cycles in all", config_waits);
 
     if (test_name == "workload") begin
       total = trailer_cycle[step_count - 1] - trailer_cycle[1];

@@ -29,6 +29,9 @@ SHORT_PULSE = 255
 # Configuration write modes
 NO_WRITE, WRITE_BEFORE, WRITE_DURING_LOAD, WRITE_DURING_PREVIOUS = range(4)
 
+# Descriptors that the queue holds
+QUEUE_DESCRIPTORS = 8
+
 
 class Step:
     """One tile of a run, with its configuration and what the bench does around it."""
@@ -37,6 +40,7 @@ class Step:
         self.pixels = pixels
         self.name = name
         self.config = None
+        self.previous = None
         self.serial = options.pop("serial", False)
         self.write = NO_WRITE
         self.write_mask = 0
@@ -75,6 +79,7 @@ class Run:
 
     def tile(self, pixels, name, writes=None, write=WRITE_BEFORE, **options):
         step = Step(pixels, name, options)
+        step.previous = list(self.registers)
         if self.steps and (self.steps[-1].status is not None or self.steps[-1].counts):
             step.serial = True
         if self.steps and self.steps[-1].event == ENABLE_HOLD:
@@ -200,6 +205,21 @@ def dot_grid(size, pitch, count, gray=50, background=200, origin=1):
     for row in range(count):
         for column in range(count):
             paint(pixels, origin + pitch * column, origin + pitch * row, size, size, gray)
+    return pixels
+
+
+def threshold_features():
+    # Four dark features on 200, each reported or not according to one or two
+    # configuration fields: 20 pixels at 40, 30 at 80 inside 56 at 86, 40 at
+    # 100 growing to 48 at 107 and 56 at 109, and 288 at 60
+    pixels = flat(200)
+    paint(pixels, 1, 1, 5, 4, 40)
+    paint(pixels, 7, 0, 8, 7, 86)
+    paint(pixels, 8, 1, 6, 5, 80)
+    paint(pixels, 17, 1, 8, 5, 100)
+    paint(pixels, 17, 6, 8, 1, 107)
+    paint(pixels, 17, 7, 8, 1, 109)
+    paint(pixels, 2, 10, 16, 18, 60)
     return pixels
 
 
@@ -716,6 +736,34 @@ def review_checks(run, beats_of):
             check(trailer >> 31 & 1 == 1, "%s sets the overflow bit" % step.name)
 
 
+def reset_write_checks(run, beats_of):
+    # Each register written in the reset shows in the tile after it
+    for index, step in enumerate(run.steps):
+        if not step.write_in_reset or step.write_mask != 0x1F:
+            continue
+        written = [getattr(step.config, register) for register in REGISTERS]
+        for position, register in enumerate(REGISTERS):
+            check(written[position] != step.previous[position],
+                  "step %d writes %s %d over %d" % (index, register, written[position], step.previous[position]))
+            if position == 0:
+                continue
+            check(written[position] != DEFAULTS[position],
+                  "step %d writes %s %d, not its default" % (index, register, written[position]))
+            for name, values in (("previous", step.previous), ("default", DEFAULTS)):
+                other = dict(vars(step.config))
+                other[register] = values[position]
+                result = mser_model.run_tiles([step.pixels], [mser_model.Config(**other)])
+                check(result.beats != beats_of[index],
+                      "step %d changes with the %s %s" % (index, name, register))
+
+
+def hold_checks(run):
+    for index, step in enumerate(run.steps):
+        if step.hold:
+            check(step.regions > QUEUE_DESCRIPTORS,
+                  "step %d fills the queue and the fitter under its hold with %d regions" % (index, step.regions))
+
+
 # Checks of the tie cases of revision B
 
 class TieTile(mser_model.Tile):
@@ -864,6 +912,10 @@ def burst(rng):
     run.tile(text(rng, ["ISLE", "POET", "DUCT"]), "text", counts=True)
     run.tile(dot_grid(2, 3, 10), "dots100", hold=8)
     run.tile(five_levels(), "five_levels", counts=True)
+
+    # A long hold over a tile with hundreds of regions
+    run.tile(natural(rng), "natural", writes={"delta": 2, "min_area": 1, "max_variation": 255}, hold=24)
+    run.tile(text(rng, ["HUSH", "FLOP"], noise=2), "text", counts=True)
     return run
 
 
@@ -905,6 +957,14 @@ def reset_core(rng):
     run.tile(natural(rng), "natural")
     run.tile(text(rng, ["FISH", "TOP"]), "text")
     run.tile(natural(rng), "natural", counts=True)
+
+    # Every configuration register written in a core reset of about 5 us,
+    # which the first tile after the release must use. CTRL.enable is 0
+    # before the reset, so its write is a change too.
+    run.tile(natural(rng), "natural", writes={"enable": 0}, event=CORE_RESET, event_beat=0, length=25)
+    run.tile(threshold_features(), "features", write_in_reset=True,
+             writes={"enable": 1, "delta": 7, "min_area": 21, "max_area": 200, "max_variation": 30})
+    run.tile(threshold_features(), "features", counts=True)
     return run
 
 
@@ -1015,6 +1075,8 @@ def main():
             sustained = -(-sum(chain[1:]) // len(chain[1:]))
             print("  model trailer interval from tile 2: mean %d, largest %d" % (sustained, max(chain[1:])))
         review_checks(run, beats_of)
+        reset_write_checks(run, beats_of)
+        hold_checks(run)
         tie_checks(run)
     if FAILED_CHECKS:
         print("%d model checks failed" % len(FAILED_CHECKS))
