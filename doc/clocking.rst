@@ -21,14 +21,26 @@ clock      timed at           registers
 ``pclk``   25 MHz (40 ns)     APB side of mser_regs
 =========  =================  =============================================
 
-The timing is closed at these frequencies, and either clock may run at any
-lower one. The two clocks may have any ratio, because every crossing is a
-toggle handshake through two-flop synchronizers in which each side waits
-for the other's answer, however long it takes. Only the time bounds change
-with the clocks, so this page gives them in cycles of each clock, with the
-time at 78 MHz and 25 MHz in parentheses. The one rule that involves both
-clocks is the minimum length of a core reset, which is set in ``pclk``
-periods (see Minimum reset lengths).
+The timing is closed at these frequencies, and either clock may run slower
+within two limits:
+
+- ``clk`` must run at least 1.5 times as fast as ``pclk``. After an APB
+  reset, the core answers the request that the reset turned back at most
+  three ``clk`` periods after ``presetn`` falls, and the APB side takes its
+  first acknowledge sample at least two ``pclk`` periods after it. With a
+  slower ``clk`` the APB side can send the defaults before the core has
+  answered, the core sees the new request for one sample only and never
+  copies it, and the staged configuration keeps the old values.
+- ``pclk`` must run at 1 MHz or faster. Values written during a core reset
+  then reach the core before the histogram clear after the release ends
+  (3.3 us at 78 MHz), so the first tile uses them.
+
+Every crossing is a toggle handshake through two-flop synchronizers in
+which each side waits for the other's answer, so within these limits only
+the time bounds change with the clocks. This page gives them in cycles of
+each clock, with the time at 78 MHz and 25 MHz in parentheses. The minimum
+length of a core reset is set in ``pclk`` periods (see Minimum reset
+lengths).
 
 In scan shift every clock runs at 20 MHz, and scan chain 7 holds the
 ``pclk`` registers.
@@ -249,8 +261,11 @@ configuration write completes while the core is in reset. The held word
 keeps the change that was sent last, and the registers keep every later
 write with ``config_dirty`` set. After the release the core copies the held
 word if its request is pending, fetches the registers, and has the values
-written last staged within about 0.3 us, long before the histogram clear
-lets the loader take its first tile.
+written last staged within about 0.3 us. When no request is pending at the
+release, which happens when a write completes in the last ``pclk`` cycle
+before the reset, they come with the fetch, within about 0.5 us. Either way
+this is long before the histogram clear lets the loader take its first
+tile, and ``cfg_valid`` stays low until the first copy.
 
 Events that the core detected but had not yet sent are lost with the reset.
 
@@ -333,8 +348,8 @@ cleared acknowledge within three ``pclk`` periods (120 ns) and the core
 copies no earlier than five ``clk`` cycles (64 ns) after the release.
 
 We require ``rst_n`` to be asserted for at least six ``pclk`` periods, with
-``pclk`` running (240 ns at 25 MHz). That covers both sides at any ratio of
-the clocks.
+``pclk`` running (240 ns at 25 MHz). That covers both sides at every ratio
+of the clocks that Clocks allows.
 
 An APB reset needs no minimum length from the crossings. After it the APB
 side waits until its acknowledge synchronizer is valid before it sends, the

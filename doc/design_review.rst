@@ -229,7 +229,9 @@ registers at 0 give the base's behaviour. The logic is the same.
      - minor
      - Superseded: a configuration write no longer waits for the core, so
        every write completes during a core reset.
-     - The testbench's writes during a held core reset (see Testbench).
+     - Bench run ``reset_core``: five configuration writes during a
+       5.13 us core reset, each with no wait state (fails on the RTL of
+       release 1.1).
    * - T4
      - The repeated word carries the old fetch flag, so ``cfg_valid``
        returns about 0.5 us after a core reset where the text said 0.3 us.
@@ -252,3 +254,53 @@ registers at 0 give the base's behaviour. The logic is the same.
      - minor
      - Sentence and table updated.
      - signoff's crossings check on both revisions.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 lets a configuration write complete while a change is still on
+its way to the core, so that software can configure the block while the
+core is held in reset, and doubles the descriptor queue to 8 descriptors
+(16 beats). The change was reviewed from the requirements, the
+specification, the clocking description and the interface, with the RTL
+of ``mser_regs`` and the queue to check the text against. The review
+simulated ``mser_regs`` with its reset synchronizers in Icarus (random
+writes and resets of both kinds at 78 and 25 MHz, other clock ratios,
+reset sweeps, and a late first synchronizer sample), and the queue alone
+under random traffic. It found no write lost, no tile with a mixed
+configuration and no serious fault, and confirmed the queue at 16 beats.
+Its two minor findings were in the text:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - With ``clk`` at 8.33 MHz and ``pclk`` at 25 MHz, a ``presetn`` pulse
+       just after the APB side sends a change lets it send the defaults
+       before the core has answered. The core sees the turned-back request
+       in one sample only and never copies the defaults, so the staged
+       configuration keeps the old values. The text allowed any ratio of
+       the clocks. The send logic is that of release 1.0.
+     - minor
+     - The clocking description requires ``clk`` at least 1.5 times as
+       fast as ``pclk``, and ``pclk`` at 1 MHz or faster, so that values
+       written during a core reset reach the core before the histogram
+       clear ends.
+     - Not tested by a run of the project. The required clocks are 3.1
+       times apart.
+   * - U2
+     - A write that completes in the last ``pclk`` cycle before a core
+       reset is sent against the acknowledge that the reset has just
+       cleared, so no request is pending at the release. Its value comes
+       with the fetch, about 0.5 us after the release, where the text said
+       0.3 us.
+     - minor
+     - The text gives both cases. ``cfg_valid`` stays low until the first
+       copy, so no tile uses the old values.
+     - Not tested by a run of the project.

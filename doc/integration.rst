@@ -132,9 +132,9 @@ Clocks and resets
 
 ``clk`` (core, SRAM wrappers, core side of ``mser_regs``) is timed at
 78 MHz and ``pclk`` (APB side of ``mser_regs``, scan chain 7) at 25 MHz.
-Either may run slower, and the two may have any ratio and no phase
-relation, since every crossing between them is inside ``mser_regs`` behind
-its synchronizers (clocking description, Clocks). In scan shift both run
+Either may run slower, with no phase relation, as long as ``clk`` runs at
+least 1.5 times as fast as ``pclk`` and ``pclk`` at 1 MHz or faster
+(clocking description, Clocks). In scan shift both run
 at 20 MHz (50 ns) from separate tester channels.
 
 Each clock pin drives one buffer just inside the core, which roots the
