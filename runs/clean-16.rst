@@ -44,12 +44,11 @@ had an otherwise idle machine (``runs/release-16.rst``). When the last
 commit of this session was made, the run was in the base's detailed
 route. A stop of the session ends it there.
 
-Not reached in this session: the base's detailed route and finishing, its ECO and trim
+Not reached: the base's detailed route and finishing, its ECO and trim
 stages, revision B's ECO and trim stages, both ECO 1 stages, the four
 whole signoff runs with the record check against ``runs/signoff.csv``,
-and the own checks of every level. The run resumes with the same
-command in the same clone (``/var/cache/mser-build/clean16/mser``, commit
-c9178dc), and make's digests keep every stage above. The record of the
-resumed part will say where it resumed, the wall time of each remaining
-stage, and every level's verdict and own checks. The commits after
-c9178dc change no input of ``make signoff``.
+and the own checks of every level. The stop of the session ended the run,
+and the machine's cache folder, clone and build folder included, was gone
+when the next session began, so clean-16 could not resume. Release 1.2
+changed the RTL, and its layout run full-17 (``runs/full-17.rst``) started
+from an empty build folder in a clean clone.

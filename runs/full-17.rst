@@ -1,0 +1,59 @@
+full-17: the RTL of release 1.2 laid out anew
+==============================================
+
+Release 1.2 changes the RTL in three ways: the status word's hold through a
+core reset (formerly ECO 1) is part of the sources, a configuration write no
+longer waits for the core, and the descriptor queue holds 8 descriptors (16
+beats) instead of 8 beats. The queue adds 520 flops and 8 slot clock gates,
+more than an ECO on the routed base could take, so the base was laid out
+again from synthesis with the flow of release 1.1. Each try ran ``make`` in a
+clean clone with an empty build folder in the machine's cache, at the
+Makefile's 12 threads.
+
+Synthesis gave 57,820 cells, against 56,563 for release 1.1's sources.
+
+full-17a: the flow as it was
+----------------------------
+
+Commit c0d9f4a, ``make final``, pinned to cores 0 to 11. Stage times:
+
+=================  ==========
+stage              wall time
+=================  ==========
+synthesis          1 min 37 s
+floorplan          34 s
+global placement   18 min 38 s
+detailed place     3 min 50 s
+clock tree         5 min 56 s
+global route       30 min 38 s
+=================  ==========
+
+Global placement ended at ``Iter: 1538, overflow: 0.194, HPWL:
+2963523031``, 6 % above release 1.0's build. The tree's repair reached its
+0.50 ns margin. Global route needed 14 extra iterations to clear its
+overflow, and its repair then stopped short::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    final | ... | -1.153 | ... | u_rec3.u_sram/web0
+
+Release 1.0's build read -0.10 ns at the same point (run full-8). Every one
+of the 20 worst endpoints was a record macro's port-0 pin (``web0``,
+``csb0``, ``addr0``), at +0.26 ns on placement estimates and -1.27 ns on
+the global route, so the wires to the record cluster had grown by about
+1.5 ns.
+
+The congestion reports of the extra iterations put the overflow in the
+tiles over ``u_rec0`` and ``u_rec1`` (x 2,000 to 2,400 um, y 1,200 to
+1,600 um), on nets of ``u_ellipse`` and stability among others. A map of
+the placed cells showed why. The pin placer had put ``desc_*`` on the east
+edge at y 914 to 1,041 um, below the east column's record macros
+(``u_rec1`` spans y 1,073 to 1,470 um), and the queue, now 1,072 flops,
+followed the pins there. The ellipse fitter stayed in the merge channel
+beside stability, whose snapshots it reads. The 64-bit beat bus between
+the two then crossed the record macros, where only met4 and met5 are free,
+and pushed the record macros' own nets round.
+
+The fix keeps the descriptor pins in the merge channel between ``u_rec1``
+and ``u_rec3`` (commit 1edc2a2, ``flow/io_pins.tcl`` finds the channel by
+query), so that the queue sits at the channel's east end with the fitter.
+Full-17a went on into detailed route while the fix was tried as full-17b.
