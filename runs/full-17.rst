@@ -53,7 +53,45 @@ beside stability, whose snapshots it reads. The 64-bit beat bus between
 the two then crossed the record macros, where only met4 and met5 are free,
 and pushed the record macros' own nets round.
 
-The fix keeps the descriptor pins in the merge channel between ``u_rec1``
-and ``u_rec3`` (commit 1edc2a2, ``flow/io_pins.tcl`` finds the channel by
-query), so that the queue sits at the channel's east end with the fitter.
-Full-17a went on into detailed route while the fix was tried as full-17b.
+The first idea was that the pins had drawn the queue below the column.
+Run full-17b (commit 1edc2a2) held ``desc_*`` to the merge channel
+between ``u_rec1`` and ``u_rec3`` (``East pins between 1480.5 and 1663.3
+um``) and placed again, on cores 12 to 14 beside full-17a's detailed
+route. Its placement was shorter (``Iter: 1045, overflow: 0.194, HPWL:
+2846106834``), but global route was worse over the same macros and did
+not finish:
+
+=====================================  ==========  ==========
+overflowing spots in the reports       full-17a    full-17b
+=====================================  ==========  ==========
+after 5 extra iterations               71          1,466
+after 10 extra iterations              10          435
+left after 30                          0           13
+=====================================  ==========  ==========
+
+The last 13 overflows lay beside the image macros in the south-west
+(``GRT-0116``), and the flow stopped there. With the queue in the channel
+the crossing over the record macros grew, so the pins were not its cause,
+and the change was taken back (commit 1340c21). Full-17a's database
+stands.
+
+full-17a routed
+---------------
+
+The detailed route of full-17a reached no violation in 54 min, with its
+antenna passes. The final report, with signoff's extraction rules at ss,
+reads::
+
+    tns max -26.61
+    wns max -1.41
+
+=====================  ==============  ==============
+figure                 full-8 (1.0)    full-17a (1.2)
+=====================  ==============  ==============
+setup after route      -0.80 ns        -1.41 ns
+TNS                    -16.6 ns        -26.6 ns
+=====================  ==============  ==============
+
+The worst path is the same family as at global route: from flood's
+allocation flops through about 35 gates to ``u_rec1.u_sram/web0``, with
+0.9 ns of buffered wire from x 1,666 um to the record column.
