@@ -93,5 +93,5 @@ TNS                    -16.6 ns        -26.6 ns
 =====================  ==============  ==============
 
 The worst path is the same family as at global route: from flood's
-allocation flops through about 35 gates to ``u_rec1.u_sram/web0``, with
+``start_late_rec[0]`` through about 35 gates to ``u_rec1.u_sram/web0``, with
 0.9 ns of buffered wire from x 1,666 um to the record column.
