@@ -214,6 +214,42 @@ proc delay_parent_clock {} {
   }
 }
 
+# Record RAM clock offset
+# Port 0 of the record RAMs only writes (flood reads records on port 1), and
+# the writes from flood's merge and allocation logic into web0, csb0 and
+# addr0 were the worst paths of run full-17a, 1.0 to 1.4 ns short at ss once
+# routed. A later clk0 gives them that time and costs only hold margin on
+# the same pins, 0.21 to 0.49 ns at ff there, which hold repair restores.
+# Where the RAM's clock buffer also clocks flops, the pin first gets a
+# buffer of its own, so that only the RAM moves.
+proc delay_record_clocks {} {
+  global block trim_log
+  foreach name {u_rec0 u_rec1 u_rec2 u_rec3} {
+    set ram [$block findInst $name.u_sram]
+    set pin [$ram findITerm clk0]
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    if { ![regexp {^(sram|record)_clock_buffer_} [$buffer getName]] } {
+      utl::error FLW 3810 "$name.u_sram/clk0 is driven by [$buffer getName], not by an SRAM clock buffer."
+    }
+    lassign [$buffer getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if { [llength [[$pin getNet] getITerms]] > 2 } {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list [$pin getName /]] -location $location \
+        -buffer_name record_clock_buffer_$name -net_name record_clock_buffer_net_$name
+      [$pin getNet] setSigType CLOCK
+      set buffer [[[$pin getNet] getFirstOutput] getInst]
+    }
+    set input [$buffer findITerm A]
+    if { [string match record_clock_delay_* [[[[$input getNet] getFirstOutput] getInst] getName]] } {
+      continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 -load_pins [list [$input getName /]] -location $location \
+      -buffer_name record_clock_delay_$name -net_name record_clock_delay_net_$name
+    [$input getNet] setSigType CLOCK
+    lappend trim_log "$name.u_sram/clk0: record_clock_delay_$name ahead of [$buffer getName]"
+  }
+}
+
 # Late port registers
 # signoff holds every register on a port path within 0.5 ns of the mean
 # clock arrival at ss. On full-8's ECO'd database the 64 descriptor output
@@ -426,6 +462,7 @@ proc trim_round { round misses } {
   global_route -start_incremental
   if { $round == 1 } {
     delay_parent_clock
+    delay_record_clocks
   }
   raise_port_clocks
   mend_slew $misses
