@@ -44,6 +44,8 @@ revb-14b    c1ab5bd  GDS, signoff   -0.325  -4.50   +0.10  n/a       0      on t
 revb-15     0dbff3f  GDS, signoff   +0.065  0       +0.10  n/a       0      on revb-14b, trim stage
 eco1-16     da39300  GDS, signoff   +0.153  0       +0.10  n/a       0      ECO 1 on trim-13d, 15 cells
 eco1-16rb   da39300  GDS, signoff   +0.065  0       +0.10  n/a       0      ECO 1 on revb-15, 15 cells
+full-17a    c0d9f4a  routed, GDS    -1.41   -26.6   +0.11  0         0      48 %, release 1.2 RTL
+full-17b    1edc2a2  global route   n/a     n/a     n/a    13        n/a    48 %, pins in the channel
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -109,7 +111,11 @@ Their whole runs (content of commit da39300) end in SIGNOFF PASS
 mser_eco1 and in SIGNOFF OPEN mser_revb_eco1, open only on the mutant
 check's tool row. ``release-16.rst`` gives their release runs, and
 ``clean-16.rst`` the run of ``make -j2 -k signoff`` from an empty build
-folder on commit c9178dc.
+folder on commit c9178dc, which did not finish.
+Rows full-17a and full-17b (``full-17.rst``) lay out the RTL of release
+1.2 from clean clones: full-17a with the flow as it was, full-17b with the
+descriptor pins held to the merge channel, which overflowed at global
+route and was dropped.
 ``signoff.csv`` holds the figures of the whole signoff runs of trim-13d
 (base), revb-15 (revision B) and eco1-16 (both ECO 1 levels), their
 ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
