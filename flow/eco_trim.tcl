@@ -534,8 +534,11 @@ trim_round 1 $misses
 set misses [read_extraction 1]
 # A second round when the first leaves misses on its new wires. The fast
 # corner then times on the maximum extraction, which only adds margin to
-# hold repair.
-if { [sta::worst_slack_cmd max] < 0 || [llength $misses] > 0 || [llength [late_port_clock_pins]] > 0 } {
+# hold repair. Hold counts too: the record RAMs' delayed clk0 came out
+# later once routed than its estimate, and run full-17a's first round left
+# -0.22 ns of hold on u_rec3's data pins.
+if { [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [llength $misses] > 0
+     || [llength [late_port_clock_pins]] > 0 } {
   trim_round 2 $misses
   read_extraction 2
 }
