@@ -95,3 +95,46 @@ TNS                    -16.6 ns        -26.6 ns
 The worst path is the same family as at global route: from flood's
 ``start_late_rec[0]`` through about 35 gates to ``u_rec1.u_sram/web0``, with
 0.9 ns of buffered wire from x 1,666 um to the record column.
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``, unchanged) repaired on signoff's
+extraction of the routed database and needed both of its rounds::
+
+    [INFO FLW-3602] repaired_1    worst slack max -0.277   tns max -3.473
+    [INFO FLW-3603] round 1: 1382 cells added, resized or moved, 2832 nets to route again.
+    [INFO FLW-3602] routed_1      worst slack max -0.604   tns max -8.709
+    [INFO FLW-3602] repaired_2    worst slack max  0.020
+    [INFO FLW-3603] round 2: 869 cells added, resized or moved, 1926 nets to route again.
+    [INFO FLW-3602] routed_2      worst slack max -0.358   tns max -1.741
+
+Sizing alone could not take the write paths into the record RAMs further.
+Port 0 of those RAMs only writes, since flood reads records on port 1
+(``rec0_rdata`` has no load), so their clk0 can come later at no cost on
+the read side. On the routed database of full-17a the write pins had 0.21
+to 0.49 ns of hold at ff. The trim stage now puts a delay cell ahead of
+each record RAM's clk0, and a clock buffer of its own first where the
+RAM's clock buffer also clocks flops (``u_rec2`` and ``u_rec3``), as it
+already did for the parent RAM (commit bce783c). The skew check holds the
+four pins to a window of 0.4 to 1.6 ns after the mean. On the routed
+database the delay moved clk0 0.87 to 1.29 ns later at ss, and the write
+paths went from -1.41 to +1.09 ns on placement estimates.
+
+Trim stage
+----------
+
+The first trim run (commit 8cd5782) reached its setup target but left a
+hold miss, because its second round ran only for setup, slew and port
+clocks::
+
+    [INFO FLW-3804] repaired_1    worst slack max 0.202   worst slack min  0.050
+    [INFO FLW-3807] round 1: 130 cells added, resized or moved, 270 nets to route again.
+    [INFO FLW-3804] routed_1      worst slack max 0.204   worst slack min -0.222
+
+The misses were all on ``din0`` of ``u_rec3`` and ``u_rec2`` (-0.15 ns at
+ff on the trim's own extraction). The 40 hold buffers of round 1 were
+sized on estimates, and the routed delay cells and buffers clocked the two
+RAMs later at ff than the estimate. The stage now runs its second round
+when hold fails too (commit 357db2b), and the build went on from the trim
+stage.
