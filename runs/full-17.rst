@@ -118,8 +118,9 @@ each record RAM's clk0, and a clock buffer of its own first where the
 RAM's clock buffer also clocks flops (``u_rec2`` and ``u_rec3``), as it
 already did for the parent RAM (commit bce783c). The skew check holds the
 four pins to a window of 0.4 to 1.6 ns after the mean. On the routed
-database the delay moved clk0 0.87 to 1.29 ns later at ss, and the write
-paths went from -1.41 to +1.09 ns on placement estimates.
+database the delay moved clk0 0.87 to 1.29 ns later at ss, and the worst
+write path went from +0.29 to +1.09 ns on placement estimates (-1.41 ns
+on signoff's extraction before the delay).
 
 Trim stage
 ----------

@@ -303,22 +303,21 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, signoff's function checks (lock, design, bench, coverage, mutants), signoff's lock, design and bench checks of both ECO 1 levels (`make function-eco1`), the mutant twins, the four-state simulation, the flow through global placement with its constraint and floorplan checks, and signoff's early checks on the placed database |
-| `make mutant-twins` | mutants 1 and 30 of the mutant check, and a control, each simulated beside the real `mser` through the bench's runs (about 2 min) |
+| `bash .ci/run` | the test command: model tests, signoff's function checks (lock, design, bench, coverage, mutants), the mutant twins, the four-state simulation, the flow through global placement with its constraint and floorplan checks, and signoff's early checks on the placed database |
+| `make mutant-twins` | mutants 1 and 30 of the mutant check, and a control, each simulated beside the real `mser` through the bench's runs (about 3 min) |
 | `make cycles` | the model's flood cycle counts on the standard tiles |
 | `make final` | the flow to GDS, the ECO stage on the routed database (`make eco`) and the trim stage on the ECO's database (`make trim`: slew rules, the parent RAM's clock offset, the port registers' clocks, sizing); every stage reruns when the content of its inputs changes |
 | `make revb-synth` | revision B's sources (the base with the `eco/` patches, in `build/revb`) and their synthesis |
 | `make revb` | revision B's patch, its layout ECO on the base's final database (`make revb-eco`, to `build/mser/revb_eco.odb`) and its trim stage on signoff's extraction of that, to `build/mser/revb.gds` |
 | `make signoff-revb` | a whole signoff run of revision B and its own checks |
-| `make eco1`, `make revb-eco1` | ECO 1's patched sources, synthesis, patch and layout ECO on the base's and revision B's final databases, to `build/mser/eco1.gds` and `revb_eco1.gds` |
-| `make signoff-eco1`, `make signoff-revb-eco1` | a whole signoff run of each ECO 1 level and its own checks, which add `make reset-sweep-cover` |
 | `make reset-sweep-cover` | the reset sweep in Icarus with a monitor inside the design, which needs a reset of each kind in each cycle of both transfers (about 8 min) |
-| `make views-check`, `make views-check-revb`, `make views-check-eco1`, `make views-check-revb-eco1` | each level's hand-off LEF and Liberty against the port table and budgets |
+| `make views-check`, `make views-check-revb` | each level's hand-off LEF and Liberty against the port table and budgets |
 | `make unit-cells` | cells and flops of each unit from a hierarchical synthesis |
-| `make views` | the hand-off views of all four levels: GDS, abstract LEF, Liberty at ss and ff, netlist, signoff's SPEF per corner and the SDC per mode |
-| `make -j2 -k signoff` | the flow to GDS, then a whole signoff run and the project's own checks of each level (`make signoff-base`, `signoff-revb`, `signoff-eco1` and `signoff-revb-eco1`; own checks: floorplan, four-state, status events across a core reset, clock skew, scan shift, and on the ECO 1 levels the reset sweep's cover); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views of both levels: GDS, abstract LEF, Liberty at ss and ff, netlist, signoff's SPEF per corner and the SDC per mode |
+| `make -j2 -k signoff` | the flow to GDS, then a whole signoff run and the project's own checks of each level (`make signoff-base` and `signoff-revb`; own checks: floorplan, four-state, status events across a core reset, clock skew, scan shift and the reset sweep's cover); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-`build/` is the build folder. It may be a link to a cache folder.
+`build/` is the build folder. It may be a link to a cache folder. The flow
+runs at 12 threads (`FLOW_THREADS` in the Makefile).
 
 ## Where things are
 
@@ -327,9 +326,9 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), clocks and resets (`clocking.rst`), integration notes (`integration.rst`), review table (`design_review.rst`) |
 | `model/` | the Python reference model, its tests and the synthetic tiles |
 | `rtl/` | the Verilog of `mser`, one module per file |
-| `tb/` | the top-level testbench, the four-state, status-reset and scan-shift benches, and behavioural models of the SRAM macros |
+| `tb/` | the top-level testbench, the four-state, status-reset, reset-sweep cover and scan-shift benches, and behavioural models of the SRAM macros |
 | `tests/` | the case generator and the generated cases |
-| `eco/` | revision B and ECO 1 as patches to the frozen RTL, documents and bench (`eco/README.rst`) |
+| `eco/` | revision B as patches to the base's RTL, documents and bench, and the ECO 1 patches of release 1.1 (`eco/README.rst`) |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/`, `scripts/` | ORFS configuration and hooks, and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
