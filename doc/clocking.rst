@@ -69,6 +69,15 @@ Among the eight leaves nearest to the pin, it takes the one whose flops are
 clocked closest to the mean arrival of the clock, so each macro is clocked
 like its neighbouring flops. The plan allows 300 ps of skew at the slow
 corner over every flip-flop and SRAM clock pin of one clock.
+
+Six SRAM clock pins are clocked late on purpose, each through a delay cell
+that the trim stage adds: both ports of the parent RAM and port 0 of the
+four record RAMs. The paths into their address, select and write pins are
+the longest of the design. The parent RAM's read data has time to spare,
+and port 0 of the record RAMs only writes, so the later clock costs nothing
+on the read side. ``flow/clock_offsets.txt`` lists the six pins with the
+window after the clock's mean arrival that the skew check holds them to,
+and the skew leaves them out.
 ``scripts/clock_skew.tcl`` measures it, with insertion delay, one corner per
 run (``make clock-skew``). Clock gates are reported on their own and are not
 counted in the skew.
