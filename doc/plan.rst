@@ -548,8 +548,10 @@ frozen RTL into 56,335 cells, and run full-3 placed 69,004 cells besides
 taps and macros. The planned size is therefore about 56,000 synthesized and
 69,000 placed cells. The design is neither padded nor cut to meet the old
 figure. The figures of this section were measured on the RTL of release
-1.0, whose descriptor queue held 8 beats (four descriptors). The queue now
-holds 16 beats, and the layout run of the current RTL gives the new counts.
+1.0, whose descriptor queue held 8 beats (four descriptors). With the
+queue at 16 beats, the flow synthesizes the current RTL into 57,810 cells,
+and run full-17 placed 70,598 cells by signoff's count, at 48.7 %
+utilization of the same core.
 
 ``scripts/unit_cells.sh`` counts the units one by one. It synthesizes the RTL
 with the flow's settings (ABC area script, no adder map, SRAM macros as black

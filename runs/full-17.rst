@@ -138,4 +138,88 @@ ff on the trim's own extraction). The 40 hold buffers of round 1 were
 sized on estimates, and the routed delay cells and buffers clocked the two
 RAMs later at ff than the estimate. The stage now runs its second round
 when hold fails too (commit 357db2b), and the build went on from the trim
-stage.
+stage with ``make -j2 -k signoff SIGNOFF_FLAGS=--record``::
+
+    [INFO FLW-3804] repaired_2    worst slack max 0.137   worst slack min 0.052
+    [INFO FLW-3807] round 2: 90 cells added, resized or moved, 157 nets to route again.
+    [INFO FLW-3804] routed_2      worst slack max 0.168   worst slack min 0.044
+
+So the clone's stages up to the ECO stage ran at commit c0d9f4a, and the
+trim stage, the signoff runs and the own checks at 357db2b. The commits in
+between change no input of those earlier stages (make's digests kept
+them).
+
+Signoff of the base
+-------------------
+
+The whole run (``signoff run signoff/mser.toml -j 3 --record``, about 50 min)
+ended::
+
+    SIGNOFF FAIL mser (not signed off): 28 passed; failed: electrical;
+        not applicable: frozen, rebuilt, levels, faults, record
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst
+        u_parent.u_sram/dout0[22] 30.19 fF (at most 27.56)
+
+Everything else passed: setup +0.168 ns at ss and hold +0.033 ns at ff in
+both modes, clock slew 117.6 ps at tt, port skew 0.193 ns, DRC, LVS,
+antennas, IR drop (0.05 %), equivalence, gate simulation (24 runs), the
+bench (16 items), coverage (lines 99.9 %, branches 99.1 %) and mutants
+(26 of 30, survivors 1, 4, 7 and 29; 20 of 20 in control logic). The run
+counted 70,598 placed cells (57,810 synthesized) at 48.7 % utilization.
+
+The one miss is the macro's own output limit on one parent RAM data pin.
+Its only load, a ``buf_4``, sits 87 um from the pin along the macro's
+edge, with an antenna diode on the net. The trim stage mends slew misses
+by rule but has no rule for the capacitance of a macro output. Because
+signoff's locked pending list has no row for it, the miss stands as a
+failure of this run. A buffer at the pin, as a rule of the trim stage, is
+the next change, and it has not been run.
+
+The own checks on the final database:
+
+=====================  ====================================================
+check                  result
+=====================  ====================================================
+floorplan-final        pass, 48.7 %, 7,237 scan flops on 8 chains
+four-state             pass
+status-reset           pass, 6 of 6
+clock-skew             fail at ss: 870 ps (u_sort1 clk1 at 3.226 ns to
+                       u_rec1 clk1 at 4.097 ns), and u_rec3's clk0 1.801 ns
+                       after the mean against its window of 0.4 to 1.6 ns;
+                       pass at ff (321 ps, reported only)
+scan-shift             pass, 1,032 bits shifted through each chain
+reset-sweep-cover      pass, 116 resets, every needed transfer cycle hit
+=====================  ====================================================
+
+The skew is better than release 1.0's 1,354 ps but still over the plan's
+300 ps. The window of the record pins came from placement estimates before
+the route, and u_rec3's pin, behind its own buffer and the delay cell,
+came 0.2 ns later than it allows. Both are in the row ``clock_skew`` of
+``signoff/pending``.
+
+Revision B
+----------
+
+Revision B's patch (``eco_patch.py``) came to 54 cells (50 gates, 4
+registers) and 3 moved loads. Before the ECO the merge loop had 2.208 ns
+of setup slack at ss from ``survivor_area``, more than the 1.0 ns that the
+plan reserves. The ECO stage (``flow/functional_eco.tcl``, as in release
+1.0) did not close::
+
+    [INFO FLW-3702] routed: merge loop from survivor_birth, slack at ss -0.282 ns
+    [INFO FLW-3728] Before round 2: worst setup slack -3.024 ns, 87 new cells, 0 base cells resized.
+    [INFO FLW-3728] Before round 3: worst setup slack -1.902 ns, 90 new cells, 33 base cells resized.
+    [INFO FLW-3728] Before round 4: worst setup slack -1.736 ns, 90 new cells, 37 base cells resized.
+    [INFO FLW-3729] 1261 base gates on failing paths, 12 free for sizing.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+On release 1.0's base the same stage began at -0.98 ns. Here the first
+route lost 3 ns, and the failing paths run through more than 1,200 base gates,
+so the patch's new logic lies on far more of the base's critical paths
+than before. Which paths, and why, was not read in this session. The
+stage stopped on an overflow of its incremental global route in round 4,
+so no revision B database of release 1.2 exists, and signoff did not
+judge revision B.
+
+Not run: revision B's trim stage, signoff run and own checks, the
+hand-off views of both levels (``make views``), and a release run.

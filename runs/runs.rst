@@ -46,6 +46,8 @@ eco1-16     da39300  GDS, signoff   +0.153  0       +0.10  n/a       0      ECO 
 eco1-16rb   da39300  GDS, signoff   +0.065  0       +0.10  n/a       0      ECO 1 on revb-15, 15 cells
 full-17a    c0d9f4a  routed, GDS    -1.41   -26.6   +0.11  0         0      48 %, release 1.2 RTL
 full-17b    1edc2a2  global route   n/a     n/a     n/a    13        n/a    48 %, pins in the channel
+full-17     357db2b  GDS, signoff   +0.168  0       +0.033 n/a       0      48.7 %, ECO and trim on full-17a
+revb-17     357db2b  revb, stopped  -1.736  n/a     n/a    n/a       n/a    on full-17, round 4, overflow
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -115,7 +117,9 @@ folder on commit c9178dc, which did not finish.
 Rows full-17a and full-17b (``full-17.rst``) lay out the RTL of release
 1.2 from clean clones: full-17a with the flow as it was, full-17b with the
 descriptor pins held to the merge channel, which overflowed at global
-route and was dropped.
+route and was dropped. Row full-17 is full-17a after the ECO and trim
+stages, with its whole signoff run (SIGNOFF FAIL on electrical alone), and
+row revb-17 is revision B's ECO stage on it, which stopped.
 ``signoff.csv`` holds the figures of the whole signoff runs of trim-13d
 (base), revb-15 (revision B) and eco1-16 (both ECO 1 levels), their
 ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
