@@ -185,6 +185,44 @@ proc mend_slew { misses } {
   }
 }
 
+# Macro outputs over their own capacitance limit
+# The SRAM views limit each data output to 27.56 fF. On run full-17 one
+# parent RAM output drove 30.19 fF at ss, because its only load sat 87 um
+# away along the macro's edge with an antenna diode on the wire. Each such
+# output gets a buf_4 at the pin that takes every load, so the macro drives
+# a few microns of wire and one input.
+proc mend_macro_outputs {} {
+  global block reports trim_count trim_log
+  set file $reports/trim_macro_capacitance.rpt
+  report_check_types -max_capacitance -violators -digits 3 > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if { ![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal] } {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if { $load != $iterm && [$load isInputSignal] } {
+        lappend loads [$load getName /]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    incr trim_count
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+      -location [lmap value [iterm_point $iterm] { ord::dbu_to_microns $value }] \
+      -buffer_name trim_output_buffer_$trim_count -net_name trim_output_net_$trim_count
+    lappend trim_log "$pin_name: buf_4 at the pin for [llength $loads] loads"
+  }
+}
+
 # Parent RAM clock offset
 # The parent hop (flood's find logic into u_parent's address and select
 # pins) is the worst path of the base, while the RAM's read data reaches
@@ -466,6 +504,7 @@ proc trim_round { round misses } {
   }
   raise_port_clocks
   mend_slew $misses
+  mend_macro_outputs
   # Sizing only: buffers added by setup repair have come out worse once
   # routed (runs/eco-7.rst). Round 2 of the ECO stage ended 0.08 ns short
   # of its 0.05 ns margin once routed, so the margin here is 0.2 ns.
