@@ -172,8 +172,10 @@ Its only load, a ``buf_4``, sits 87 um from the pin along the macro's
 edge, with an antenna diode on the net. The trim stage mends slew misses
 by rule but has no rule for the capacitance of a macro output. Because
 signoff's locked pending list has no row for it, the miss stands as a
-failure of this run. A buffer at the pin, as a rule of the trim stage, is
-the next change, and it has not been run.
+failure of this run. A buffer at the pin is now a rule of the trim stage.
+Tried on this final database with signoff's parasitics, it found the one
+violator and left none on placement estimates, with the macro driving only
+the new buffer. It has not been run inside the stage.
 
 The own checks on the final database:
 

@@ -25,7 +25,8 @@ beats). That needed a new layout of the base (run full-17), and revision B
 is again a functional ECO on it. Only a whole `signoff run` that ends in
 SIGNOFF PASS signs a level off. The figures in this README come from commit
 357db2b, the state of the flow in run full-17 (`runs/full-17.rst`), unless
-they name another run.
+they name another run. The one later change to the flow, the trim stage's
+rule for macro outputs, has not been run.
 
 | level | final database | whole run | verdict |
 |---|---|---|---|
@@ -39,9 +40,11 @@ passes or is listed after three attempts. **That is not met.**
 - The base fails one signoff check. The parent RAM's data output
   `u_parent.u_sram/dout0[22]` drives 30.19 fF at ss against the macro's
   own limit of 27.56 fF, because its only load sits 87 um away along the
-  macro's edge. The trim stage has no rule for a macro output's
-  capacitance yet. signoff's locked pending list has no row for this, so
-  it stands as a failure.
+  macro's edge. The trim stage of that run had no rule for a macro
+  output's capacitance. The rule is now in the stage (a buffer at the pin),
+  tried on the final database by estimate only, and has not been run in
+  the stage. signoff's locked pending list has no row for this, so it
+  stands as a failure.
 - Revision B of release 1.2 does not exist. Its ECO on the new base began
   at -3.0 ns after the first route and reached -1.7 ns after three rounds,
   with more than 1,200 base gates on the failing paths, before its global
@@ -141,7 +144,8 @@ Closed, with what shows it:
 Open:
 
 - the base's one electrical miss, at a parent RAM data output (above);
-  the fix is a rule of the trim stage, not yet written;
+  the trim stage's new rule for it has to run, with the base's signoff
+  run after it;
 - revision B of release 1.2: its ECO stage does not close on the new base
   (above), so the cause must be read from its paths and the stage or the
   patch mended before a revision B database exists;
