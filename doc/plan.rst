@@ -42,8 +42,7 @@ Each bank pair k has a state, kept in the top level:
 ========  ====================================  =====================
 state     meaning                               left when
 ========  ====================================  =====================
-FREE      no tile                               loader starts bank k
-LOADING   loader writes the image               ``load_done``
+FREE      no tile, or the loader writes it      ``load_done``
 LOADED    waits for bucket sort                 bucket sort starts
 SORTING   bucket sort writes list k             ``sort_done``
 READY     waits for flood                       flood starts
@@ -51,7 +50,9 @@ FLOODING  flood reads image k and list k        ``flood_done``
 ========  ====================================  =====================
 
 The loader fills banks 0, 1, 0, 1 and so on, and takes a bank only when
-it is FREE and bucket sort is idle. Bucket sort and flood take banks in
+it is FREE, bucket sort is idle and no bank is LOADED. A bank that the
+loader writes stays FREE in this table; the loader's own ``loading`` flag
+marks the write. Bucket sort and flood take banks in
 the same order. Every stage starts in the cycle after its start condition
 is seen, so the order of these events is fixed.
 

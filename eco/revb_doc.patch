@@ -54,10 +54,10 @@ index 336a0e7..9203720 100644
  ~~~~~~
  
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 13d6e0f..28b05e2 100644
+index 58ad88e..ce56999 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -277,8 +277,17 @@ A pixel that needs a new record when all 256 are live sets the overflow
+@@ -278,8 +278,17 @@ A pixel that needs a new record when all 256 are live sets the overflow
  bit, joins nothing and stays unprocessed, so no later find reads its entry.
  
  The winner of a union is the larger component. A tie goes to the lower
