@@ -281,6 +281,20 @@ for { set sweep 0 } { $sweep < 30 } { incr sweep } {
 }
 
 # Inputs
+# Each input takes the nearest of the base nets that carry its signal, but
+# not the output of a hold delay cell while another copy is driven: on
+# release 1.2's base the nearest copy of survivor_birth came through a
+# dlygate4sd3_1 that adds 1.2 to 1.3 ns at ss, ahead of the birth compare
+# (runs/revb-18.rst).
+proc hold_delayed { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return 0
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  return [regexp {__(dlygate|dlymetal|clkdlybuf)} $master]
+}
+
 set patch_inputs {}
 foreach ref $pin_refs {
   lassign $ref inst pin reference
@@ -294,15 +308,20 @@ foreach ref $pin_refs {
   }
   set place [dict get $places [$inst getName]]
   set best "NULL"
-  foreach name [dict get $reference base] {
-    set net [base_net $name]
-    set location [net_location $net]
-    if { $location eq "" } {
-      continue
+  foreach delayed_too { 0 1 } {
+    foreach name [dict get $reference base] {
+      set net [base_net $name]
+      set location [net_location $net]
+      if { $location eq "" || (!$delayed_too && [hold_delayed $net]) } {
+        continue
+      }
+      if { $best == "NULL" || [distance $place $location] < $best_distance } {
+        set best $net
+        set best_distance [distance $place $location]
+      }
     }
-    if { $best == "NULL" || [distance $place $location] < $best_distance } {
-      set best $net
-      set best_distance [distance $place $location]
+    if { $best != "NULL" } {
+      break
     }
   }
   if { $best == "NULL" } {
@@ -942,7 +961,12 @@ for { set round 2 } { $round <= 4 } { incr round } {
   place_new_cells
   destroy_wires $placed
   global_connect
-  global_route -end_incremental
+
+  # The incremental route of round 4 on release 1.2's base stopped on
+  # GRT-0116 after only 8 cells had been resized, and the stage then wrote
+  # no database. Detailed routing resolves a few overflowed edges, and the
+  # routing and DRC checks judge what is left.
+  global_route -end_incremental -allow_congestion
   route round$round
 }
 check_antennas -report_file $reports/${eco}_antennas.log
