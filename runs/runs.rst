@@ -48,6 +48,7 @@ full-17a    c0d9f4a  routed, GDS    -1.41   -26.6   +0.11  0         0      48 %
 full-17b    1edc2a2  global route   n/a     n/a     n/a    13        n/a    48 %, pins in the channel
 full-17     357db2b  GDS, signoff   +0.168  0       +0.033 n/a       0      48.7 %, ECO and trim on full-17a
 revb-17     357db2b  revb, stopped  -1.736  n/a     n/a    n/a       n/a    on full-17, round 4, overflow
+trim-18     512d3d7  GDS, signoff   +0.159  0       +0.032 n/a       0      48.7 %, SIGNOFF PASS
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -119,8 +120,10 @@ Rows full-17a and full-17b (``full-17.rst``) lay out the RTL of release
 descriptor pins held to the merge channel, which overflowed at global
 route and was dropped. Row full-17 is full-17a after the ECO and trim
 stages, with its whole signoff run (SIGNOFF FAIL on electrical alone), and
-row revb-17 is revision B's ECO stage on it, which stopped.
-``signoff.csv`` holds the figures of the whole signoff runs of trim-13d
-(base), revb-15 (revision B) and eco1-16 (both ECO 1 levels), their
+row revb-17 is revision B's ECO stage on it, which stopped. Row trim-18
+(``trim-18.rst``) is full-17's trim stage run again with the rule for a
+macro output's capacitance, and its whole signoff run, SIGNOFF PASS.
+``signoff.csv`` holds the figures of the whole signoff runs of trim-18
+(base of release 1.2) and revb-15 (revision B of release 1.0), their
 ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).
