@@ -318,7 +318,24 @@ revb: $(STAMPS)/revb_trim.done
 # takes the slow clock-to-output delays.
 HANDOFF = $(FLOW_BUILD)/handoff
 
-$(STAMPS)/views.done: $(STAMPS)/trim.done $(STAMPS)/revb_parasitics.done
+# Mean register arrival of each clock at each corner, which the port budgets
+# count from, measured by the skew check with signoff's parasitics. The
+# check's own verdict on skew does not matter here, so only the file is
+# tested. Arguments: database, parasitics folder, hand-off folder.
+define write_clock_arrival
+	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+		CHECK_DB=$(1) CHECK_CORNER=$${corner%%:*} CHECK_SPEF=$(2)/$${corner#*:}.spef \
+		CHECK_ARRIVAL_FILE=$(3)/clock_arrival_$${corner%%:*}.txt SRAM_VIEWS=$(FLOW_BUILD)/views \
+			$(OPENROAD) scripts/clock_skew.tcl > $(3)/clock_arrival_$${corner%%:*}.log; \
+		test -s $(3)/clock_arrival_$${corner%%:*}.txt || exit 1; \
+	done
+	rm $(3)/clock_arrival_*.log
+endef
+
+$(STAMPS)/views.digest: FORCE $(STAMPS)/trim.digest
+	$(call write_digest,scripts/clock_skew.tcl flow/clock_offsets.txt,cat $(STAMPS)/trim.digest)
+
+$(STAMPS)/views.done: $(STAMPS)/views.digest $(STAMPS)/trim.done $(STAMPS)/revb_parasitics.done
 	$(ORFS) FLOW_VARIANT=trim CORNERS=slow do-generate_abstract
 	$(ORFS) FLOW_VARIANT=trim CORNERS=fast do-generate_abstract
 	rm -rf $(HANDOFF)
@@ -326,13 +343,17 @@ $(STAMPS)/views.done: $(STAMPS)/trim.done $(STAMPS)/revb_parasitics.done
 	cp $(TRIM_RESULTS)/6_final.gds $(TRIM_RESULTS)/6_final.v $(HANDOFF)/
 	cp $(TRIM_RESULTS)/mser.lef $(TRIM_RESULTS)/mser_slow.lib $(TRIM_RESULTS)/mser_fast.lib $(HANDOFF)/
 	cp $(REVB_PARASITICS)/parasitics/*.spef $(MSER_FUNC_SDC) $(MSER_SHIFT_SDC) $(HANDOFF)/
+	$(call write_clock_arrival,$(FLOW_BUILD)/final.odb,$(REVB_PARASITICS)/parasitics,$(HANDOFF))
 	touch $@
 
 # Revision B's views, with signoff's parasitics of its own database
 HANDOFF_REVB = $(FLOW_BUILD)/handoff_revb
 REVB_FINAL_PARASITICS = $(FLOW_BUILD)/revb_final_signoff
 
-$(STAMPS)/views_revb.done: $(STAMPS)/revb_trim.done
+$(STAMPS)/views_revb.digest: FORCE $(STAMPS)/revb_trim.digest
+	$(call write_digest,scripts/clock_skew.tcl flow/clock_offsets.txt,cat $(STAMPS)/revb_trim.digest)
+
+$(STAMPS)/views_revb.done: $(STAMPS)/views_revb.digest $(STAMPS)/revb_trim.done
 	$(SIGNOFF_REVB) --only parasitics -j 4 --out $(REVB_FINAL_PARASITICS)
 	$(ORFS) FLOW_VARIANT=revb_trim CORNERS=slow do-generate_abstract
 	$(ORFS) FLOW_VARIANT=revb_trim CORNERS=fast do-generate_abstract
@@ -341,6 +362,7 @@ $(STAMPS)/views_revb.done: $(STAMPS)/revb_trim.done
 	cp $(REVB_TRIM_RESULTS)/6_final.gds $(REVB_TRIM_RESULTS)/6_final.v $(HANDOFF_REVB)/
 	cp $(REVB_TRIM_RESULTS)/mser.lef $(REVB_TRIM_RESULTS)/mser_slow.lib $(REVB_TRIM_RESULTS)/mser_fast.lib $(HANDOFF_REVB)/
 	cp $(REVB_FINAL_PARASITICS)/parasitics/*.spef $(MSER_FUNC_SDC) $(MSER_SHIFT_SDC) $(HANDOFF_REVB)/
+	$(call write_clock_arrival,$(FLOW_BUILD)/revb.odb,$(REVB_FINAL_PARASITICS)/parasitics,$(HANDOFF_REVB))
 	touch $@
 
 .PHONY: synth floorplan place-gp place cts grt route finish eco trim final views views-revb

@@ -33,6 +33,8 @@ file                       contents                                          che
 ``ff_n40C_1v95.spef``
 ``mser_func.sdc``          constraints of the functional mode                check_views.tcl
 ``mser_shift.sdc``         constraints of scan shift                         check_views.tcl
+``clock_arrival_slow.txt`` mean arrival of each clock at the registers,      check_views.tcl
+``clock_arrival_fast.txt`` at ss and at ff (``scripts/clock_skew.tcl``)
 ``6_final.gds``            layout                                            signoff (DRC, LVS)
 =========================  ================================================  ===============
 
@@ -143,11 +145,18 @@ timing of every port from the delivered Liberty views of the level you
 integrate (``mser_slow.lib`` and ``mser_fast.lib``, written by ``make
 views``). The views give the insertion delay as the clock tree paths from
 the pin to the registers, and ``make views-check`` prints each clock's
-range. The port budgets count from the mean arrival of the clock at the
-block's registers, so the SoC's tree must reach the ``clk`` pin earlier
-than the SoC's own interface flops by about the middle of that range. If
-the pin were clocked together with the SoC's interface flops instead,
-inputs such as ``desc_tready`` and ``pix_tvalid`` would miss hold.
+range. That range also covers the six SRAM clock pins that are clocked
+late on purpose (clocking description, Clock trees), up to 1.8 ns after the
+other registers at ss, so its middle lies well after the registers' mean.
+The port budgets count from the mean arrival of the clock at the block's
+registers, which the hand-off gives in ``clock_arrival_slow.txt`` and
+``clock_arrival_fast.txt``. On the base of release 1.2 (run trim-18) that
+is 3.661 ns for ``clk`` and 1.331 ns for ``pclk`` at ss, and 1.364 ns and
+0.514 ns at ff. The SoC's tree must reach the ``clk`` pin earlier than the
+SoC's own interface flops by that mean. If the pin were clocked together
+with the SoC's interface flops instead, inputs such as ``desc_tready`` and
+``pix_tvalid`` would miss hold, and with the middle of the range outputs
+such as ``desc_tdata`` would miss hold at ff.
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer of the domain they reset, so the SoC may drive them from any
@@ -203,7 +212,9 @@ views.
 
 The check takes the model's setup S and clock-to-output C, which count
 from the clock at the pin, and moves the outside's clock to the mean
-register arrival L, the middle of the model's insertion range. For an
+register arrival L of the hand-off's file for that corner. It fails when L
+lies more than 0.05 ns outside the model's insertion range, since the
+model is written with the final report's extraction at both corners. For an
 input with budget B at period T and setup uncertainty U it then needs
 L + B + S + U <= T, and for an output C + B + U <= T + L. An APB read that
 passes straight through the block sees both budgets, and L cancels.

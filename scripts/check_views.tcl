@@ -612,7 +612,7 @@ if { $failures == $before } {
 # block's pin, and each register adds its own insertion delay inside. The
 # budgets count from the mean arrival of the clock at the block's
 # registers, so the SoC's interface flops are taken to be clocked L later
-# than the pin, where L is the middle of the model's insertion range. With
+# than the pin, where L is the mean register arrival from the hand-off. With
 # period T, setup uncertainty U and the outside's share B of each path:
 #
 #   input     L + B + S + U <= T
@@ -644,12 +644,42 @@ read_verilog $wrapper_file
 file delete $wrapper_file
 link_design mser_context
 
+# Mean register arrival
+# The model's insertion range also spans the SRAM clock pins that the flow
+# clocks late on purpose (up to 1.8 ns after the mean at ss), so its middle
+# is not the registers' mean. The hand-off gives the mean of each clock in a
+# file for each corner.
+set arrival_file $views/clock_arrival_$corner.txt
+if { ![file readable $arrival_file] } {
+  give_up "cannot read $arrival_file"
+}
+set mean_arrival {}
+foreach line [split [read_text $arrival_file] "\n"] {
+  if { [regexp {^\s*(#|$)} $line] } {
+    continue
+  }
+  if { ![regexp {^\s*(\S+)\s+([0-9.]+)\s*$} $line -> name value] || ![string is double -strict $value] } {
+    give_up "$arrival_file: unread line '$line'"
+  }
+  dict set mean_arrival $name $value
+}
+
 set groups {}
 dict for {name period} $periods {
   set port [dict get $sources $name]
   set low [dict get $insertion $port min]
   set high [dict get $insertion $port max]
-  set latency [expr { ($low + $high) / 2 }]
+  if { ![dict exists $mean_arrival $name] } {
+    give_up "$arrival_file gives no mean arrival of $name"
+  }
+  set latency [dict get $mean_arrival $name]
+  # The model is written with the final report's extraction at both
+  # corners and the mean with signoff's extraction of each corner, so at
+  # ff the two differ by a few tens of ps (pclk: 0.514 ns against a model
+  # range of 0.539 to 0.549 ns in run trim-18).
+  if { $latency < $low - 0.05 || $latency > $high + 0.05 } {
+    fail "$name: mean register arrival [format %.3f $latency] ns lies over 0.05 ns outside the model's insertion range [format %.3f $low] to [format %.3f $high] ns"
+  }
   create_clock -name $name -period $period [get_ports $port]
   set_propagated_clock [get_clocks $name]
   create_clock -name ${name}_outside -period $period

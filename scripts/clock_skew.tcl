@@ -36,6 +36,11 @@ if { [info exists ::env(CHECK_SCHEDULE)] } {
   set schedule_file $::env(CHECK_SCHEDULE)
 }
 set sdc_file constraints/mser_func.sdc
+set arrival_file ""
+if { [info exists ::env(CHECK_ARRIVAL_FILE)] } {
+  set arrival_file $::env(CHECK_ARRIVAL_FILE)
+  file delete $arrival_file
+}
 if { [info exists ::env(CHECK_SDC)] } {
   set sdc_file $::env(CHECK_SDC)
 }
@@ -244,9 +249,11 @@ if { $bare_clock_nets > 0 } {
 }
 
 # Registers
+set failures_before $failures
 puts [format "%-6s %-5s %6s %5s %8s %8s %8s %8s %8s  %-6s %s" \
   corner clock flops srams "min ns" "mean ns" "max ns" "skew ps" "limit ps" result "earliest and latest pin"]
 set over_limit {}
+set arrival_lines {}
 foreach name {clk pclk} {
   if { ![dict exists $arrivals [list $name register]] } {
     fail "clock $name reaches no register clock pin"
@@ -265,6 +272,7 @@ foreach name {clk pclk} {
   lassign [lindex $sorted end] latest latest_pin
   set mean [expr { $total / [llength $sorted] }]
   set skew_ps [expr { ($latest - $earliest) * 1000.0 }]
+  lappend arrival_lines [format "%s %.3f" $name $mean]
 
   # Only the slow corner is held to the limit.
   set shown_limit -
@@ -282,6 +290,14 @@ foreach name {clk pclk} {
 }
 foreach name $over_limit {
   fail "clock $name skew is over [format %.0f $limit_ps] ps at $corner"
+}
+
+# Mean register arrival for the hand-off views
+if { $arrival_file != "" && $failures_before == 0 && [llength $arrival_lines] == 2 } {
+  set handle [open $arrival_file w]
+  puts $handle "# clock mean_ns: mean arrival at the registers, scheduled pins aside, $corner corner"
+  puts $handle [join $arrival_lines "\n"]
+  close $handle
 }
 
 if { [llength $scheduled] > 0 } {

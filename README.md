@@ -223,7 +223,7 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `make reset-sweep-cover` | the reset sweep in Icarus with a monitor inside the design, which needs a reset of each kind in each cycle of both transfers (about 8 min) |
 | `make views-check`, `make views-check-revb` | each level's hand-off LEF and Liberty against the port table and budgets |
 | `make unit-cells` | cells and flops of each unit from a hierarchical synthesis |
-| `make views` | the hand-off views of both levels: GDS, abstract LEF, Liberty at ss and ff, netlist, signoff's SPEF per corner and the SDC per mode |
+| `make views` | the hand-off views of both levels: GDS, abstract LEF, Liberty at ss and ff, netlist, signoff's SPEF per corner, the SDC per mode and the mean register arrival of each clock at ss and ff |
 | `make -j2 -k signoff` | the flow to GDS, then a whole signoff run and the project's own checks of each level (`make signoff-base` and `signoff-revb`; own checks: floorplan, four-state, status events across a core reset, clock skew, scan shift and the reset sweep's cover); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` is the build folder. It may be a link to a cache folder. The flow
