@@ -719,6 +719,24 @@ proc resized_base_cells {} {
   return $names
 }
 
+proc moved_base_count {} {
+  global block before
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && ![string match sky130_fd_sc_hd__fill_* [lindex [dict get $before $name] 0]]
+         && ([$inst getLocation] ne [lindex [dict get $before $name] 1] || [$inst getOrient] ne [lindex [dict get $before $name] 2]) } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Cells the goal counts so far: added, resized and moved
+proc counted_cells {} {
+  return [expr { [new_cell_count] + [llength [resized_base_cells]] + [moved_base_count] }]
+}
+
 proc new_cell_count {} {
   global block before
   set count 0
@@ -732,7 +750,8 @@ proc new_cell_count {} {
 
 proc size_base_gates { limit } {
   global block before
-  set budget [expr { $limit - [new_cell_count] - [llength [resized_base_cells]] }]
+  # A sized gate that no longer fits moves as well and counts twice.
+  set budget [expr { ($limit - [counted_cells]) / 2 }]
   hold_diode_nets
   set crossings [dict create]
   foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
@@ -863,8 +882,10 @@ route first
 # base the first route left -1.81 ns and one such round -1.11 ns, since the
 # nets that a round changes are estimated again. Rounds go on while setup
 # misses and the round before gained at least 0.05 ns, up to the fourth,
-# while the new and resized cells are ten under the ECO's cell limit (140
-# for revision B's 150), so that its goal holds.
+# while the added, resized and moved cells are ten under the ECO's cell
+# limit (140 for revision B's 150), so that its goal holds. Moved base cells
+# count too: on release 1.2's base, round 4 of run revb-18 ended with 95
+# added, 37 resized and 21 moved, 153 in all, and the stage wrote nothing.
 # Slew on the nets that new cells drive
 # With ECO_REPAIR_SLEW set, a round also runs while such a net misses the
 # slew limit on the extraction. The first repair judges wires by its own
@@ -939,13 +960,13 @@ for { set round 2 } { $round <= 4 } { incr round } {
   set new_count [new_cell_count]
   set resized_count [llength [resized_base_cells]]
   utl::info FLW 3728 "Before round $round: worst setup slack [format %.3f $slack] ns, $new_count new cells,\
-    $resized_count base cells resized."
+    $resized_count base cells resized, [moved_base_count] base cells moved."
   set slew_misses [expr { $repair_slew ? [new_net_slew_misses $round] : {} }]
   set slew_nets [llength $slew_misses]
   if { $repair_slew } {
     utl::info FLW 3734 "Before round $round: $slew_nets nets of new cells over the slew limit."
   }
-  if { ($slack >= 0 && $slew_nets == 0) || $new_count + $resized_count >= $cell_limit - 10
+  if { ($slack >= 0 && $slew_nets == 0) || [counted_cells] >= $cell_limit - 10
        || ($slew_nets == 0 && $last_slack ne "" && $slack - $last_slack < 0.05) } {
     break
   }
