@@ -299,9 +299,10 @@ Releases
 --------
 
 The current release is 1.2, which this page, the interface and the
-clocking description describe. Its base was laid out anew in run full-17
-and is not yet signed off, its revision B has no layout yet, and no views
-of it have been written. Every release has the ports, outline,
+clocking description describe. Its base was laid out anew (runs full-17
+and trim-18) and signed off in run trim-18, and its views from that
+database passed the views check at both corners in both modes. Revision
+B of release 1.2 has no database yet. Every release has the ports, outline,
 register map and reset values of release 1.0, and VERSION reads 0x4D530001
 in the base and 0x4D530002 in revision B in each of them, so software
 cannot tell the releases apart by a register.

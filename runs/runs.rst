@@ -49,6 +49,8 @@ full-17b    1edc2a2  global route   n/a     n/a     n/a    13        n/a    48 %
 full-17     357db2b  GDS, signoff   +0.168  0       +0.033 n/a       0      48.7 %, ECO and trim on full-17a
 revb-17     357db2b  revb, stopped  -1.736  n/a     n/a    n/a       n/a    on full-17, round 4, overflow
 trim-18     512d3d7  GDS, signoff   +0.159  0       +0.032 n/a       0      48.7 %, SIGNOFF PASS
+revb-18a    92650c2  revb, stopped  -1.616  n/a     n/a    n/a       n/a    on trim-18, 153 cells > 150
+revb-18b    f25c232  revb, cut off   n/a     n/a     n/a    n/a       n/a    on trim-18, machine stopped
 ==========  =======  =============  ======  ======  =====  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -123,6 +125,9 @@ stages, with its whole signoff run (SIGNOFF FAIL on electrical alone), and
 row revb-17 is revision B's ECO stage on it, which stopped. Row trim-18
 (``trim-18.rst``) is full-17's trim stage run again with the rule for a
 macro output's capacitance, and its whole signoff run, SIGNOFF PASS.
+Rows revb-18a and revb-18b (``revb-18.rst``) are revision B's ECO stage
+on trim-18's database: revb-18a stopped on its cell limit, and revb-18b
+was cut off when the machine stopped.
 ``signoff.csv`` holds the figures of the whole signoff runs of trim-18
 (base of release 1.2) and revb-15 (revision B of release 1.0), their
 ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3

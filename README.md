@@ -9,7 +9,7 @@ macros, configured over APB on its own 25 MHz clock.
 
 ![Final layout](doc/layout.png)
 
-The picture is the base's final database of run full-17 (`make picture
+The picture is the base's final database of run trim-18 (`make picture
 PICTURE_DB=build/mser/final.odb`, which leaves filler, decap and tap cells
 out): the image and list banks along the south edge, the histogram in the
 north-west, the record cluster in the north-east with the merge channel
@@ -21,75 +21,66 @@ in the middle.
 The current release is 1.2. Its RTL holds the status word through a core
 reset (ECO 1 of release 1.1), lets a configuration write complete while the
 core is held in reset, and has a descriptor queue of 8 descriptors (16
-beats). That needed a new layout of the base (run full-17), and revision B
-is again a functional ECO on it. Only a whole `signoff run` that ends in
-SIGNOFF PASS signs a level off. The figures in this README come from commit
-357db2b, the state of the flow in run full-17 (`runs/full-17.rst`), unless
-they name another run. The one later change to the flow, the trim stage's
-rule for macro outputs, has not been run.
+beats). That needed a new layout of the base (runs full-17 and trim-18),
+and revision B is again a functional ECO on it. Only a whole `signoff run`
+that ends in SIGNOFF PASS signs a level off. The figures in this README
+come from commit 512d3d7 for the base (run trim-18, `runs/trim-18.rst`),
+unless they name another run. Revision B's runs are in `runs/revb-18.rst`.
 
 | level | final database | whole run | verdict |
 |---|---|---|---|
-| base 1.2 `mser` | `build/mser/final.odb`, run full-17 | `signoff run signoff/mser.toml -j 3 --record` in run full-17: 28 passed, failed: electrical (one SRAM output pin at 30.19 fF against its 27.56 fF limit) | SIGNOFF FAIL, not signed off |
-| revision B 1.2 `mser_revb` | none: its ECO stage stopped in round 4 at -1.736 ns of setup on an overflow of its incremental global route | not run | not built, not signed off |
+| base 1.2 `mser` | `build/mser/final.odb`, run trim-18 | `signoff run signoff/mser.toml -j 3 --record`: 29 passed; no release run yet | **SIGNOFF PASS** |
+| revision B 1.2 `mser_revb` | none | not run | not built, not signed off |
 
 The project calls the design signed off when one `make signoff` from a
 clean clone ends in SIGNOFF PASS at every level and every own check
 passes or is listed after three attempts. **That is not met.**
 
-- The base fails one signoff check. The parent RAM's data output
-  `u_parent.u_sram/dout0[22]` drives 30.19 fF at ss against the macro's
-  own limit of 27.56 fF, because its only load sits 87 um away along the
-  macro's edge. The trim stage of that run had no rule for a macro
-  output's capacitance. The rule is now in the stage (a buffer at the pin),
-  tried on the final database by estimate only, and has not been run in
-  the stage. signoff's locked pending list has no row for this, so it
-  stands as a failure.
-- Revision B of release 1.2 does not exist. Its ECO on the new base began
-  at -3.0 ns after the first route and reached -1.7 ns after three rounds,
-  with more than 1,200 base gates on the failing paths, before its global
-  route overflowed. Release 1.0's revision B began at -0.98 ns on its own
-  base. The cause was not read in this session.
+- Revision B of release 1.2 does not close. Its birth compare lies between
+  the record RAMs and flood's merge logic, about 1,280 um apart, ahead of
+  6.3 ns of base logic and against the base's clock skew, and the ECO
+  stage's repairs stop at its limit of 150 cells. Two runs of the stage on
+  this base (revb-17, revb-18a) stopped without a database, a third
+  (revb-18b) was cut off when the machine stopped, and the cause and a way
+  on are in `runs/revb-18.rst`.
 - Clock skew fails the project's own check: 870 ps at ss against the
-  plan's 300 ps, and the record RAM `u_rec3`'s delayed clock at 1.801 ns
+  plan's 300 ps, and the record RAM `u_rec3`'s delayed clock at 1.762 ns
   against its window of 0.4 to 1.6 ns (`signoff/pending`, row
   `clock_skew`).
-- The whole build ran in one clean clone from an empty build folder, but
-  not as one `make signoff` on one commit. It was stopped twice and went
-  on at later commits that changed only the trim stage
-  (`runs/full-17.rst`).
+- The base was built in one clean clone from an empty build folder, but
+  not as one `make signoff` on one commit: full-17 was stopped twice and
+  went on at later commits, and trim-18 ran the trim stage again at commit
+  512d3d7 (`runs/full-17.rst`, `runs/trim-18.rst`).
 - The mutant check reads 25 or 26 of 30 depending on the machine's load,
   because signoff's prover has a fixed CPU time (see Mutants). It read 26
   in the base's whole run. Each level has a 'tool:' row for it.
-- No hand-off views of release 1.2 were written (`make views` was not
-  run).
 
 Releases 1.0 (commit 3c65b8f) and 1.1 (commit 1c0968f, tag v1.1) stay as
 released, with their known defects listed under Earlier releases.
 
 ## Targets and results
 
-The figures are signoff's, from the base's whole run in run full-17,
+The figures are signoff's, from the base's whole run in run trim-18,
 unless the source says otherwise, and `runs/signoff.csv` holds them (its
 `mser_revb` rows are still release 1.0's, from run revb-15). Paths into
 and out of the SRAM macros are timed on their typical-only views with a
 10 % derate, so their slack, like every power and IR figure here, is an
-estimate. Revision B of release 1.2 has no database, so it has no column.
-Release 1.0's figures are in `runs/eco-13.rst` and `runs/revb-15.rst`.
+estimate. Release 1.0's figures are in `runs/eco-13.rst` and
+`runs/revb-15.rst`.
 
-| target | specification | base 1.2 (run full-17) | source |
+| target | specification | base 1.2 (run trim-18) | source |
 |---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | +0.168 ns, no failing endpoint | signoff slack; macro paths estimates |
-| hold | met at every corner | +0.033 ns at ff | signoff slack |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | +0.159 ns, no failing endpoint | signoff slack; macro paths estimates |
+| hold | met at every corner | +0.032 ns at ff | signoff slack |
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | signoff bench and gatesim |
 | utilization | 48 % | 48.7 % | signoff, `make floorplan-final` |
 | outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,502 um2 | signoff goals |
-| placed cells | estimate about 36,000 | 70,598 by signoff's count, synthesis 57,810 | signoff |
+| placed cells | estimate about 36,000 | 70,586 by signoff's count, synthesis 57,810 | signoff |
 | descriptor queue | 8 to 20 descriptors, 16 planned | 8 descriptors (16 beats); 18 beats on consecutive cycles after a long hold | RTL, bench run `burst` |
 | configuration writes | complete while the core is in reset | every write with no wait state during a 5.13 us core reset | bench run `reset_core` |
 | routing, DRC, LVS | clean | pass | signoff |
 | antennas | none | pass | signoff |
-| slew, capacitance | kit and macro limits | **fail**: `u_parent.u_sram/dout0[22]` 30.19 fF against 27.56 fF; slew within limits | signoff electrical |
+| slew, capacitance | kit and macro limits | pass; worst macro output 24.91 fF against 27.56 fF | signoff electrical |
 | clock slew, port skew | 150 ps at tt, port limits | 117.6 ps, 0.193 ns | signoff clocks |
 | clock skew | plan: under 300 ps at ss | **870 ps** at ss | `make clock-skew` |
 | static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | signoff |
@@ -101,8 +92,8 @@ Release 1.0's figures are in `runs/eco-13.rst` and `runs/revb-15.rst`.
 | four-state | no unknown control output after reset | none | `make four-state` |
 | status events | an event reaches STATUS across a core reset | 6 of 6 | `make status-reset` |
 | reset sweep | a reset of each kind in each cycle of both transfers | 116 cases pass, and every cycle of both transfers has a reset of each kind | signoff bench, `make reset-sweep-cover` |
-| revision B | at most 150 cells added, resized or moved; closed at the same targets | ECO stage stopped at -1.736 ns with 90 new cells and 37 base cells resized | `runs/full-17.rst` |
-| hand-off views | LEF, Liberty at ss and ff | not written for release 1.2 | |
+| hand-off views | LEF, Liberty at ss and ff | written; every port group within its budget at both corners in both modes | `make views`, `make views-check` |
+| revision B | at most 150 cells added, resized or moved; closed at the same targets | no database: revb-17 stopped on a route overflow at -1.736 ns, revb-18a at 153 cells, revb-18b cut off | `runs/revb-18.rst` |
 
 ## What is closed and what is open
 
@@ -130,12 +121,12 @@ Closed, with what shows it:
   `make reset-sweep-cover` showing every cycle of both transfers hit;
 - the fixed outline (die 2,784.38 x 2,146.08 um), in the locked limits and
   in the flow;
-- the base's layout of release 1.2 (run full-17): every signoff check but
-  electrical passes in its whole run, setup and hold at every corner in
-  both modes among them. The ECO stage needed two rounds, and the trim
-  stage now clocks the record RAMs' write port late, as it already did the
-  parent RAM, because that port only writes and its write paths were the
-  base's worst (`runs/full-17.rst`);
+- the base's layout of release 1.2: SIGNOFF PASS in its whole run
+  (trim-18), with the trim stage's buffer at a parent RAM output that had
+  exceeded the macro's capacitance limit in full-17;
+- the base's hand-off views: LEF, Liberty at ss and ff, and the mean
+  register arrival of each clock, which the port budgets count from,
+  read back by `make views-check` at both corners in both modes;
 - the project's floorplan, four-state, status-reset, scan-shift and
   reset-sweep cover checks on the base's final database, and the mutant
   twins that stand in for signoff's two undecided proofs (no difference
@@ -143,29 +134,24 @@ Closed, with what shows it:
 
 Open:
 
-- the base's one electrical miss, at a parent RAM data output (above);
-  the trim stage's new rule for it has to run, with the base's signoff
-  run after it;
-- revision B of release 1.2: its ECO stage does not close on the new base
-  (above), so the cause must be read from its paths and the stage or the
-  patch mended before a revision B database exists;
+- revision B of release 1.2 (above), and with it its views and release
+  run;
 - clock skew, 870 ps at ss, and the record RAM `u_rec3`'s clock offset
   outside its window (`signoff/pending`, `clock_skew`);
 - the mutant check's dependence on the prover's time limit, a 'tool:' row
   for each level;
-- the hand-off views of release 1.2 and their views check;
-- one uninterrupted `make signoff` on one commit from a clean clone, and a
-  release run (`--release`) of each level.
+- one uninterrupted `make signoff` on one commit from a clean clone.
 
 ## Mutants
 
 The mutant check's full draw needs 26 of 30 caught. Signoff's equivalence
 prover gives each mutant 20 s of CPU time (`prlimit --cpu=20` in its proof
-logs), the same at every patience. The proofs of mutants 1 and 30 finish
-in that time in some runs and not in others, so the draw reads 26 or 25 of
-30 depending on the machine's load. On release 1.2's RTL, `make function`
-read 26 of 30 with survivors 1, 4, 7 and 29, and the control draw passed.
-The check is listed as the pending rows `mser:mutants` and
+logs of signoff 1.6d), the same at every patience. The proofs of mutants 1
+and 30 finish in that time in some runs and not in others, so the draw
+reads 26 or 25 of 30 depending on the machine's load. On release 1.2's
+RTL, `make function` and the base's whole run trim-18 read 26 of 30 with
+survivors 1, 4, 7 and 29 (trim-18 proved mutant 30), and the control draw
+passed. The check is listed as the pending rows `mser:mutants` and
 `mser_revb:mutants`, whose reasons start with "tool:". `make
 mutant-twins` stands in for the two proofs. It runs each mutant beside the
 real `mser` through the 12 runs of the signoff bench and compares every
