@@ -20,23 +20,23 @@ Hand-off views
 base's final database and into ``build/mser/handoff_revb`` from revision
 B's, each Liberty corner in its own session:
 
-=========================  ================================================  ===============
-file                       contents                                          checked by
-=========================  ================================================  ===============
-``mser.lef``               abstract: outline, pins, supply straps,           check_views.tcl
-                           obstructions
-``mser_slow.lib``          timing model at ss, 1.60 V, 100 C                 check_views.tcl
-``mser_fast.lib``          timing model at ff, 1.95 V, -40 C                 check_views.tcl
-``6_final.v``              routed netlist with the stitched scan chains      signoff (equiv, gatesim)
-``ss_100C_1v60.spef``      signoff's parasitics, one file per corner         not checked here
+==========================  ================================================  ===============
+file                        contents                                          checked by
+==========================  ================================================  ===============
+``mser.lef``                abstract: outline, pins, supply straps,           check_views.tcl
+                            obstructions
+``mser_slow.lib``           timing model at ss, 1.60 V, 100 C                 check_views.tcl
+``mser_fast.lib``           timing model at ff, 1.95 V, -40 C                 check_views.tcl
+``6_final.v``               routed netlist with the stitched scan chains      signoff (equiv, gatesim)
+``ss_100C_1v60.spef``       signoff's parasitics, one file per corner         not checked here
 ``tt_025C_1v80.spef``
 ``ff_n40C_1v95.spef``
-``mser_func.sdc``          constraints of the functional mode                check_views.tcl
-``mser_shift.sdc``         constraints of scan shift                         check_views.tcl
-``clock_arrival_slow.txt`` mean arrival of each clock at the registers,      check_views.tcl
-``clock_arrival_fast.txt`` at ss and at ff (``scripts/clock_skew.tcl``)
-``6_final.gds``            layout                                            signoff (DRC, LVS)
-=========================  ================================================  ===============
+``mser_func.sdc``           constraints of the functional mode                check_views.tcl
+``mser_shift.sdc``          constraints of scan shift                         check_views.tcl
+``clock_arrival_slow.txt``  mean arrival of each clock at the registers,      check_views.tcl
+``clock_arrival_fast.txt``  at ss and at ff (``scripts/clock_skew.tcl``)
+``6_final.gds``             layout                                            signoff (DRC, LVS)
+==========================  ================================================  ===============
 
 ``scripts/check_views.tcl`` reads the abstract with the sky130hd
 technology LEF and one Liberty model into OpenROAD, as an integrator would,

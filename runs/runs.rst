@@ -5,53 +5,53 @@ One row per flow run of the full design. Slack is setup at the slow corner
 (ss, 100 C, 1.60 V) and hold at the fast corner, as the flow's own report
 gives them, except where a run has a whole signoff run.
 
-==========  =======  =============  ======  ======  =====  ========  =====  =======================
-run         commit   stage reached  WNS ns  TNS ns  hold   overflow  DRC    area
-==========  =======  =============  ======  ======  =====  ========  =====  =======================
-ci-place-1  43fbeba  global place   -5.85   -3,770  n/a    n/a       n/a    51.0 % (core 5.51 mm2)
-full-1      5125043  global route   -1.34   -633    +0.05  6         n/a    47.9 % (core 5.99 mm2)
-full-2      dd4ac5f  GDS, signoff   -1.70   -1,130  -0.17  0         0      47.6 % (core 5.99 mm2)
-full-3      56a7a3e  GDS, signoff   -0.66   -56.2   +0.02  0         0      47.0 % (core 5.99 mm2)
-full-4      bda7d6f  GDS, partial   -0.65   -43.8   +0.13  0         n/a    47.2 % (core 5.99 mm2)
-eco-4       43182e3  ECO, partial   -0.88   -52.6   n/a    n/a       n/a    on full-4
-full-5      1e82d85  routed,part.   -0.66   -71.8   +0.09  0         0      48 % (core 5.87 mm2)
-full-5 ECO  1e82d85  GDS, signoff   -1.77   -344.7  pass   0         0      48 % (core 5.87 mm2)
-full-6      1e82d85  GDS, signoff   -1.77   -344.7  pass   0         0      48 % (core 5.87 mm2)
-eco-7       76bd52e  GDS, partial   -0.22   -6.34   +0.07  n/a       n/a    on full-6, two rounds
-revb-full6  95aae7d  GDS, signoff   -1.79   -372.9  pass   n/a       0      48 % (core 5.87 mm2)
-full-7      c00e784  routed, GDS    -0.66   -71.8   +0.09  0         0      48 % (core 5.87 mm2)
-eco-8a      5f100f8  ECO, stopped   n/a     n/a     n/a    n/a       n/a    on full-7
-eco-8b      c9b2756  ECO, stopped   -0.05*  -0.08*  +0.09  n/a       150    on full-7, one round
-eco-9       eab0ca0  GDS, signoff   -0.22   -6.34   +0.07  n/a       1,561  on full-7, two rounds
-eco-10      eab0ca0  ECO, stopped   -4.57   -475.0  +0.06  876       0      on full-7, round 1 only
-eco-11      6e06bc5  GDS, signoff   -0.08   -0.64   +0.07  n/a       0      on full-7, two rounds
-revb-eco11  1fc25ea  GDS, signoff   -1.11   -210.7  pass   n/a       0      on eco-11
-trim-12     6cb1a94  trim, stopped  -0.19   -0.63   +0.05  n/a       n/a    on eco-11, round 1 of 2
-revbx       7079f3e  revb, ended    -0.61   -57.4   n/a    n/a       n/a    on eco-11, four rounds
-revby       7079f3e  revb, crashed  -1.61   n/a     n/a    n/a       n/a    on eco-11, first route
-place-8a    066c310  global route   -0.36   -3.06   +0.15  0         n/a    48 %, flow as before
-place-8c    066c310  global route   -0.76   -78.4   +0.15  0         n/a    48 %, density 0.3
-full-8      14a4655  routed, part.  -0.80   -16.6   pass   0         0      48 %, routability
-eco-13      694df53  ECO, partial   +0.006  0       +0.12  n/a       n/a    on full-8, one round
-trim-13a    c41c298  trim, partial  +0.157  0       +0.12  n/a       n/a    on eco-13
-trim-13b    4678cfd  trim, stopped  +0.16*  0*      0.10*  n/a       n/a    on eco-13
-trim-13c    95a0a83  GDS, stopped   pass    0       pass   n/a       n/a    on eco-13, clock slew
-trim-13d    29ea442  GDS, signoff   +0.158  0       +0.10  n/a       0      48.2 %, SIGNOFF PASS
-revb-13     95a0a83  GDS, signoff   -0.97   -214.4  +0.10  n/a       0      on trim-13c
-clean-14    eae644a  global route   -0.10   -0.49   n/a    0         n/a    48 %, repeat of full-8
-revb-14a    eae644a  revb stage     -0.98   -222.6  n/a    n/a       n/a    on trim-13d
-revb-14b    c1ab5bd  GDS, signoff   -0.325  -4.50   +0.10  n/a       0      on trim-13d, sizing
-revb-15     0dbff3f  GDS, signoff   +0.065  0       +0.10  n/a       0      on revb-14b, trim stage
-eco1-16     da39300  GDS, signoff   +0.153  0       +0.10  n/a       0      ECO 1 on trim-13d, 15 cells
-eco1-16rb   da39300  GDS, signoff   +0.065  0       +0.10  n/a       0      ECO 1 on revb-15, 15 cells
-full-17a    c0d9f4a  routed, GDS    -1.41   -26.6   +0.11  0         0      48 %, release 1.2 RTL
-full-17b    1edc2a2  global route   n/a     n/a     n/a    13        n/a    48 %, pins in the channel
-full-17     357db2b  GDS, signoff   +0.168  0       +0.033 n/a       0      48.7 %, ECO and trim on full-17a
-revb-17     357db2b  revb, stopped  -1.736  n/a     n/a    n/a       n/a    on full-17, round 4, overflow
-trim-18     512d3d7  GDS, signoff   +0.159  0       +0.032 n/a       0      48.7 %, SIGNOFF PASS
-revb-18a    92650c2  revb, stopped  -1.616  n/a     n/a    n/a       n/a    on trim-18, 153 cells > 150
-revb-18b    f25c232  revb, cut off   n/a     n/a     n/a    n/a       n/a    on trim-18, machine stopped
-==========  =======  =============  ======  ======  =====  ========  =====  =======================
+==========  =======  =============  ======  ======  ======  ========  =====  =======================
+run         commit   stage reached  WNS ns  TNS ns  hold    overflow  DRC    area
+==========  =======  =============  ======  ======  ======  ========  =====  =======================
+ci-place-1  43fbeba  global place   -5.85   -3,770  n/a     n/a       n/a    51.0 % (core 5.51 mm2)
+full-1      5125043  global route   -1.34   -633    +0.05   6         n/a    47.9 % (core 5.99 mm2)
+full-2      dd4ac5f  GDS, signoff   -1.70   -1,130  -0.17   0         0      47.6 % (core 5.99 mm2)
+full-3      56a7a3e  GDS, signoff   -0.66   -56.2   +0.02   0         0      47.0 % (core 5.99 mm2)
+full-4      bda7d6f  GDS, partial   -0.65   -43.8   +0.13   0         n/a    47.2 % (core 5.99 mm2)
+eco-4       43182e3  ECO, partial   -0.88   -52.6   n/a     n/a       n/a    on full-4
+full-5      1e82d85  routed,part.   -0.66   -71.8   +0.09   0         0      48 % (core 5.87 mm2)
+full-5 ECO  1e82d85  GDS, signoff   -1.77   -344.7  pass    0         0      48 % (core 5.87 mm2)
+full-6      1e82d85  GDS, signoff   -1.77   -344.7  pass    0         0      48 % (core 5.87 mm2)
+eco-7       76bd52e  GDS, partial   -0.22   -6.34   +0.07   n/a       n/a    on full-6, two rounds
+revb-full6  95aae7d  GDS, signoff   -1.79   -372.9  pass    n/a       0      48 % (core 5.87 mm2)
+full-7      c00e784  routed, GDS    -0.66   -71.8   +0.09   0         0      48 % (core 5.87 mm2)
+eco-8a      5f100f8  ECO, stopped   n/a     n/a     n/a     n/a       n/a    on full-7
+eco-8b      c9b2756  ECO, stopped   -0.05*  -0.08*  +0.09   n/a       150    on full-7, one round
+eco-9       eab0ca0  GDS, signoff   -0.22   -6.34   +0.07   n/a       1,561  on full-7, two rounds
+eco-10      eab0ca0  ECO, stopped   -4.57   -475.0  +0.06   876       0      on full-7, round 1 only
+eco-11      6e06bc5  GDS, signoff   -0.08   -0.64   +0.07   n/a       0      on full-7, two rounds
+revb-eco11  1fc25ea  GDS, signoff   -1.11   -210.7  pass    n/a       0      on eco-11
+trim-12     6cb1a94  trim, stopped  -0.19   -0.63   +0.05   n/a       n/a    on eco-11, round 1 of 2
+revbx       7079f3e  revb, ended    -0.61   -57.4   n/a     n/a       n/a    on eco-11, four rounds
+revby       7079f3e  revb, crashed  -1.61   n/a     n/a     n/a       n/a    on eco-11, first route
+place-8a    066c310  global route   -0.36   -3.06   +0.15   0         n/a    48 %, flow as before
+place-8c    066c310  global route   -0.76   -78.4   +0.15   0         n/a    48 %, density 0.3
+full-8      14a4655  routed, part.  -0.80   -16.6   pass    0         0      48 %, routability
+eco-13      694df53  ECO, partial   +0.006  0       +0.12   n/a       n/a    on full-8, one round
+trim-13a    c41c298  trim, partial  +0.157  0       +0.12   n/a       n/a    on eco-13
+trim-13b    4678cfd  trim, stopped  +0.16*  0*      0.10*   n/a       n/a    on eco-13
+trim-13c    95a0a83  GDS, stopped   pass    0       pass    n/a       n/a    on eco-13, clock slew
+trim-13d    29ea442  GDS, signoff   +0.158  0       +0.10   n/a       0      48.2 %, SIGNOFF PASS
+revb-13     95a0a83  GDS, signoff   -0.97   -214.4  +0.10   n/a       0      on trim-13c
+clean-14    eae644a  global route   -0.10   -0.49   n/a     0         n/a    48 %, repeat of full-8
+revb-14a    eae644a  revb stage     -0.98   -222.6  n/a     n/a       n/a    on trim-13d
+revb-14b    c1ab5bd  GDS, signoff   -0.325  -4.50   +0.10   n/a       0      on trim-13d, sizing
+revb-15     0dbff3f  GDS, signoff   +0.065  0       +0.10   n/a       0      on revb-14b, trim stage
+eco1-16     da39300  GDS, signoff   +0.153  0       +0.10   n/a       0      ECO 1 on trim-13d, 15 cells
+eco1-16rb   da39300  GDS, signoff   +0.065  0       +0.10   n/a       0      ECO 1 on revb-15, 15 cells
+full-17a    c0d9f4a  routed, GDS    -1.41   -26.6   +0.11   0         0      48 %, release 1.2 RTL
+full-17b    1edc2a2  global route   n/a     n/a     n/a     13        n/a    48 %, pins in the channel
+full-17     357db2b  GDS, signoff   +0.168  0       +0.033  n/a       0      48.7 %, ECO and trim on full-17a
+revb-17     357db2b  revb, stopped  -1.736  n/a     n/a     n/a       n/a    on full-17, round 4, overflow
+trim-18     512d3d7  GDS, signoff   +0.159  0       +0.032  n/a       0      48.7 %, SIGNOFF PASS
+revb-18a    92650c2  revb, stopped  -1.616  n/a     n/a     n/a       n/a    on trim-18, 153 cells > 150
+revb-18b    f25c232  revb, cut off  n/a     n/a     n/a     n/a       n/a    on trim-18, machine stopped
+==========  =======  =============  ======  ======  ======  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
 the figures are signoff's (setup at ss, hold the worst of
