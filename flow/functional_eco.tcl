@@ -170,18 +170,25 @@ foreach substitution [dict get $patch substitutions] {
 }
 
 # Places
-# A new cell starts at the weighted mean of the base cells it connects to
-# and of the new cells beside it, and then takes the nearest of the equal
-# base nets that the patch offers for each input. Its loads weigh
-# load_weight times as much as its inputs. With equal
-# weights a chain of new gates spreads evenly between its far ends and
-# bends towards every side input: on eco-11's base the birth compare's
-# path to the win signal's loads ran about 2,300 um between points
-# 1,240 um apart and missed by 1.11 ns (runs/revb-eco-eco11.rst). A weight
-# of 3 gathers the gates by their loads; one run with it read -1.61 ns at
-# its first route against -1.81 ns with 1, but added 139 cells, and it did
-# not reach its end (runs/revb-place.rst), so the default stays 1.
-set load_weight 1
+# The gates are placed for the latest of the replaced nets' loads, by an
+# estimate: a base input counts from its arrival at ss, on signoff's
+# parasitics where given, a wire adds wire_delay per um of Manhattan
+# distance as a buffered wire would, and a wire longer than short_wire adds
+# long_wire_delay for its driver and first buffer, and each gate adds
+# gate_delay. Each load is late by its arrival less its required time in
+# the base. Up to run revb-18 the gates sat at the weighted mean of the
+# cells they connect to, which strung revision B's birth compare along the
+# 1,280 um between the record RAMs and the merge logic, and the first route
+# read -2.7 to -3.0 ns (runs/revb-18.rst). The search moves a gate together
+# with the patch's gates ahead of it, so that a compare can go to its
+# inputs as one group and hand a single wire on.
+set dbu [ord::microns_to_dbu 1]
+set wire_delay [expr { 1.0e-3 / $dbu }]
+set short_wire [expr { 100 * $dbu }]
+set long_wire_delay 0.3
+set gate_delay 0.2
+set wire_weight [expr { 5.0e-5 / $dbu }]
+
 proc net_location { net } {
   set points {}
   foreach iterm [$net getITerms] {
@@ -200,101 +207,239 @@ proc distance { a b } {
   expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
 }
 
-set anchors [dict create]
-set neighbours [dict create]
+proc wire_time { gap } {
+  global wire_delay short_wire long_wire_delay
+  expr { $wire_delay * $gap + ($gap > $short_wire ? $long_wire_delay : 0.0) }
+}
+
+# Arrival and required time at ss of a pin in the base, in ns
+proc pin_timing { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    set pin [get_ports -quiet $name]
+  }
+  if { $pin eq "" } {
+    utl::error FLW 3736 "No timing pin $name."
+  }
+  set path [lindex [find_timing_paths -path_delay max -corner slow -through $pin] 0]
+  if { $path eq "" } {
+    utl::error FLW 3737 "No timed path through $name."
+  }
+  foreach point [get_property $path points] {
+    if { [get_full_name [get_property $point pin]] eq [get_full_name $pin] } {
+      set arrival [get_property $point arrival]
+      return [list $arrival [expr { $arrival + [get_property $path slack] }]]
+    }
+  }
+  utl::error FLW 3738 "The path through $name does not list it."
+}
+
+proc iterm_name { iterm } {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc net_arrival { net } {
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    return [lindex [pin_timing [iterm_name $driver]] 0]
+  }
+  return [lindex [pin_timing [[lindex [$net getBTerms] 0] getName]] 0]
+}
+
+# Copies of each base signal (location, arrival, net) and the inputs of
+# each new cell
+set copies [dict create]
+set drivers [dict create]
+set node_inputs [dict create]
+set register_names [lmap register [dict get $patch registers] { dict get $register name }]
+foreach register [dict get $patch registers] {
+  dict set drivers [dict get $register q] [dict get $register name]
+}
+foreach cell [dict get $patch cells] {
+  dict set drivers [dict get [dict get $cell output] net] [dict get $cell name]
+}
 foreach ref $pin_refs {
   lassign $ref inst pin reference
   set name [$inst getName]
-  if { [dict exists $reference base] } {
-    set location [net_location [base_net [lindex [dict get $reference base] 0]]]
-    if { $location ne "" } {
-      dict lappend anchors $name [list {*}$location 1]
+  if { [dict exists $reference patch] } {
+    set net_name [dict get $reference patch]
+    if { ![dict exists $drivers $net_name] } {
+      utl::error FLW 3739 "Patch net $net_name has no driver in the patch."
     }
-  } else {
-    set driver [[base_net [dict get $reference patch]] getFirstOutput]
-    if { $driver != "NULL" } {
-      dict lappend neighbours $name [list [[$driver getInst] getName] 1]
-      dict lappend neighbours [[$driver getInst] getName] [list $name $load_weight]
+    dict lappend node_inputs $name [list patch [dict get $drivers $net_name]]
+    continue
+  }
+  set key [lindex [dict get $reference base] 0]
+  if { ![dict exists $copies $key] } {
+    set list {}
+    foreach net_name [dict get $reference base] {
+      set net [base_net $net_name]
+      set location [net_location $net]
+      if { $location ne "" } {
+        lappend list [list {*}$location [net_arrival $net] $net_name]
+      }
+    }
+    if { [llength $list] == 0 } {
+      utl::error FLW 3710 "No driven net for [$inst getName]/$pin."
+    }
+    dict set copies $key $list
+  }
+  dict lappend node_inputs $name [list base $key]
+}
+
+# A new register's output counts from the mean arrival of the base flops'
+# outputs among the inputs, since its clock joins a leaf nearby.
+set flop_arrivals {}
+dict for {key list} $copies {
+  foreach copy $list {
+    set driver [[base_net [lindex $copy 3]] getFirstOutput]
+    if { $driver != "NULL" && [[$driver getMTerm] getName] eq "Q" } {
+      lappend flop_arrivals [lindex $copy 2]
     }
   }
 }
+if { [llength $flop_arrivals] == 0 && [llength $register_names] > 0 } {
+  utl::error FLW 3740 "No base flop among the patch's inputs to time the new registers from."
+}
+set register_arrival [expr { [llength $flop_arrivals] ? [tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals] : 0.0 }]
+
+# Gates in order of their inputs, each with the patch's gates ahead of it
+set order {}
+set ahead [dict create]
+proc visit { name } {
+  global order ahead node_inputs register_names
+  if { [dict exists $ahead $name] } {
+    return
+  }
+  set cone [list $name]
+  if { $name ni $register_names && [dict exists $node_inputs $name] } {
+    foreach input [dict get $node_inputs $name] {
+      if { [lindex $input 0] eq "patch" } {
+        visit [lindex $input 1]
+        lappend cone {*}[dict get $ahead [lindex $input 1]]
+      }
+    }
+  }
+  dict set ahead $name [lsort -unique $cone]
+  lappend order $name
+}
+dict for {name inst} $new_insts {
+  visit $name
+}
+
+# Loads with their required times in the base
+set load_points {}
 foreach load $substitution_loads {
   lassign $load iterm target
-  set driver [[$target getFirstOutput] getInst]
-  dict lappend anchors [$driver getName] [list {*}[[$iterm getInst] getLocation] $load_weight]
+  set required [lindex [pin_timing [iterm_name $iterm]] 1]
+  lappend load_points [list [[[$target getFirstOutput] getInst] getName] [[$iterm getInst] getLocation] $required]
 }
 
-# Registers beside named base cells
-# ECO_REGISTERS_NEAR lists base cells (patterns) that the new registers
-# must sit beside, so that they join those cells' clock leaves and scan
-# chains. Their own anchors are replaced by the cells' mean position.
-if { [info exists ::env(ECO_REGISTERS_NEAR)] } {
-  set near_x 0.0
-  set near_y 0.0
-  set near_count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $::env(ECO_REGISTERS_NEAR) {
-      if { [string match $pattern [$inst getName]] } {
-        set near_x [expr { $near_x + [lindex [$inst getLocation] 0] }]
-        set near_y [expr { $near_y + [lindex [$inst getLocation] 1] }]
-        incr near_count
-        break
+proc placement_cost { places } {
+  global order node_inputs copies register_names register_arrival gate_delay wire_weight load_points
+  set arrival [dict create]
+  set wire 0
+  foreach name $order {
+    set place [dict get $places $name]
+    set register [expr { $name in $register_names }]
+    set latest 0.0
+    foreach input [expr { [dict exists $node_inputs $name] ? [dict get $node_inputs $name] : {} }] {
+      lassign $input kind key
+      if { $kind eq "patch" } {
+        set gap [distance [dict get $places $key] $place]
+        set time [expr { $register ? 0.0 : [dict get $arrival $key] + [wire_time $gap] }]
+      } else {
+        set time ""
+        foreach copy [dict get $copies $key] {
+          lassign $copy x y copy_arrival
+          set candidate_gap [distance [list $x $y] $place]
+          set candidate [expr { $copy_arrival + [wire_time $candidate_gap] }]
+          if { $time eq "" || $candidate < $time } {
+            set time $candidate
+            set gap $candidate_gap
+          }
+        }
+      }
+      set wire [expr { $wire + $gap }]
+      if { $time > $latest } {
+        set latest $time
       }
     }
+    dict set arrival $name [expr { $register ? $register_arrival : $latest + $gate_delay }]
   }
-  if { $near_count == 0 } {
-    utl::error FLW 3730 "No base cell matches ECO_REGISTERS_NEAR."
+  set worst ""
+  foreach load $load_points {
+    lassign $load driver location required
+    set gap [distance [dict get $places $driver] $location]
+    set wire [expr { $wire + $gap }]
+    set late [expr { [dict get $arrival $driver] + [wire_time $gap] - $required }]
+    if { $worst eq "" || $late > $worst } {
+      set worst $late
+    }
   }
-  set near [list [expr { round($near_x / $near_count) }] [expr { round($near_y / $near_count) }]]
-  foreach register [dict get $patch registers] {
-    dict set anchors [dict get $register name] [list [list {*}$near 20]]
-  }
-  utl::info FLW 3731 "New registers start beside $near_count base cells, at [lmap value $near { ord::dbu_to_microns $value }] um."
+  return [list [expr { $worst + $wire_weight * $wire }] $worst]
 }
 
+# Candidate points: every copy of every base input and every load
+set candidates {}
+dict for {key list} $copies {
+  foreach copy $list {
+    lappend candidates [lrange $copy 0 1]
+  }
+}
+foreach load $load_points {
+  lappend candidates [lindex $load 1]
+}
+set candidates [lsort -unique $candidates]
+
+# Every cell starts at the first load that its gates reach.
 set places [dict create]
-dict for {name inst} $new_insts {
-  dict set places $name [expr { [dict exists $anchors $name] ? [lrange [lindex [dict get $anchors $name] 0] 0 1] : [list 0 0] }]
+foreach name [lreverse $order] {
+  dict set places $name [lindex $load_points 0 1]
 }
-for { set sweep 0 } { $sweep < 30 } { incr sweep } {
-  dict for {name inst} $new_insts {
-    set points [expr { [dict exists $anchors $name] ? [dict get $anchors $name] : {} }]
-    if { [dict exists $neighbours $name] } {
-      foreach neighbour [dict get $neighbours $name] {
-        lassign $neighbour other weight
-        lappend points [list {*}[dict get $places $other] $weight]
+foreach load $load_points {
+  foreach name [dict get $ahead [lindex $load 0]] {
+    dict set places $name [lindex $load 1]
+  }
+}
+lassign [placement_cost $places] cost late
+utl::info FLW 3741 "Placement of [dict size $new_insts] cells among [llength $candidates] points:\
+  at the loads, the latest load by [format %.3f $late] ns on the estimate."
+for { set sweep 1 } { $sweep <= 4 } { incr sweep } {
+  set moves 0
+  foreach name [lreverse $order] {
+    foreach group [list [dict get $ahead $name] [list $name]] {
+      set own [lmap member $group { dict get $places $member }]
+      set best_point ""
+      foreach point $candidates {
+        foreach member $group {
+          dict set places $member $point
+        }
+        lassign [placement_cost $places] trial
+        if { $trial < $cost - 1e-6 } {
+          set cost $trial
+          set best_point $point
+        }
+      }
+      foreach member $group place $own {
+        dict set places $member [expr { $best_point eq "" ? $place : $best_point }]
+      }
+      if { $best_point ne "" } {
+        incr moves
       }
     }
-    if { [llength $points] > 0 } {
-      set x 0.0
-      set y 0.0
-      set total 0.0
-      foreach point $points {
-        lassign $point point_x point_y weight
-        set x [expr { $x + $point_x * $weight }]
-        set y [expr { $y + $point_y * $weight }]
-        set total [expr { $total + $weight }]
-      }
-      dict set places $name [list [expr { round($x / $total) }] [expr { round($y / $total) }]]
-    }
+  }
+  lassign [placement_cost $places] cost late
+  utl::info FLW 3742 "Placement sweep $sweep: $moves moves, the latest load by [format %.3f $late] ns on the estimate."
+  if { $moves == 0 } {
+    break
   }
 }
 
 # Inputs
-# Each input takes the nearest of the base nets that carry its signal, but
-# not the output of a hold delay cell while another copy is driven: on
-# release 1.2's base the nearest copy of survivor_birth came through a
-# dlygate4sd3_1 that adds 1.2 to 1.3 ns at ss, ahead of the birth compare
-# (runs/revb-18.rst).
-proc hold_delayed { net } {
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" } {
-    return 0
-  }
-  set master [[[$driver getInst] getMaster] getName]
-  return [regexp {__(dlygate|dlymetal|clkdlybuf)} $master]
-}
-
+# Each input takes the copy of its signal that arrives first at its gate
+# by the estimate above, so a copy behind a hold delay cell loses to an
+# earlier one unless it is much nearer.
 set patch_inputs {}
 foreach ref $pin_refs {
   lassign $ref inst pin reference
@@ -308,24 +453,13 @@ foreach ref $pin_refs {
   }
   set place [dict get $places [$inst getName]]
   set best "NULL"
-  foreach delayed_too { 0 1 } {
-    foreach name [dict get $reference base] {
-      set net [base_net $name]
-      set location [net_location $net]
-      if { $location eq "" || (!$delayed_too && [hold_delayed $net]) } {
-        continue
-      }
-      if { $best == "NULL" || [distance $place $location] < $best_distance } {
-        set best $net
-        set best_distance [distance $place $location]
-      }
+  foreach copy [dict get $copies [lindex [dict get $reference base] 0]] {
+    lassign $copy x y copy_arrival name
+    set time [expr { $copy_arrival + [wire_time [distance $place [list $x $y]]] }]
+    if { $best == "NULL" || $time < $best_time } {
+      set best [base_net $name]
+      set best_time $time
     }
-    if { $best != "NULL" } {
-      break
-    }
-  }
-  if { $best == "NULL" } {
-    utl::error FLW 3710 "No driven net for [$inst getName]/$pin."
   }
   $iterm connect $best
   touch $best
