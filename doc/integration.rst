@@ -150,7 +150,7 @@ late on purpose (clocking description, Clock trees), up to 1.8 ns after the
 other registers at ss, so its middle lies well after the registers' mean.
 The port budgets count from the mean arrival of the clock at the block's
 registers, which the hand-off gives in ``clock_arrival_slow.txt`` and
-``clock_arrival_fast.txt``. On the base of release 1.2 (run trim-18) that
+``clock_arrival_fast.txt``. On the base of release 1.2 (run full-19) that
 is 3.661 ns for ``clk`` and 1.331 ns for ``pclk`` at ss, and 1.364 ns and
 0.514 ns at ff. The SoC's tree must reach the ``clk`` pin earlier than the
 SoC's own interface flops by that mean. If the pin were clocked together
@@ -299,10 +299,11 @@ Releases
 --------
 
 The current release is 1.2, which this page, the interface and the
-clocking description describe. Its base was laid out anew (runs full-17
-and trim-18) and signed off in run trim-18, and its views from that
-database passed the views check at both corners in both modes. Revision
-B of release 1.2 has no database yet. Every release has the ports, outline,
+clocking description describe. Its base was laid out anew and signed off
+in runs trim-18 and full-19, the second rebuilt on one commit, and its
+views from full-19's database passed the views check at both corners in
+both modes. Revision B of release 1.2 is not signed off, and it has no
+views yet. Every release has the ports, outline,
 register map and reset values of release 1.0, and VERSION reads 0x4D530001
 in the base and 0x4D530002 in revision B in each of them, so software
 cannot tell the releases apart by a register.

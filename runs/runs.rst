@@ -51,6 +51,8 @@ revb-17     357db2b  revb, stopped  -1.736  n/a     n/a     n/a       n/a    on 
 trim-18     512d3d7  GDS, signoff   +0.159  0       +0.032  n/a       0      48.7 %, SIGNOFF PASS
 revb-18a    92650c2  revb, stopped  -1.616  n/a     n/a     n/a       n/a    on trim-18, 153 cells > 150
 revb-18b    f25c232  revb, cut off  n/a     n/a     n/a     n/a       n/a    on trim-18, machine stopped
+full-19     f25c232  GDS, signoff   +0.157  0       +0.034  0         0      48.7 %, rebuilt on one commit
+revb-19     f2849bc  revb, ECO      -0.319  -11.15  +0.050  n/a       n/a    on full-19, 126 cells, trim not run
 ==========  =======  =============  ======  ======  ======  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -127,8 +129,11 @@ row revb-17 is revision B's ECO stage on it, which stopped. Row trim-18
 macro output's capacitance, and its whole signoff run, SIGNOFF PASS.
 Rows revb-18a and revb-18b (``revb-18.rst``) are revision B's ECO stage
 on trim-18's database: revb-18a stopped on its cell limit, and revb-18b
-was cut off when the machine stopped.
-``signoff.csv`` holds the figures of the whole signoff runs of trim-18
+was cut off when the machine stopped. Row full-19 (``full-19.rst``)
+rebuilds the base of release 1.2 on one commit from a clean clone, with
+its whole signoff run, SIGNOFF PASS, and row revb-19 (``revb-19.rst``) is
+revision B's ECO stage on it with the gates placed for timing.
+``signoff.csv`` holds the figures of the whole signoff runs of full-19
 (base of release 1.2) and revb-15 (revision B of release 1.0), their
 ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).

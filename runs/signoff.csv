@@ -5,11 +5,11 @@ mser,core_area_um2,5.86801e+06
 mser,die_area_um2,5.9755e+06
 mser,excepted_endpoints,2866
 mser,exceptions,16
-mser,hold_slack_ns,0.03234
+mser,hold_slack_ns,0.034044
 mser,max_delays_ns,12.8
 mser,period_ns,12.82
 mser,power_mw,142.569
-mser,setup_slack_ns,0.159387
+mser,setup_slack_ns,0.156653
 mser,synth_cells,57810
 mser,timed_endpoints,32513
 mser,wire_length_um,3.59469e+06

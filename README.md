@@ -21,46 +21,55 @@ in the middle.
 The current release is 1.2. Its RTL holds the status word through a core
 reset (ECO 1 of release 1.1), lets a configuration write complete while the
 core is held in reset, and has a descriptor queue of 8 descriptors (16
-beats). That needed a new layout of the base (runs full-17 and trim-18),
-and revision B is again a functional ECO on it. Only a whole `signoff run`
-that ends in SIGNOFF PASS signs a level off. The figures in this README
-come from commit 512d3d7 for the base (run trim-18, `runs/trim-18.rst`),
-unless they name another run. Revision B's runs are in `runs/revb-18.rst`.
+beats). That needed a new layout of the base, and revision B is again a
+functional ECO on it. Only a whole `signoff run` that ends in SIGNOFF PASS
+signs a level off. The base's figures in this README come from run
+full-19 (`runs/full-19.rst`), which rebuilt the base from a clean clone
+of commit f25c232 with `make trim` and `make signoff-base`, unless they
+name another run. Revision B's figures come from run revb-19 at commit
+f2849bc (`runs/revb-19.rst`), and its earlier runs are in
+`runs/revb-18.rst`.
 
 | level | final database | whole run | verdict |
 |---|---|---|---|
-| base 1.2 `mser` | `build/mser/final.odb`, run trim-18 | `signoff run signoff/mser.toml -j 3 --record`: 29 passed; no release run yet | **SIGNOFF PASS** |
-| revision B 1.2 `mser_revb` | none | not run | not built, not signed off |
+| base 1.2 `mser` | `build/mser/final.odb`, run full-19 | `signoff run signoff/mser.toml -j 3 --record`: 28 passed, lock not applicable in the clone; release run (`--release`): 29 passed | **SIGNOFF PASS** |
+| revision B 1.2 `mser_revb` | ECO stage's database of run revb-19 (`build/mser/revb_eco.odb`), before the trim stage | not run | not signed off |
 
 The project calls the design signed off when one `make signoff` from a
 clean clone ends in SIGNOFF PASS at every level and every own check
 passes or is listed after three attempts. **That is not met.**
 
-- Revision B of release 1.2 does not close. Its birth compare lies between
-  the record RAMs and flood's merge logic, about 1,280 um apart, ahead of
-  6.3 ns of base logic and against the base's clock skew, and the ECO
-  stage's repairs stop at its limit of 150 cells. Two runs of the stage on
-  this base (revb-17, revb-18a) stopped without a database, a third
-  (revb-18b) was cut off when the machine stopped, and the cause and a way
-  on are in `runs/revb-18.rst`.
+- Revision B of release 1.2 is not signed off. Its birth compare reads
+  the record RAM `u_rec3` and the survivor register, which sit together
+  about 1,000 um from the merge logic that takes the win signal. Placed at
+  the weighted mean of their connections, the patch's gates strung out
+  between the two, and the ECO stage stopped without a database in
+  revb-17 and revb-18a (`runs/revb-18.rst`). Run revb-19 places them for
+  timing (the compare beside its inputs) and read -1.033 ns after its
+  first route against -2.719 ns, and -0.318 ns before its last round,
+  with 119 of its 150 cells counted. It ended at -0.319 ns with 126
+  cells, and its trim stage and signoff did not run in that session
+  (`runs/revb-19.rst`). Most of what is left is a base hold delay cell
+  (1.36 ns at ss) ahead of the only inverted copy of a survivor birth bit
+  that the patch reads.
 - Clock skew fails the project's own check: 870 ps at ss against the
-  plan's 300 ps, and the record RAM `u_rec3`'s delayed clock at 1.762 ns
+  plan's 300 ps, and the record RAM `u_rec3`'s delayed clock at 1.764 ns
   against its window of 0.4 to 1.6 ns (`signoff/pending`, row
   `clock_skew`).
-- The base was built in one clean clone from an empty build folder, but
-  not as one `make signoff` on one commit: full-17 was stopped twice and
-  went on at later commits, and trim-18 ran the trim stage again at commit
-  512d3d7 (`runs/full-17.rst`, `runs/trim-18.rst`).
+- The base was rebuilt on one commit from a clean clone (run full-19),
+  but revision B's layout ran in a copy of that build folder at a later
+  commit, so one `make signoff` over both levels has still not run.
 - The mutant check reads 25 or 26 of 30 depending on the machine's load,
   because signoff's prover has a fixed CPU time (see Mutants). It read 26
-  in the base's whole run. Each level has a 'tool:' row for it.
+  in the base's whole runs trim-18 and full-19. Each level has a 'tool:'
+  row for it.
 
 Releases 1.0 (commit 3c65b8f) and 1.1 (commit 1c0968f, tag v1.1) stay as
 released, with their known defects listed under Earlier releases.
 
 ## Targets and results
 
-The figures are signoff's, from the base's whole run in run trim-18,
+The figures are signoff's, from the base's whole run in run full-19,
 unless the source says otherwise, and `runs/signoff.csv` holds them (its
 `mser_revb` rows are still release 1.0's, from run revb-15). Paths into
 and out of the SRAM macros are timed on their typical-only views with a
@@ -68,10 +77,10 @@ and out of the SRAM macros are timed on their typical-only views with a
 estimate. Release 1.0's figures are in `runs/eco-13.rst` and
 `runs/revb-15.rst`.
 
-| target | specification | base 1.2 (run trim-18) | source |
+| target | specification | base 1.2 (run full-19) | source |
 |---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | +0.159 ns, no failing endpoint | signoff slack; macro paths estimates |
-| hold | met at every corner | +0.032 ns at ff | signoff slack |
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | +0.157 ns, no failing endpoint | signoff slack; macro paths estimates |
+| hold | met at every corner | +0.034 ns at ff | signoff slack |
 | tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | signoff bench and gatesim |
 | utilization | 48 % | 48.7 % | signoff, `make floorplan-final` |
 | outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,502 um2 | signoff goals |
@@ -93,7 +102,7 @@ estimate. Release 1.0's figures are in `runs/eco-13.rst` and
 | status events | an event reaches STATUS across a core reset | 6 of 6 | `make status-reset` |
 | reset sweep | a reset of each kind in each cycle of both transfers | 116 cases pass, and every cycle of both transfers has a reset of each kind | signoff bench, `make reset-sweep-cover` |
 | hand-off views | LEF, Liberty at ss and ff | written; every port group within its budget at both corners in both modes | `make views`, `make views-check` |
-| revision B | at most 150 cells added, resized or moved; closed at the same targets | no database: revb-17 stopped on a route overflow at -1.736 ns, revb-18a at 153 cells, revb-18b cut off | `runs/revb-18.rst` |
+| revision B | at most 150 cells added, resized or moved; closed at the same targets | ECO stage: -0.319 ns at ss on its own extraction with signoff's rules, hold +0.050 ns, 126 of 150 cells; trim stage and signoff not run | `runs/revb-19.rst` |
 
 ## What is closed and what is open
 
@@ -121,12 +130,14 @@ Closed, with what shows it:
   `make reset-sweep-cover` showing every cycle of both transfers hit;
 - the fixed outline (die 2,784.38 x 2,146.08 um), in the locked limits and
   in the flow;
-- the base's layout of release 1.2: SIGNOFF PASS in its whole run
-  (trim-18), with the trim stage's buffer at a parent RAM output that had
+- the base's layout of release 1.2: SIGNOFF PASS in its whole runs
+  trim-18 and full-19, the second rebuilt on one commit from a clean
+  clone, with the trim stage's buffer at a parent RAM output that had
   exceeded the macro's capacitance limit in full-17;
-- the base's hand-off views: LEF, Liberty at ss and ff, and the mean
-  register arrival of each clock, which the port budgets count from,
-  read back by `make views-check` at both corners in both modes;
+- the base's hand-off views from full-19's database: LEF, Liberty at ss
+  and ff, and the mean register arrival of each clock, which the port
+  budgets count from, read back by `make views-check` at both corners in
+  both modes;
 - the project's floorplan, four-state, status-reset, scan-shift and
   reset-sweep cover checks on the base's final database, and the mutant
   twins that stand in for signoff's two undecided proofs (no difference
@@ -134,13 +145,14 @@ Closed, with what shows it:
 
 Open:
 
-- revision B of release 1.2 (above), and with it its views and release
-  run;
+- revision B of release 1.2 (above): its trim stage, whole signoff run,
+  views and release run;
 - clock skew, 870 ps at ss, and the record RAM `u_rec3`'s clock offset
   outside its window (`signoff/pending`, `clock_skew`);
 - the mutant check's dependence on the prover's time limit, a 'tool:' row
   for each level;
-- one uninterrupted `make signoff` on one commit from a clean clone.
+- one uninterrupted `make signoff` over both levels on one commit from a
+  clean clone (the base alone has had one, run full-19).
 
 ## Mutants
 
