@@ -80,12 +80,22 @@ stage wrote its database at 08:01 UTC::
     [INFO FLW-3702] after: merge loop from survivor_area, slack at ss 2.426 ns
     [INFO FLW-3702] after: merge loop from survivor_birth, slack at ss 1.432 ns
 
-That is 126 cells against the limit of 150, so revision B's trim stage,
-which sizes gates in place on signoff's extraction, has 24 left. On
-release 1.0 the same stage took revision B from -0.325 ns to +0.065 ns
-(run revb-15). Here it started after the ECO's database was written, and
-the session ended before it finished, so it has no result, and neither
-the trim stage nor signoff has run on revision B of release 1.2.
+That is 126 cells against the limit of 150. Revision B's trim stage, which
+sizes gates in place on signoff's extraction, took revision B of release
+1.0 from -0.325 ns to +0.065 ns (run revb-15). Here it ran from 08:05 UTC
+and wrote nothing::
+
+    [INFO FLW-3903] The ECO stage's cells count 100 against the goal: 50 left of 150.
+    [INFO FLW-3905] Pass 1: 626 gates on paths within 0.1 ns, free for sizing.
+    [WARNING FLW-3909] Pass 1 would bring the cells to 59, over the 50 left: it is undone, and the stage keeps the passes before it.
+    [ERROR FLW-3913] No gate was resized: the stage has nothing to write.
+
+Its first pass sized 59 cells' worth of the 626 gates within 0.1 ns of
+the worst, and it keeps only whole passes. Note also that the two stages
+count differently: the ECO stage counts the 26 antenna diodes that it
+added (126), and the trim stage leaves them out (100). Revision B of
+release 1.2 therefore has no trim database, and signoff has not run on
+it.
 A timing run on the stage's database and its extraction at ss (the
 flow's SDC with propagated clocks, outside the stage) gives 109 failing
 endpoints, all in flood's merge logic (``alloc``, ``merge_root``,
@@ -112,10 +122,11 @@ What is left
 
 The compare's placement is no longer what limits revision B. What is
 left is 0.32 ns on the paths through the win signal, most of it the base
-hold delay ahead of the one inverted copy of a survivor birth bit. Either
-the trim stage's sizing or an input of the patch taken ahead of that
-delay, with an inverter of its own, can cover it. The next run is ``make revb`` and ``make signoff-revb`` from
-this database, after ``scripts/revb_frozen.py`` has written the frozen
-exceptions of ``signoff/mser_revb.toml`` from the two stages' cell
-reports. The search's wire weight should then give way to a search by
-lateness first.
+hold delay ahead of the one inverted copy of a survivor birth bit. An
+input of the patch taken ahead of that delay, with an inverter of its
+own, would cover it at the cost of one cell, where the trim stage's
+sizing needed more cells than were left. The search's wire weight should
+also give way to a search by lateness first, and the two stages should
+count antenna diodes alike. Then ``make revb`` and ``make signoff-revb``,
+after ``scripts/revb_frozen.py`` has written the frozen exceptions of
+``signoff/mser_revb.toml`` from the two stages' cell reports.

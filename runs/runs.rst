@@ -52,7 +52,7 @@ trim-18     512d3d7  GDS, signoff   +0.159  0       +0.032  n/a       0      48.
 revb-18a    92650c2  revb, stopped  -1.616  n/a     n/a     n/a       n/a    on trim-18, 153 cells > 150
 revb-18b    f25c232  revb, cut off  n/a     n/a     n/a     n/a       n/a    on trim-18, machine stopped
 full-19     f25c232  GDS, signoff   +0.157  0       +0.034  0         0      48.7 %, rebuilt on one commit
-revb-19     f2849bc  revb, ECO      -0.319  -11.15  +0.050  n/a       n/a    on full-19, 126 cells, trim not run
+revb-19     f2849bc  revb, ECO      -0.319  -11.15  +0.050  n/a       n/a    on full-19, 126 cells, trim wrote none
 ==========  =======  =============  ======  ======  ======  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on

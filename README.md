@@ -33,7 +33,7 @@ f2849bc (`runs/revb-19.rst`), and its earlier runs are in
 | level | final database | whole run | verdict |
 |---|---|---|---|
 | base 1.2 `mser` | `build/mser/final.odb`, run full-19 | `signoff run signoff/mser.toml -j 3 --record`: 28 passed, lock not applicable in the clone; release run (`--release`): 29 passed | **SIGNOFF PASS** |
-| revision B 1.2 `mser_revb` | ECO stage's database of run revb-19 (`build/mser/revb_eco.odb`), before the trim stage | not run | not signed off |
+| revision B 1.2 `mser_revb` | ECO stage's database of run revb-19 (`build/mser/revb_eco.odb`); the trim stage wrote none | not run | not signed off |
 
 The project calls the design signed off when one `make signoff` from a
 clean clone ends in SIGNOFF PASS at every level and every own check
@@ -48,8 +48,8 @@ passes or is listed after three attempts. **That is not met.**
   timing (the compare beside its inputs) and read -1.033 ns after its
   first route against -2.719 ns, and -0.318 ns before its last round,
   with 119 of its 150 cells counted. It ended at -0.319 ns with 126
-  cells, and its trim stage and signoff did not run in that session
-  (`runs/revb-19.rst`). Most of what is left is a base hold delay cell
+  cells, its trim stage found no whole pass of sizing within the cells
+  left and wrote nothing, and signoff has not run (`runs/revb-19.rst`). Most of what is left is a base hold delay cell
   (1.36 ns at ss) ahead of the only inverted copy of a survivor birth bit
   that the patch reads.
 - Clock skew fails the project's own check: 870 ps at ss against the
@@ -102,7 +102,7 @@ estimate. Release 1.0's figures are in `runs/eco-13.rst` and
 | status events | an event reaches STATUS across a core reset | 6 of 6 | `make status-reset` |
 | reset sweep | a reset of each kind in each cycle of both transfers | 116 cases pass, and every cycle of both transfers has a reset of each kind | signoff bench, `make reset-sweep-cover` |
 | hand-off views | LEF, Liberty at ss and ff | written; every port group within its budget at both corners in both modes | `make views`, `make views-check` |
-| revision B | at most 150 cells added, resized or moved; closed at the same targets | ECO stage: -0.319 ns at ss on its own extraction with signoff's rules, hold +0.050 ns, 126 of 150 cells; trim stage and signoff not run | `runs/revb-19.rst` |
+| revision B | at most 150 cells added, resized or moved; closed at the same targets | ECO stage: -0.319 ns at ss on its own extraction with signoff's rules, hold +0.050 ns, 126 of 150 cells; the trim stage wrote nothing, and signoff has not run | `runs/revb-19.rst` |
 
 ## What is closed and what is open
 
@@ -145,8 +145,9 @@ Closed, with what shows it:
 
 Open:
 
-- revision B of release 1.2 (above): its trim stage, whole signoff run,
-  views and release run;
+- revision B of release 1.2 (above): setup at -0.319 ns, no trim
+  database, and no whole signoff run, views or release run; the ECO stage
+  counts antenna diodes against the 150 cells and the trim stage does not;
 - clock skew, 870 ps at ss, and the record RAM `u_rec3`'s clock offset
   outside its window (`signoff/pending`, `clock_skew`);
 - the mutant check's dependence on the prover's time limit, a 'tool:' row
