@@ -153,7 +153,8 @@ Open:
 - the mutant check's dependence on the prover's time limit, a 'tool:' row
   for each level;
 - one uninterrupted `make signoff` over both levels on one commit from a
-  clean clone (the base alone has had one, run full-19).
+  clean clone (the base alone was rebuilt and signed off on one commit,
+  with `make trim` and then `make signoff-base`, in run full-19).
 
 ## Mutants
 
@@ -162,9 +163,9 @@ prover gives each mutant 20 s of CPU time (`prlimit --cpu=20` in its proof
 logs of signoff 1.6d), the same at every patience. The proofs of mutants 1
 and 30 finish in that time in some runs and not in others, so the draw
 reads 26 or 25 of 30 depending on the machine's load. On release 1.2's
-RTL, `make function` and the base's whole run trim-18 read 26 of 30 with
-survivors 1, 4, 7 and 29 (trim-18 proved mutant 30), and the control draw
-passed. The check is listed as the pending rows `mser:mutants` and
+RTL, `make function` and the base's whole runs trim-18 and full-19 (its
+recorded and release runs) read 26 of 30 with survivors 1, 4, 7 and 29
+and mutant 30 proved, and the control draw passed. The check is listed as the pending rows `mser:mutants` and
 `mser_revb:mutants`, whose reasons start with "tool:". `make
 mutant-twins` stands in for the two proofs. It runs each mutant beside the
 real `mser` through the 12 runs of the signoff bench and compares every
