@@ -155,6 +155,12 @@ Open:
 - one uninterrupted `make signoff` over both levels on one commit from a
   clean clone (the base alone was rebuilt and signed off on one commit,
   with `make trim` and then `make signoff-base`, in run full-19).
+- limits of the testbench: the queue's drain check (at least 16 beats on
+  consecutive cycles) arms only after a hold in a run without random
+  stalls and outside resets, the wait after disabling the block is a
+  fixed 500 ns (`CONFIG_SETTLE_NS`), and the reference model has no
+  descriptor queue, so `desc_tready`'s effect on timing is checked only
+  by the bench's own counts.
 
 ## Mutants
 
