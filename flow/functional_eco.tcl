@@ -181,13 +181,13 @@ foreach substitution [dict get $patch substitutions] {
 # 1,280 um between the record RAMs and the merge logic, and the first route
 # read -2.7 to -3.0 ns (runs/revb-18.rst). The search moves a gate together
 # with the patch's gates ahead of it, so that a compare can go to its
-# inputs as one group and hand a single wire on.
+# inputs as one group and hand a single wire on. Where lateness ties, the
+# shorter wire wins.
 set dbu [ord::microns_to_dbu 1]
 set wire_delay [expr { 1.0e-3 / $dbu }]
 set short_wire [expr { 100 * $dbu }]
 set long_wire_delay 0.3
 set gate_delay 0.2
-set wire_weight [expr { 5.0e-5 / $dbu }]
 
 proc net_location { net } {
   set points {}
@@ -246,8 +246,54 @@ proc net_arrival { net } {
   return [lindex [pin_timing [[lindex [$net getBTerms] 0] getName]] 0]
 }
 
-# Copies of each base signal (location, arrival, net) and the inputs of
-# each new cell
+# The net ahead of a chain of buffers and delay cells, and whether the
+# chain holds a delay cell
+proc buffer_source { net } {
+  set delayed 0
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return [list $net $delayed]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { ![regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $master] } {
+      return [list $net $delayed]
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return [list $net $delayed]
+    }
+    if { [regexp {__(dlygate|dlymetal|clkdlybuf)} $master] } {
+      set delayed 1
+    }
+    set net [$input getNet]
+  }
+}
+
+# An inverted copy whose inverter reads a base hold delay cell can be taken
+# ahead of the delay with an inverter of the ECO's own. Run revb-19's worst
+# path read ~survivor_birth[7] behind a 1.36 ns hold delay, which the base
+# had put there for the register's own short path. A chain from an input
+# port is left alone, since its delay serves the port's hold budget.
+proc inverted_tap { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL"
+       || ![regexp {__(inv|clkinv)_[0-9]+$} [[[$driver getInst] getMaster] getName]] } {
+    return ""
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  if { $input == "NULL" } {
+    return ""
+  }
+  lassign [buffer_source $input] source delayed
+  if { !$delayed || [$source getFirstOutput] == "NULL" } {
+    return ""
+  }
+  return $source
+}
+
+# Copies of each base signal (location, arrival, net, and whether an own
+# inverter taps it) and the inputs of each new cell
 set copies [dict create]
 set drivers [dict create]
 set node_inputs [dict create]
@@ -276,7 +322,12 @@ foreach ref $pin_refs {
       set net [base_net $net_name]
       set location [net_location $net]
       if { $location ne "" } {
-        lappend list [list {*}$location [net_arrival $net] $net_name]
+        lappend list [list {*}$location [net_arrival $net] $net_name 0]
+      }
+      set source [inverted_tap $net]
+      if { $source ne "" } {
+        lappend list [list {*}[net_location $source] [expr { [net_arrival $source] + $gate_delay }] [$source getName] 1 \
+          [[[$net getFirstOutput] getInst] getName]]
       }
     }
     if { [llength $list] == 0 } {
@@ -293,7 +344,7 @@ set flop_arrivals {}
 dict for {key list} $copies {
   foreach copy $list {
     set driver [[base_net [lindex $copy 3]] getFirstOutput]
-    if { $driver != "NULL" && [[$driver getMTerm] getName] eq "Q" } {
+    if { ![lindex $copy 4] && $driver != "NULL" && [[$driver getMTerm] getName] eq "Q" } {
       lappend flop_arrivals [lindex $copy 2]
     }
   }
@@ -336,7 +387,7 @@ foreach load $substitution_loads {
 }
 
 proc placement_cost { places } {
-  global order node_inputs copies register_names register_arrival gate_delay wire_weight load_points
+  global order node_inputs copies register_names register_arrival gate_delay load_points
   set arrival [dict create]
   set wire 0
   foreach name $order {
@@ -377,7 +428,16 @@ proc placement_cost { places } {
       set worst $late
     }
   }
-  return [list [expr { $worst + $wire_weight * $wire }] $worst]
+  return [list $worst $wire]
+}
+
+# Lateness first, and wire length where lateness is no worse. Up to run
+# revb-19 a small weight on the wire length traded 0.3 ns of the estimate
+# for shorter wires.
+proc better_placement { trial best } {
+  lassign $trial late wire
+  lassign $best best_late best_wire
+  expr { $late < $best_late - 1e-3 || ($late <= $best_late + 1e-6 && $wire < $best_wire) }
 }
 
 # Candidate points: every copy of every base input and every load
@@ -402,7 +462,8 @@ foreach load $load_points {
     dict set places $name [lindex $load 1]
   }
 }
-lassign [placement_cost $places] cost late
+set cost [placement_cost $places]
+set late [lindex $cost 0]
 utl::info FLW 3741 "Placement of [dict size $new_insts] cells among [llength $candidates] points:\
   at the loads, the latest load by [format %.3f $late] ns on the estimate."
 for { set sweep 1 } { $sweep <= 4 } { incr sweep } {
@@ -415,8 +476,8 @@ for { set sweep 1 } { $sweep <= 4 } { incr sweep } {
         foreach member $group {
           dict set places $member $point
         }
-        lassign [placement_cost $places] trial
-        if { $trial < $cost - 1e-6 } {
+        set trial [placement_cost $places]
+        if { [better_placement $trial $cost] } {
           set cost $trial
           set best_point $point
         }
@@ -429,7 +490,8 @@ for { set sweep 1 } { $sweep <= 4 } { incr sweep } {
       }
     }
   }
-  lassign [placement_cost $places] cost late
+  set cost [placement_cost $places]
+  set late [lindex $cost 0]
   utl::info FLW 3742 "Placement sweep $sweep: $moves moves, the latest load by [format %.3f $late] ns on the estimate."
   if { $moves == 0 } {
     break
@@ -439,8 +501,25 @@ for { set sweep 1 } { $sweep <= 4 } { incr sweep } {
 # Inputs
 # Each input takes the copy of its signal that arrives first at its gate
 # by the estimate above, so a copy behind a hold delay cell loses to an
-# earlier one unless it is much nearer.
+# earlier one unless it is much nearer. A tapped copy gets one inverter of
+# the ECO's own beside the tapped net's driver, shared by its loads.
 set patch_inputs {}
+set tap_bypassed {}
+set tap_inverters [dict create]
+proc tap_inverter { source } {
+  global eco tap_inverters places
+  set name [$source getName]
+  if { ![dict exists $tap_inverters $name] } {
+    set number [expr { [dict size $tap_inverters] + 1 }]
+    set inst [new_inst sky130_fd_sc_hd__inv_2 ${eco}_tap_inverter_$number]
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect [new_net ${eco}_tap_net_$number]
+    dict set places [$inst getName] [net_location $source]
+    touch $source
+    dict set tap_inverters $name $inst
+  }
+  return [[[dict get $tap_inverters $name] findITerm Y] getNet]
+}
 foreach ref $pin_refs {
   lassign $ref inst pin reference
   set iterm [$inst findITerm $pin]
@@ -452,19 +531,26 @@ foreach ref $pin_refs {
     continue
   }
   set place [dict get $places [$inst getName]]
-  set best "NULL"
+  set best ""
   foreach copy [dict get $copies [lindex [dict get $reference base] 0]] {
-    lassign $copy x y copy_arrival name
+    lassign $copy x y copy_arrival name tapped bypassed
     set time [expr { $copy_arrival + [wire_time [distance $place [list $x $y]]] }]
-    if { $best == "NULL" || $time < $best_time } {
-      set best [base_net $name]
+    if { $best eq "" || $time < $best_time } {
+      set best [list $name $tapped $bypassed]
       set best_time $time
     }
   }
-  $iterm connect $best
-  touch $best
-  lappend patch_inputs [list $iterm $best]
+  lassign $best name tapped bypassed
+  if { $tapped } {
+    $iterm connect [tap_inverter [base_net $name]]
+    lappend tap_bypassed $bypassed
+    continue
+  }
+  $iterm connect [base_net $name]
+  touch [base_net $name]
+  lappend patch_inputs [list $iterm [base_net $name]]
 }
+utl::info FLW 3743 "[dict size $tap_inverters] inverted inputs are tapped ahead of buffers or delay cells."
 dict for {name inst} $new_insts {
   $inst setLocation {*}[dict get $places $name]
   $inst setPlacementStatus PLACED
@@ -496,6 +582,7 @@ foreach substitution [dict get $patch substitutions] {
     lappend candidates [[$driver getInst] getName]
   }
 }
+lappend candidates {*}$tap_bypassed
 while { [llength $candidates] > 0 } {
   set name [lindex $candidates 0]
   set candidates [lrange $candidates 1 end]
@@ -546,8 +633,9 @@ while { [llength $candidates] > 0 } {
 }
 
 # The patch lists what loses its loads with the first of each choice of
-# equal nets, so a nearer choice can keep a buffer that it lists.
-set expected [dict get $patch removed]
+# equal nets, so a nearer choice can keep a buffer that it lists. A base
+# inverter that a tap bypassed may lose its loads too.
+set expected [concat [dict get $patch removed] $tap_bypassed]
 foreach name $removed {
   if { ![string match *diode* $name] && [lsearch -exact $expected $name] < 0 } {
     utl::error FLW 3711 "$name lost its loads, which the patch does not expect."
@@ -866,7 +954,8 @@ proc moved_base_count {} {
   return $count
 }
 
-# Cells the goal counts so far: added, resized and moved
+# Cells the goal counts so far: added, resized and moved. Like signoff's
+# goal, the count leaves antenna diodes aside, and so does the trim stage.
 proc counted_cells {} {
   return [expr { [new_cell_count] + [llength [resized_base_cells]] + [moved_base_count] }]
 }
@@ -875,7 +964,9 @@ proc new_cell_count {} {
   global block before
   set count 0
   foreach inst [$block getInsts] {
-    if { ![dict exists $before [$inst getName]] && ![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]] } {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $before [$inst getName]] && ![string match sky130_fd_sc_hd__fill_* $master]
+         && ![string match *__diode_* $master] } {
       incr count
     }
   }
@@ -1190,9 +1281,13 @@ foreach inst [$block getInsts] {
   }
 }
 close $report
-set edited [expr { [llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]] }]
-utl::info FLW 3720 "[llength [dict get $changes added]] cells added, [llength [dict get $changes resized]] resized,\
-  [llength [dict get $changes moved]] moved, [llength [dict get $changes removed]] removed."
+set diodes [llength [lsearch -all -glob [lmap name [dict get $changes added] { [[$block findInst $name] getMaster] getName }] \
+  *__diode_*]]
+set edited [expr { [llength [dict get $changes added]] - $diodes + [llength [dict get $changes resized]]
+  + [llength [dict get $changes moved]] }]
+utl::info FLW 3720 "[llength [dict get $changes added]] cells added ($diodes antenna diodes),\
+  [llength [dict get $changes resized]] resized, [llength [dict get $changes moved]] moved,\
+  [llength [dict get $changes removed]] removed: $edited count against the limit."
 if { $edited > $cell_limit } {
   utl::error FLW 3721 "$edited cells added, resized or moved, more than $cell_limit."
 }

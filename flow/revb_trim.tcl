@@ -173,11 +173,30 @@ proc resize_cost { resized } {
   return $cost
 }
 
+# Setup met on signoff's parasitics: the ECO's database goes on unchanged.
+if { $start_slack >= 0 } {
+  utl::info FLW 3918 "Setup is met on signoff's parasitics, so the ECO's database is written unchanged."
+  set report [open $reports/revb_trim_cells.rpt w]
+  puts $report "resized 0"
+  puts $report "counted 0"
+  close $report
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# A pass frees the gates on paths within path_margin and sizes them for
+# setup_margin. One whose changes exceed the budget is undone as a whole,
+# and it is tried again once on the failing paths alone and for zero
+# slack, which frees fewer gates. Run revb-19's first pass freed 626 gates
+# within 0.1 ns and needed 59 cells where 50 were left.
 remove_fillers
 global_route -start_incremental
 set resized [dict create]
-for { set pass 1 } { $pass <= 2 && [sta::worst_slack_cmd max] < 0 } { incr pass } {
-  set gates [path_gates 0.1]
+set pass 1
+set path_margin 0.1
+set setup_margin 0.05
+while { $pass <= 2 && [sta::worst_slack_cmd max] < 0 } {
+  set gates [path_gates $path_margin]
   set masters [dict create]
   set_dont_touch [get_cells *]
   set_dont_touch [get_nets *]
@@ -185,8 +204,10 @@ for { set pass 1 } { $pass <= 2 && [sta::worst_slack_cmd max] < 0 } { incr pass 
     unset_dont_touch [get_cells $name]
     dict set masters $name [[$inst getMaster] getName]
   }
-  utl::info FLW 3905 "Pass $pass: [dict size $gates] gates on paths within 0.1 ns, free for sizing."
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  utl::info FLW 3905 "Pass $pass: [dict size $gates] gates on paths within $path_margin ns, free for sizing\
+    for $setup_margin ns."
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_pin_swap -skip_buffer_removal \
+    -skip_gate_cloning
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
   set this_pass [dict create]
@@ -201,18 +222,21 @@ for { set pass 1 } { $pass <= 2 && [sta::worst_slack_cmd max] < 0 } { incr pass 
       utl::info FLW 3906 "Pass $pass: $name from $old to $new, $place."
     }
   }
-  # A pass whose changes exceed the budget is undone as a whole, and the
-  # stage keeps the passes before it.
   if { [resize_cost $trial] > $budget } {
     dict for {name old} $this_pass {
       replace_cell [get_cells $name] $old
     }
-    utl::warn FLW 3909 "Pass $pass would bring the cells to [resize_cost $trial], over the $budget left:\
-      it is undone, and the stage keeps the passes before it."
-    break
+    utl::warn FLW 3909 "Pass $pass would bring the cells to [resize_cost $trial], over the $budget left, and is undone."
+    if { $path_margin == 0 } {
+      break
+    }
+    set path_margin 0
+    set setup_margin 0
+    continue
   }
   set resized $trial
   report_worst_slack -max -digits 3
+  incr pass
 }
 set cost [resize_cost $resized]
 utl::info FLW 3908 "[dict size $resized] gates resized; they add $cost resized or moved cells to the count, of $budget left."
