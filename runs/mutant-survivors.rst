@@ -231,3 +231,14 @@ needs a change to the frozen RTL or another draw, and neither is in the
 scope of this work. We did not run signoff's prover with a longer limit,
 and no independent proof was made. The arguments above rest on reading the
 RTL and on the simulations.
+
+Retry on signoff 1.6d
+---------------------
+
+The 'tool:' rows were tried again on release 1.2's base with
+``signoff run signoff/mser.toml --only mutants -j 4`` in the clone of run
+full-19 (commit f25c232), at 412 s. The check passed with 26 of 30 and
+20 of 20 control mutants, survivors 1, 4, 7 and 29, and mutant 30 proved
+equivalent. Every proof command still holds ``prlimit --cpu=20``, so the
+count still rests on whether mutant 30's proof finishes in time, and the
+rows ``mser:mutants`` and ``mser_revb:mutants`` stay.
