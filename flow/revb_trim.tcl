@@ -12,7 +12,9 @@
 # nearest free sites and counts as moved too. Holding every gate to its
 # place let repair size only small gates, which left -0.325 ns after 6
 # resizes and wanted 29 in the next pass. Only the nets of resized and
-# moved cells are routed again.
+# moved cells are routed again. A net driven by a cell that the ECO stage
+# added and that misses the slew limit on signoff's extraction gets a
+# larger driver here too.
 
 foreach name {ECO_IN ECO_OUT ECO_SPEF_DIR ECO_REPORTS ECO_CELLS SRAM_VIEWS MSER_FLOW_SDC} {
   if { ![info exists ::env($name)] } {
@@ -173,8 +175,42 @@ proc resize_cost { resized } {
   return $cost
 }
 
-# Setup met on signoff's parasitics: the ECO's database goes on unchanged.
-if { $start_slack >= 0 } {
+# Slew misses on nets that cells added by the ECO stage drive. The ECO
+# stage judged slew on its own extraction, and signoff read 0.813 ns
+# against 0.75 ns on one such net of run revb-20 (revb_44/Y, an o311ai_0).
+proc added_slew_misses { stage } {
+  global block reports
+  set file $reports/revb_trim_slew_$stage.rpt
+  report_check_types -max_slew -violators -digits 3 > $file
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set nets [dict create]
+  foreach line $lines {
+    if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+      if { [regexp {VIOLATED} $line] && ![regexp {^[^/\s]+\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line] } {
+        utl::error FLW 3919 "Unparsed line in $file: $line"
+      }
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" || [$inst findITerm $pin_name] == "NULL" || [[$inst findITerm $pin_name] getNet] == "NULL" } {
+      utl::error FLW 3920 "No pin $inst_name/$pin_name for a slew miss in $file."
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && [is_counted added [[$driver getInst] getName]] } {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+set slew_nets [added_slew_misses start]
+utl::info FLW 3921 "[llength $slew_nets] nets of the ECO's cells miss the slew limit."
+
+# Setup and slew met on signoff's parasitics: the ECO's database goes on
+# unchanged.
+if { $start_slack >= 0 && [llength $slew_nets] == 0 } {
   utl::info FLW 3918 "Setup is met on signoff's parasitics, so the ECO's database is written unchanged."
   set report [open $reports/revb_trim_cells.rpt w]
   puts $report "resized 0"
@@ -192,6 +228,35 @@ if { $start_slack >= 0 } {
 remove_fillers
 global_route -start_incremental
 set resized [dict create]
+
+# The driver of such a net takes the smallest size of its family that
+# meets the limit. It was added by the ECO stage, so this costs nothing
+# against the goal.
+foreach net $slew_nets {
+  set inst [[$net getFirstOutput] getInst]
+  set name [$inst getName]
+  set old [[$inst getMaster] getName]
+  if { ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $old -> family size] } {
+    utl::error FLW 3922 "$name ($old) has no size to raise for the slew of [$net getName]."
+  }
+  set met 0
+  foreach candidate {1 2 4 8} {
+    set master [$db findMaster ${family}_$candidate]
+    if { $candidate <= $size || $master == "NULL" || [lsearch -exact $::env(DONT_USE_CELLS) ${family}_$candidate] >= 0 } {
+      continue
+    }
+    $inst swapMaster $master
+    dict set resized $name ${family}_$candidate
+    if { [lsearch -exact [lmap miss [added_slew_misses $name] { $miss getName }] [$net getName]] < 0 } {
+      set met 1
+      break
+    }
+  }
+  if { !$met } {
+    utl::error FLW 3923 "[$net getName] still misses the slew limit with $name at its largest size."
+  }
+  utl::info FLW 3924 "$name from $old to [[$inst getMaster] getName] for the slew of [$net getName]."
+}
 set pass 1
 set path_margin 0.1
 set setup_margin 0.05
@@ -362,6 +427,10 @@ extract_on_copy $reports/revb_trim_routed.spef
 read_spef -corner slow $reports/revb_trim_routed.spef
 read_spef -corner fast $reports/revb_trim_routed.spef
 report_state routed
+set slew_nets [added_slew_misses routed]
+if { [llength $slew_nets] > 0 } {
+  utl::error FLW 3925 "Nets of the ECO's cells miss the slew limit after the route: [lmap net $slew_nets { $net getName }]"
+}
 
 filler_placement [list {*}$::env(FILL_CELLS)]
 global_connect
