@@ -231,10 +231,13 @@ set resized [dict create]
 
 # The driver of such a net takes the smallest size of its family that
 # meets the limit. It was added by the ECO stage, so this costs nothing
-# against the goal.
+# against the goal. The ECO stage leaves a net that its antenna repair gave
+# a diode dont_touch, with every cell on it, which kept revb-20's repair
+# off revb_44, so the flag is cleared here for the driver alone.
 foreach net $slew_nets {
   set inst [[$net getFirstOutput] getInst]
   set name [$inst getName]
+  $inst setDoNotTouch 0
   set old [[$inst getMaster] getName]
   if { ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $old -> family size] } {
     utl::error FLW 3922 "$name ($old) has no size to raise for the slew of [$net getName]."
