@@ -152,7 +152,8 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, which the hand-off gives in ``clock_arrival_slow.txt`` and
 ``clock_arrival_fast.txt``. On the base of release 1.2 (run full-19) that
 is 3.661 ns for ``clk`` and 1.331 ns for ``pclk`` at ss, and 1.364 ns and
-0.514 ns at ff. The SoC's tree must reach the ``clk`` pin earlier than the
+0.514 ns at ff. Revision B (run revb-20) reads 3.663 ns and 1.335 ns at
+ss, and 1.365 ns and 0.515 ns at ff. The SoC's tree must reach the ``clk`` pin earlier than the
 SoC's own interface flops by that mean. If the pin were clocked together
 with the SoC's interface flops instead, inputs such as ``desc_tready`` and
 ``pix_tvalid`` would miss hold, and with the middle of the range outputs
@@ -302,8 +303,9 @@ The current release is 1.2, which this page, the interface and the
 clocking description describe. Its base was laid out anew and signed off
 in runs trim-18 and full-19, the second rebuilt on one commit, and its
 views from full-19's database passed the views check at both corners in
-both modes. Revision B of release 1.2 is not signed off, and it has no
-views yet. Every release has the ports, outline,
+both modes. Revision B of release 1.2 is a functional ECO of 118 cells
+on that database, signed off in run revb-20, and its views passed the
+same check. Every release has the ports, outline,
 register map and reset values of release 1.0, and VERSION reads 0x4D530001
 in the base and 0x4D530002 in revision B in each of them, so software
 cannot tell the releases apart by a register.

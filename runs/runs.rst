@@ -53,6 +53,7 @@ revb-18a    92650c2  revb, stopped  -1.616  n/a     n/a     n/a       n/a    on 
 revb-18b    f25c232  revb, cut off  n/a     n/a     n/a     n/a       n/a    on trim-18, machine stopped
 full-19     f25c232  GDS, signoff   +0.157  0       +0.034  0         0      48.7 %, rebuilt on one commit
 revb-19     f2849bc  revb, ECO      -0.319  -11.15  +0.050  n/a       n/a    on full-19, 126 cells, trim wrote none
+revb-20     f966a5e  GDS, signoff   +0.144  0       +0.034  n/a       0      on full-19, 118 cells, SIGNOFF PASS
 ==========  =======  =============  ======  ======  ======  ========  =====  =======================
 
 Figures marked * are on the old wires, before the reroute. From full-2 on
@@ -132,8 +133,11 @@ on trim-18's database: revb-18a stopped on its cell limit, and revb-18b
 was cut off when the machine stopped. Row full-19 (``full-19.rst``)
 rebuilds the base of release 1.2 on one commit from a clean clone, with
 its whole signoff run, SIGNOFF PASS, and row revb-19 (``revb-19.rst``) is
-revision B's ECO stage on it with the gates placed for timing.
-``signoff.csv`` holds the figures of the whole signoff runs of full-19
-(base of release 1.2) and revb-15 (revision B of release 1.0), their
-``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
+revision B's ECO stage on it with the gates placed for timing. Row
+revb-20 (``revb-20.rst``) is revision B on full-19 with its inverted
+birth inputs taken ahead of the base's hold delays, its ECO stage at
+ad05e5c and its trim stage at f966a5e, with its whole signoff run,
+SIGNOFF PASS. ``signoff.csv`` holds the figures of the whole signoff runs
+of full-19 (base of release 1.2) and revb-20 (revision B of release 1.2),
+their ``--record`` runs. Row eco-9's DRC is signoff's count (1,560 met3
 min-area and one met1 spacing miss).

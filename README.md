@@ -26,83 +26,70 @@ functional ECO on it. Only a whole `signoff run` that ends in SIGNOFF PASS
 signs a level off. The base's figures in this README come from run
 full-19 (`runs/full-19.rst`), which rebuilt the base from a clean clone
 of commit f25c232 with `make trim` and `make signoff-base`, unless they
-name another run. Revision B's figures come from run revb-19 at commit
-f2849bc (`runs/revb-19.rst`), and its earlier runs are in
-`runs/revb-18.rst`.
+name another run. Revision B's figures come from run revb-20, whose
+layout ran at commit ad05e5c with its trim stage at f966a5e and whose
+signoff runs ran at 541406a (`runs/revb-20.rst`). Its earlier runs are in
+`runs/revb-18.rst` and `runs/revb-19.rst`.
 
 | level | final database | whole run | verdict |
 |---|---|---|---|
 | base 1.2 `mser` | `build/mser/final.odb`, run full-19 | `signoff run signoff/mser.toml -j 3 --record`: 28 passed, lock not applicable in the clone; release run (`--release`): 29 passed | **SIGNOFF PASS** |
-| revision B 1.2 `mser_revb` | ECO stage's database of run revb-19 (`build/mser/revb_eco.odb`); the trim stage wrote none | not run | not signed off |
+| revision B 1.2 `mser_revb` | `build/mser/revb.odb`, run revb-20 | `signoff run signoff/mser_revb.toml -j 8 --record`: 29 passed, lock not applicable in the clone; release run (`--release`): 30 passed | **SIGNOFF PASS** |
 
 The project calls the design signed off when one `make signoff` from a
 clean clone ends in SIGNOFF PASS at every level and every own check
 passes or is listed after three attempts. **That is not met.**
 
-- Revision B of release 1.2 is not signed off. Its birth compare reads
-  the record RAM `u_rec3` and the survivor register, which sit together
-  about 1,000 um from the merge logic that takes the win signal. Placed at
-  the weighted mean of their connections, the patch's gates strung out
-  between the two, and the ECO stage stopped without a database in
-  revb-17 and revb-18a (`runs/revb-18.rst`). Run revb-19 places them for
-  timing (the compare beside its inputs) and read -1.033 ns after its
-  first route against -2.719 ns, and -0.318 ns before its last round,
-  with 119 of its 150 cells counted. It ended at -0.319 ns with 126
-  cells, its trim stage found no whole pass of sizing within the cells
-  left and wrote nothing, and signoff has not run (`runs/revb-19.rst`). Most of what is left is a base hold delay cell
-  (1.36 ns at ss) ahead of the only inverted copy of a survivor birth bit
-  that the patch reads.
-- Clock skew fails the project's own check: 870 ps at ss against the
-  plan's 300 ps, and the record RAM `u_rec3`'s delayed clock at 1.764 ns
-  against its window of 0.4 to 1.6 ns (`signoff/pending`, row
-  `clock_skew`).
+- Clock skew fails the project's own check at both levels: 870 ps at ss
+  against the plan's 300 ps, and the record RAM `u_rec3`'s delayed clock
+  at 1.764 ns (base) and 1.762 ns (revision B) against its window of 0.4
+  to 1.6 ns (`signoff/pending`, row `clock_skew`).
 - The base was rebuilt on one commit from a clean clone (run full-19),
-  but revision B's layout ran in a copy of that build folder at a later
-  commit, so one `make signoff` over both levels has still not run.
+  but revision B's layout ran in a copy of that build folder at later
+  commits, so one `make signoff` over both levels has still not run.
 - The mutant check reads 25 or 26 of 30 depending on the machine's load,
   because signoff's prover has a fixed CPU time (see Mutants). It read 26
-  in the base's whole runs trim-18 and full-19. Each level has a 'tool:'
-  row for it.
+  in the base's whole runs trim-18 and full-19 and in revision B's run
+  revb-20. Each level has a 'tool:' row for it.
 
 Releases 1.0 (commit 3c65b8f) and 1.1 (commit 1c0968f, tag v1.1) stay as
 released, with their known defects listed under Earlier releases.
 
 ## Targets and results
 
-The figures are signoff's, from the base's whole run in run full-19,
-unless the source says otherwise, and `runs/signoff.csv` holds them (its
-`mser_revb` rows are still release 1.0's, from run revb-15). Paths into
-and out of the SRAM macros are timed on their typical-only views with a
-10 % derate, so their slack, like every power and IR figure here, is an
-estimate. Release 1.0's figures are in `runs/eco-13.rst` and
+The figures are signoff's, from the whole runs of full-19 (base) and
+revb-20 (revision B), unless the source says otherwise, and
+`runs/signoff.csv` holds them. Paths into and out of the SRAM macros are
+timed on their typical-only views with a 10 % derate, so their slack,
+like every power and IR figure here, is an estimate. Release 1.0's figures are in `runs/eco-13.rst` and
 `runs/revb-15.rst`.
 
-| target | specification | base 1.2 (run full-19) | source |
-|---|---|---|---|
-| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | +0.157 ns, no failing endpoint | signoff slack; macro paths estimates |
-| hold | met at every corner | +0.034 ns at ff | signoff slack |
-| tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | signoff bench and gatesim |
-| utilization | 48 % | 48.7 % | signoff, `make floorplan-final` |
-| outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,502 um2 | signoff goals |
-| placed cells | estimate about 36,000 | 70,586 by signoff's count, synthesis 57,810 | signoff |
-| descriptor queue | 8 to 20 descriptors, 16 planned | 8 descriptors (16 beats); 18 beats on consecutive cycles after a long hold | RTL, bench run `burst` |
-| configuration writes | complete while the core is in reset | every write with no wait state during a 5.13 us core reset | bench run `reset_core` |
-| routing, DRC, LVS | clean | pass | signoff |
-| antennas | none | pass | signoff |
-| slew, capacitance | kit and macro limits | pass; worst macro output 24.91 fF against 27.56 fF | signoff electrical |
-| clock slew, port skew | 150 ps at tt, port limits | 117.6 ps, 0.193 ns | signoff clocks |
-| clock skew | plan: under 300 ps at ss | **870 ps** at ss | `make clock-skew` |
-| static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | signoff |
-| power | | 142.6 mW at tt on the workload, estimate | signoff |
-| bench, coverage | all runs pass, 90 % | 16 of 16 items; lines 99.9 %, branches 99.1 % | signoff |
-| mutants | 85 % of 30, 70 % of 20 | 26 of 30, 20 of 20 | signoff, `make mutant-twins` |
-| equivalence | netlist against RTL | pass | signoff equiv, rtl |
-| scan | eight chains, chain 7 on pclk | 7,237 flops on 8 chains (1,015 or 1,016 on chains 0 to 6, 128 on chain 7), shift simulated through each | `make scan-shift` |
-| four-state | no unknown control output after reset | none | `make four-state` |
-| status events | an event reaches STATUS across a core reset | 6 of 6 | `make status-reset` |
-| reset sweep | a reset of each kind in each cycle of both transfers | 116 cases pass, and every cycle of both transfers has a reset of each kind | signoff bench, `make reset-sweep-cover` |
-| hand-off views | LEF, Liberty at ss and ff | written; every port group within its budget at both corners in both modes | `make views`, `make views-check` |
-| revision B | at most 150 cells added, resized or moved; closed at the same targets | ECO stage: -0.319 ns at ss on its own extraction with signoff's rules, hold +0.050 ns, 126 of 150 cells; the trim stage wrote nothing, and signoff has not run | `runs/revb-19.rst` |
+| target | specification | base 1.2 (run full-19) | revision B 1.2 (run revb-20) | source |
+|---|---|---|---|---|
+| core clock, setup | 78 MHz (12.82 ns) at ss, 1.60 V, 100 C, with OCV | +0.157 ns, no failing endpoint | +0.144 ns, no failing endpoint | signoff slack; macro paths estimates |
+| hold | met at every corner | +0.034 ns at ff | +0.034 ns at ff | signoff slack |
+| tile interval | at most 8,192 cycles sustained | 5,697 on the workload, RTL and netlist | 5,697 | signoff bench and gatesim |
+| utilization | 48 % | 48.7 % | 48.7 % | signoff, `make floorplan-final` |
+| outline | die 5,975,000 to 5,976,000 um2 | 2,784.38 x 2,146.08 um, 5,975,502 um2 | the same | signoff goals |
+| placed cells | estimate about 36,000 | 70,586 by signoff's count, synthesis 57,810 | 70,715, synthesis 58,239 | signoff |
+| descriptor queue | 8 to 20 descriptors, 16 planned | 8 descriptors (16 beats); 18 beats on consecutive cycles after a long hold | the same RTL | RTL, bench run `burst` |
+| configuration writes | complete while the core is in reset | every write with no wait state during a 5.13 us core reset | the same RTL | bench run `reset_core` |
+| routing, DRC, LVS | clean | pass | pass | signoff |
+| antennas | none | pass | pass | signoff |
+| slew, capacitance | kit and macro limits | pass; worst macro output 24.91 fF against 27.56 fF | pass; 24.91 fF | signoff electrical |
+| clock slew, port skew | 150 ps at tt, port limits | 117.6 ps, 0.193 ns | 117.6 ps, 0.194 ns | signoff clocks |
+| clock skew | plan: under 300 ps at ss | **870 ps** at ss | **870 ps** at ss | `make clock-skew` |
+| static IR drop | 3 % per rail | 0.05 % (0.92 mV), estimate | 0.05 % (0.92 mV), estimate | signoff |
+| power | | 142.6 mW at tt on the workload, estimate | 142.6 mW, estimate | signoff |
+| bench, coverage | all runs pass, 90 % | 16 of 16 items; lines 99.9 %, branches 99.1 % | 16 of 16; 99.9 %, 99.1 % | signoff |
+| mutants | 85 % of 30, 70 % of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff, `make mutant-twins` |
+| equivalence | netlist against RTL | pass | pass | signoff equiv, rtl |
+| scan | eight chains, chain 7 on pclk | 7,237 flops on 8 chains (1,015 or 1,016 on chains 0 to 6, 128 on chain 7), shift simulated through each | 7,241 flops (1,015 to 1,017 on chains 0 to 6, 130 on chain 7), shift simulated | `make scan-shift` |
+| four-state | no unknown control output after reset | none | none | `make four-state` |
+| status events | an event reaches STATUS across a core reset | 6 of 6 | 6 of 6 | `make status-reset` |
+| reset sweep | a reset of each kind in each cycle of both transfers | 116 cases pass, and every cycle of both transfers has a reset of each kind | 116 cases pass, every cycle covered | signoff bench, `make reset-sweep-cover` |
+| hand-off views | LEF, Liberty at ss and ff | written; every port group within its budget at both corners in both modes | the same | `make views`, `make views-check` |
+| ECO size | at most 150 cells added, resized or moved | | 118 (110 added, 4 resized, 4 moved; 27 antenna diodes aside, as signoff counts) | signoff goal `eco_cells` |
 
 ## What is closed and what is open
 
@@ -134,27 +121,27 @@ Closed, with what shows it:
   trim-18 and full-19, the second rebuilt on one commit from a clean
   clone, with the trim stage's buffer at a parent RAM output that had
   exceeded the macro's capacitance limit in full-17;
-- the base's hand-off views from full-19's database: LEF, Liberty at ss
-  and ff, and the mean register arrival of each clock, which the port
-  budgets count from, read back by `make views-check` at both corners in
-  both modes;
+- revision B of release 1.2 as a functional ECO on full-19's database:
+  SIGNOFF PASS in run revb-20's whole run, with 118 of its 150 cells, the
+  frozen placement and clock tree kept, and setup +0.144 ns at ss;
+- the hand-off views of both levels, from full-19's and revb-20's
+  databases: LEF, Liberty at ss and ff, and the mean register arrival of
+  each clock, which the port budgets count from, read back by `make
+  views-check` and `make views-check-revb` at both corners in both modes;
 - the project's floorplan, four-state, status-reset, scan-shift and
-  reset-sweep cover checks on the base's final database, and the mutant
+  reset-sweep cover checks on both levels' final databases, and the mutant
   twins that stand in for signoff's two undecided proofs (no difference
   in 5,193,868 compares each).
 
 Open:
 
-- revision B of release 1.2 (above): setup at -0.319 ns, no trim
-  database, and no whole signoff run, views or release run; the ECO stage
-  counts antenna diodes against the 150 cells and the trim stage does not;
 - clock skew, 870 ps at ss, and the record RAM `u_rec3`'s clock offset
   outside its window (`signoff/pending`, `clock_skew`);
 - the mutant check's dependence on the prover's time limit, a 'tool:' row
   for each level;
 - one uninterrupted `make signoff` over both levels on one commit from a
   clean clone (the base alone was rebuilt and signed off on one commit,
-  with `make trim` and then `make signoff-base`, in run full-19).
+  with `make trim` and then `make signoff-base`, in run full-19);
 - limits of the testbench: the queue's drain check (at least 16 beats on
   consecutive cycles) arms only after a hold in a run without random
   stalls and outside resets, the wait after disabling the block is a
@@ -169,9 +156,11 @@ prover gives each mutant 20 s of CPU time (`prlimit --cpu=20` in its proof
 logs of signoff 1.6d), the same at every patience. The proofs of mutants 1
 and 30 finish in that time in some runs and not in others, so the draw
 reads 26 or 25 of 30 depending on the machine's load. On release 1.2's
-RTL, `make function` and the base's whole runs trim-18 and full-19 (its
-recorded and release runs) read 26 of 30 with survivors 1, 4, 7 and 29
-and mutant 30 proved, and the control draw passed. The check is listed as the pending rows `mser:mutants` and
+RTL, `make function`, the base's whole runs trim-18 and full-19 (its
+recorded and release runs), a retry of the check alone on full-19's
+clone, and revision B's recorded run of revb-20 read 26 of 30 with
+survivors 1, 4, 7 and 29 and mutant 30 proved, and the control draw
+passed. The check is listed as the pending rows `mser:mutants` and
 `mser_revb:mutants`, whose reasons start with "tool:". `make
 mutant-twins` stands in for the two proofs. It runs each mutant beside the
 real `mser` through the 12 runs of the signoff bench and compares every
@@ -224,7 +213,7 @@ Verilator, Icarus Verilog, OpenROAD, KLayout and the sky130A PDK in
 | `make cycles` | the model's flood cycle counts on the standard tiles |
 | `make final` | the flow to GDS, the ECO stage on the routed database (`make eco`) and the trim stage on the ECO's database (`make trim`: slew rules, the parent RAM's clock offset, the port registers' clocks, sizing); every stage reruns when the content of its inputs changes |
 | `make revb-synth` | revision B's sources (the base with the `eco/` patches, in `build/revb`) and their synthesis |
-| `make revb` | revision B's patch, its layout ECO on the base's final database (`make revb-eco`, to `build/mser/revb_eco.odb`) and its trim stage on signoff's extraction of that, to `build/mser/revb.gds` |
+| `make revb` | revision B's patch, its layout ECO on the base's final database (`make revb-eco`, to `build/mser/revb_eco.odb`) and its trim stage on signoff's extraction of that (sizing for setup and for the slew of the ECO's nets, or the ECO's database unchanged where both are met), to `build/mser/revb.gds` |
 | `make signoff-revb` | a whole signoff run of revision B and its own checks |
 | `make reset-sweep-cover` | the reset sweep in Icarus with a monitor inside the design, which needs a reset of each kind in each cycle of both transfers (about 8 min) |
 | `make views-check`, `make views-check-revb` | each level's hand-off LEF and Liberty against the port table and budgets |
