@@ -27,9 +27,9 @@ signs a level off. The base's figures in this README come from run
 full-19 (`runs/full-19.rst`), which rebuilt the base from a clean clone
 of commit f25c232 with `make trim` and `make signoff-base`, unless they
 name another run. Revision B's figures come from run revb-20, whose
-layout ran at commit ad05e5c with its trim stage at f966a5e and whose
-signoff runs ran at 541406a (`runs/revb-20.rst`). Its earlier runs are in
-`runs/revb-18.rst` and `runs/revb-19.rst`.
+ECO stage ran at commit ad05e5c, its trim stage and recorded signoff run
+at f966a5e, and its release run at 541406a (`runs/revb-20.rst`). Its
+earlier runs are in `runs/revb-18.rst` and `runs/revb-19.rst`.
 
 | level | final database | whole run | verdict |
 |---|---|---|---|
