@@ -52,7 +52,7 @@ ended::
         levels, faults, record
 
 The lock check was not applicable because the clone had no locked limits
-beside it (``there is no ../shared/lock``). The working tree's
+beside it. The working tree's
 ``signoff/mser.limits.toml`` is the locked file, and trim-18's run, which
 had them, passed the check.
 
